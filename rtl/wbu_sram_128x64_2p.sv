@@ -1,0 +1,30 @@
+// ============================================================================
+// wbu_sram_128x64_2p.sv
+// Two-port 128x64 register file wrapper
+// ============================================================================
+
+module wbu_sram_128x64_2p (
+  input  logic           wclk,
+  input  logic           wen,
+  input  logic [6:0]     waddr,
+  input  logic [63:0]    wdata,
+  input  logic           rclk,
+  input  logic           ren,
+  input  logic [6:0]     raddr,
+  output logic [63:0]    rdata
+);
+
+  // whole-word writes
+  fakeregfile_128x64 u_macro (
+    .wclk      (wclk),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (rclk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata)
+  );
+
+endmodule
