@@ -1,0 +1,339 @@
+==========================
+swamphen-wbu Design Review
+==========================
+
+1. Review
+---------
+
+The plan of swamphen-wbu was reviewed before any design work by reviewers who
+had no part in it and were given only the requirements and the plan. They
+worked concrete cases through it, recomputed its budgets and reported only
+faults that they could show with a failing case. A second review of the plan
+added six cases. Writing the Murphi models added three more. Each row gives the
+failing case, its severity, the fix now in the Datasheet or the reason for none,
+and the test or run that covers it.
+
+Section numbers refer to the Datasheet. Tests are runs of the top-level
+testbench (``workload`` and ``test=NAME``). Model runs are those of
+``make model`` (Datasheet, section 20). Rows marked *open* are checked only on
+the routed layout.
+
+2. First review
+---------------
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR-01
+     - high
+     - Slices 0 and 1 stream from blocks 0 and 32. Both lines map to bank 0,
+       so in half of all 32-cycle windows two updates a cycle hit one bank on
+       alternating words, and each slice falls to about half rate.
+     - A mode coalescer in each slice sends one message for each line, so a
+       sequential stream sends one message per 32 blocks (section 8).
+     - ``workload`` with a different start offset on each slice,
+       ``compressible_stall_cycles`` = 0
+   * - DR-02
+     - high
+     - Two slices miss two lines on one bank index a cycle apart. Both fills
+       install and the second overwrites the first unevicted. An update to a
+       victim between its eviction and the fill is lost, and a victim held in
+       the open word is evicted from a stale macro copy.
+     - The new tag is written at miss time marked fill pending. A message for
+       a busy buffer's line merges into it, and one for its index with another
+       key waits. The victim is taken from the write-back register when it is
+       there (sections 10.2, 10.3).
+     - Model runs ``metabank_*`` and ``metabank_no_index_wait``, and
+       ``test=metadata`` with two slices alternating lines on one index
+   * - DR-03
+     - high
+     - Raw writes at a 2 KiB stride with 200-cycle reads admit blocks against
+       the last free entry, and two of them reach S2 with no entry. A raw
+       buffer written twice finds its lines closing and has nowhere to put
+       the tags.
+     - ``l2_ready`` requires free entries to outnumber the blocks in S0 to S2
+       and counts the tag-update FIFO. A block for a closing line takes a new
+       entry at once, and only its read waits (sections 4, 7.2).
+     - Model run ``tagline``, and ``test=tagline`` with strided raw writes under
+       long reads and a raw region written twice
+   * - DR-04
+     - high
+     - Four lockstep compressible streams miss in every bank every 32 cycles.
+       With both miss buffers held for fills of about 62 cycles, each slice
+       falls to about 0.55 blocks a cycle.
+     - A full-mask message installs its line with no fill, and only partial
+       lines wait for a fill (section 10.3).
+     - ``workload`` with fills after 100 to 300 fclk cycles,
+       ``compressible_stall_cycles`` = 0
+   * - DR-05
+     - high
+     - A block is written whole and stored packed, then bytes 0 to 7 are
+       written as a partial write, which goes raw. Memory holds 8 new bytes
+       over the packed format and the mode says raw.
+     - None in the unit, whose requirements send partial writes raw. The rule
+       that the L2 sends a partial write only to a block stored raw is stated
+       in the Integration Notes, section 2.
+     - ``test=partial``: the channel model flags a partial write to a packed
+       block, and a violating stimulus shows the flag firing
+   * - DR-06
+     - high
+     - mrst_n falls while the fabric sends a fill. ``fab_in_ready`` stays high
+       for a few fclk cycles, a header is taken and dropped, and its data beat
+       is read as a header. A registered ``l2_ready`` still accepts a block at
+       the first reset edge.
+     - Asynchronous-assert, synchronous-release reset synchronizers in both
+       domains, readies and valids forced low by the reset, one FIFO entry for
+       each packet, and an fclk packet assembler reset only by frst_n
+       (sections 3, 12.5).
+     - ``test=resets``: mrst_n alone in mid-traffic and mid-packet, frst_n
+       alone in mid-traffic, an access in the first cycle after each reset
+   * - DR-07
+     - high
+     - During a flush four evictions wait in the outbound FIFO with their
+       lines already clean, and frst_n empties the FIFO. A fill request sent
+       again after frst_n makes the fabric return an old copy to a later miss.
+     - Packets retire only when the fabric has taken them and are sent again
+       in order after frst_n. Fills carry the buffer number and an epoch, and
+       stale fills are dropped. A flush marks a line clean only when its
+       eviction retires (sections 12.2, 12.3).
+     - Model runs ``metabank_reset``, ``metabank_flush_reset`` and
+       ``metabank_no_epoch``, and ``test=resets`` with frst_n during a flush and
+       during outstanding misses
+   * - DR-08
+     - high
+     - A flush walk finds only the victim at an index whose new line waits in
+       a miss buffer, reads a stale copy of the open word and sends flush
+       done. A following mrst_n loses those modes.
+     - A flush drains the slices' open lines, waits for the busy miss
+       buffers, takes the open word first at each index and waits while a
+       buffer holds the index it reads (section 13.2).
+     - Model run ``metabank_flush``, and ``test=config``: flush under traffic,
+       then mrst_n, then the fabric memory compared with the reference model
+   * - DR-09
+     - high
+     - A disabled slice's root clock gate stops, and re-enabling never reaches
+       its ``cfg_enable`` register behind the same gate. mrst_n cannot reset
+       it either.
+     - The enable register, drained flag and gate enable are on the ungated
+       clock, and the gate is enabled by enable, not drained, reset or
+       ``scan_en`` (section 9).
+     - ``test=config``: disable and enable a slice in mid-traffic, and mrst_n
+       while it is disabled
+   * - DR-10
+     - medium
+     - A base optimized only for 952 ps fails every endpoint with less than
+       about 42 ps of slack at 909 ps, which in the 512-bit stages can exceed
+       the 4% of instances that the ECO may touch.
+     - The base flow places and repairs against 909 ps with SLVT held to
+       about 10%, and is signed off at 952 ps (section 18).
+     - Placed timing at 909 ps in the run record of the trial netlist, and
+       instances touched in each ECO round
+   * - DR-11
+     - medium
+     - A sequential raw line has all 128 granules pending after 32 cycles,
+       before its read returns. The entry closes and the late return has no
+       owner.
+     - DRAINING: the entry is reused only after its return has arrived and
+       been dropped (section 7.1).
+     - Model runs ``tagline`` and ``tagline_no_draining``, and ``workload`` with
+       reads returned after 64 to 200 cycles
+   * - DR-12
+     - high
+     - A horizontal cut through a 48.5 um centre column crosses about 1,670
+       wires against 1,010 M5 tracks, and 1,146 south pins land in the same
+       width.
+     - Slice of about 125 x 180 um with a centre column of at least 57 um, a
+       south band of at least 15 um holding the tag engine beside its pins,
+       and the tag-line macro at the south end of the west column (section
+       16.2).
+     - *Open.* Global route of the slice with no overflow, with its
+       congestion map in the run record
+   * - DR-13
+     - medium
+     - The plan's storage at 16 entries is about 12,000 flip-flops and 36,000
+       cells for a slice against the requirements' 26,000, and the first
+       outline is too small.
+     - The first synthesis sets ``TAG_ENTRIES``, the storage is trimmed where
+       the function allows, and the outline is sized from the count. The
+       ceiling in the limits stays at twice the estimate (sections 17, 21).
+     - First synthesis counts of both levels in the run table, with the
+       chosen ``TAG_ENTRIES`` and its reason
+   * - DR-14
+     - high
+     - The top region draws at least 27 mW in 50 x 177 um. Scaled from a drop
+       of 2.7% at 1.6 W/mm2 with bumps at 50 um, the top alone exceeds a 2.0%
+       share, while a slice's own drop is about 0.2%.
+     - IR drop shared as 0.5% in the slice and 2.5% in the top, with bumps on
+       a 40 um pitch for each rail modelled over their 20 um pads (section
+       16.5).
+     - *Open.* Static IR drop in the sign-off of both levels
+   * - DR-15
+     - medium
+     - Reserving every third M7 track leaves 192 nm between reserved tracks,
+       too little for any M7 strap wider than 32 nm, so the top has no M7
+       power.
+     - The reserved third is contiguous vertical bands at a pitch of at most
+       25 um, with M7 straps between them (section 16.4).
+     - Floorplan check in CI of the reserved M7 share and band pitch
+   * - DR-16
+     - medium
+     - The slice's ``mclk`` pin at the middle of its west edge sits behind a
+       macro that blocks M2 and M4, and a bank's western macro faces its
+       neighbour's blockage with all of its pins.
+     - Slice west pins in the north band's part of the edge, and the top's
+       data and tag macros in two columns facing a shared logic channel
+       (sections 16.2, 16.3).
+     - Floorplan check in CI of pin sides, pin access and macro orientation
+   * - DR-17
+     - low
+     - With ``TAG_ENTRIES`` = 8 the incompressible figure holds only while
+       tag-line reads return within a bounded time.
+     - The Datasheet states the read latency that the chosen count supports:
+       406 cycles for 16 entries (section 7.6). Counting the four entries that
+       ``l2_ready`` keeps free, 8 entries would support 134 cycles.
+     - ``test=tagline`` with reads returned after 200 cycles
+   * - DR-18
+     - low
+     - Each tag-line write-back drops ``l2_ready`` for one cycle, so a
+       compressible stream right after raw traffic can lose a cycle for each
+       open entry.
+     - Accepted and stated (section 19). The workload measures streams after
+       traffic has settled.
+     - ``workload``
+   * - DR-19
+     - low
+     - A write-combining register that wrote through on every update would
+       need about 36 macro accesses per line against 33 to 34 cycles.
+     - The register goes back to the macro only when an update needs another
+       word (section 7.4).
+     - ``workload``, ``incompressible_cycles_per_32`` at most 34
+
+3. Second review
+----------------
+
+The cases of the second review are listed below. Each held for the plan, and
+each fix is in the Datasheet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-20
+     - high
+     - A partial message misses and its fill request is taken and retired.
+       frst_n then changes the epoch, and the old fill is lost or dropped.
+       Only unretired packets were sent again, so the buffer waits forever,
+       its index blocks other lines, credits run out and ``l2_ready`` stays
+       low.
+     - After frst_n every miss buffer that still waits for its fill requests
+       again with the new epoch, retired or not (section 12.3).
+     - Model run ``metabank_resend_some``, and ``test=resets`` with frst_n while
+       a fill is outstanding
+   * - DR-21
+     - high
+     - One raw block opens an entry with 4 of 128 granules pending and its
+       read takes 150 cycles. The entry closes when idle for 64 cycles and
+       writes back a line whose other 124 granules are whatever the macro
+       held, over the tags of 31 other blocks.
+     - Idle and replacement closing only in MERGED. An OPEN entry closes
+       early only with all 128 granules pending (section 7.3).
+     - Model run ``tagline_close_open``, and ``test=tagline`` with an isolated raw
+       block and a 150-cycle read
+   * - DR-22
+     - high
+     - A disabled slice stops its clock before the last message's credit
+       returns, so the credit is lost and after four disables ``l2_ready``
+       never rises. An entry still draining sees its return transferred but
+       not taken, and later returns match the wrong entries.
+     - The drained flag is set only when all four credits are back, every
+       entry is FREE and no return is outstanding (section 9).
+     - ``test=config`` with five disables and enables under raw traffic
+   * - DR-23
+     - high
+     - Line A is open and newer than the macro. Messages for B, C and A, all
+       hits in one bank, arrive in consecutive cycles. A is not yet written
+       back when the third message reads it, so A's update is lost, and B's
+       write-back has no place to wait.
+     - A displaced line waits in a write-back register, which is compared
+       with the victim of a miss. A message that needs a read waits until the
+       register is empty (section 10.2).
+     - Model run ``metabank_no_register``, and ``test=metadata`` with B, C, A
+       back to back
+   * - DR-24
+     - high
+     - The fabric takes an eviction's header and holds ``fab_out_ready`` low,
+       then mrst_n falls alone. The data beat is lost and the fabric reads the
+       next header as line data. Inbound, ``fab_in_ready`` falls between fclk
+       edges and a beat can be lost.
+     - The fclk side finishes a started outbound packet from a register that
+       mrst_n does not clear, and ``fab_in_ready`` sees mrst_n through an fclk
+       synchronizer (section 12.5).
+     - ``test=resets`` with mrst_n between the beats of an eviction and near
+       an fclk edge during an inbound packet
+   * - DR-25
+     - high
+     - During a flush the walker sends dirty line X. A message changes X
+       before the eviction retires, and the walker then marks X clean, so a
+       later replacement drops the new mode.
+     - The clean mark is cancelled by any other tag write at that index after
+       the walker's read. A message that only updates the open word leaves the
+       mark, because the open word's write-back sets the dirty bit again
+       (section 13.2).
+     - Model run ``metabank_clean_blind``, and ``test=config`` with a flush under
+       traffic and ``fab_out_ready`` held low
+
+4. Found by model checking
+--------------------------
+
+The models of the flush as first written found the cases below (Datasheet,
+section 20.3). Each fix is in the Datasheet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-26
+     - high
+     - The walker reads dirty line X and sends it. A miss on another line
+       replaces X before the eviction retires. Only messages for X cancelled
+       the clean mark, so the mark writes X's tag over the new line, whose
+       modes are then read as X's.
+     - Any other tag write at the index cancels the mark (section 13.2).
+     - Model run ``metabank_clean_key``, and ``test=metadata`` with a flush, a
+       miss on the same index and ``fab_out_ready`` held low
+   * - DR-27
+     - high
+     - Packets wait to be sent and their owners send them in any order. A
+       fill request for X passes the victim eviction of X and returns older
+       modes, and a victim eviction with X's newer modes can pass the
+       walker's older copy.
+     - Evictions, the walker's included, are sent in the order they were made
+       and ahead of fill requests (section 12.2).
+     - Model run ``metabank_evict_any``, and ``test=metadata`` as above with
+       ``fab_out_ready`` held low
+   * - DR-28
+     - high
+     - As DR-27, but both evictions are lost in frst_n and their owners send
+       them again in the other order.
+     - After frst_n the packets that had not retired are sent again from the
+       head of the list in their original order (section 12.3).
+     - Model run ``metabank_resend_any``, and ``test=resets`` with frst_n
+       during a flush under traffic
