@@ -1,0 +1,718 @@
+// ============================================================================
+// wbu_tb_bench_pkg.sv
+// Testbench scoreboard, channel and fabric models
+// ============================================================================
+
+package wbu_tb_bench_pkg;
+
+  import wbu_tb_pkg::*;
+
+  localparam int SLICES = 4;
+
+  // data lives in the upper half of each channel, tag lines below it
+  localparam logic [25:0] PAGE0 = 26'h200_0000;
+  localparam logic [25:0] PAGE1 = 26'h200_8000;
+  localparam logic [25:0] PAGE2 = 26'h241_0000;
+
+  typedef struct packed {
+    logic [25:0]  addr;
+    logic [511:0] data;
+    logic [63:0]  mask;
+    logic [15:0]  tag;
+    logic [15:0]  gap;
+  } l2_item_t;
+
+  typedef struct packed {
+    logic [25:0]  addr;
+    logic [511:0] data;
+    logic [63:0]  mask;
+    logic [1:0]   mode;
+    logic [63:0]  cycle;
+  } expect_t;
+
+  typedef struct packed {
+    logic [511:0] data;
+    logic [63:0]  due;
+  } tag_return_t;
+
+  typedef struct packed {
+    logic [63:0] header;
+    logic [63:0] data;
+    logic [1:0]  beats;
+  } packet_t;
+
+  typedef struct packed {
+    logic [63:0] header;
+    logic [63:0] data;
+    logic [63:0] due;
+    logic        stale;
+  } fill_t;
+
+  // The bench state lives in static members of one class. Its methods are
+  // compiled once, where package or module functions would be expanded at
+  // every call site and make the compiled bench far larger.
+  class bench;
+
+    // ========================================================================
+    // State
+    // ========================================================================
+
+    static longint mclk_cycle = 0;
+    static longint fclk_cycle = 0;
+    static int     error_count = 0;
+
+    // L2 side
+    static l2_item_t l2_queue [SLICES][$];
+    static longint   accepted_count [SLICES];
+    static longint   stall_cycles [SLICES];
+    static bit       measure_stalls = 1'b0;
+    static bit       log_accepts = 1'b0;
+    static longint   accept_log [SLICES][$];
+    static bit       slice_disabled [SLICES];
+
+    // expectations
+    static expect_t      expect_queue [SLICES][$];
+    static logic [511:0] expect_memory [longint];
+    static logic [511:0] expect_tags [longint];
+    static logic [63:0]  expect_meta [longint];
+    static logic [1:0]   queued_mode [longint];
+    static logic [25:0]  tag_base = 26'd0;
+    static bit           tag_base_known = 1'b1;
+
+    // flush under traffic
+    static bit          flush_window_open = 1'b0;
+    static logic [63:0] meta_floor [longint];
+    static logic [3:0]  meta_after [longint];
+
+    // blocks written since the last mrst_n, whose modes the fabric lacks
+    static bit written_since_reset [longint];
+
+    // channel side
+    static logic [511:0] channel_memory [longint];
+    static bit           stored_packed [longint];
+    static bit           line_seen [longint];
+    static bit           data_seen [longint];
+    static tag_return_t  tag_returns [SLICES][$];
+    static longint       last_return_due [SLICES];
+    static longint       last_channel_activity = 0;
+    static int           write_ready_percent = 100;
+    static int           read_ready_percent = 100;
+    static int           return_latency_min = 64;
+    static int           return_latency_max = 200;
+    static bit           measure_latency = 1'b0;
+    static longint       max_latency = 0;
+    static int           partial_flags = 0;
+    static int           partial_flags_expected = 0;
+    static longint       writebacks [SLICES];
+    static longint       blocks_written [SLICES];
+    static longint       tag_reads [SLICES];
+
+    // fabric side
+    static logic [63:0] fabric_memory [longint];
+    static packet_t     inbound_queue [$];
+    static fill_t       pending_fills [$];
+    static int          inbound_beat = 0;
+    static longint      inbound_sent = 0;
+    static longint      inbound_queued = 0;
+    static bit          inbound_hold_data = 1'b0;
+    static bit          outbound_expect_data = 1'b0;
+    static logic [22:0] outbound_key = '0;
+    static int          fabric_ready_percent = 100;
+    static bit          fabric_hold_ready = 1'b0;
+    static bit          stall_after_eviction_header = 1'b0;
+    static bit          stalled_on_eviction = 1'b0;
+    static bit          drop_fills_on_reset = 1'b0;
+    static int          fill_latency_min = 100;
+    static int          fill_latency_max = 300;
+    static longint      flush_done_count = 0;
+    static longint      fill_requests = 0;
+    static longint      evictions = 0;
+    static longint      fills_sent = 0;
+
+    // ========================================================================
+    // Utilities
+    // ========================================================================
+
+    static function longint block_key(int slice, logic [25:0] addr);
+      return (longint'(slice) << 26) | longint'(addr);
+    endfunction
+
+    static function void fail(string message);
+      error_count++;
+      if (error_count <= 40)
+        $display("ERROR mclk %0d fclk %0d: %s", mclk_cycle, fclk_cycle, message);
+    endfunction
+
+    // the one place the encoder is expanded
+    static function void encode(input logic [511:0] data, input logic [63:0] mask,
+                                input logic [15:0] tag,
+                                output logic [1:0] mode, output logic [3:0] code,
+                                output logic [511:0] out, output logic [63:0] out_mask);
+      encode_block(data, mask, tag, mode, code, out, out_mask);
+    endfunction
+
+    static function void note(string message);
+      $display("NOTE mclk %0d fclk %0d: %s", mclk_cycle, fclk_cycle, message);
+    endfunction
+
+    static function void clear_counts();
+      for (int s = 0; s < SLICES; s++) begin
+        accepted_count[s] = 0;
+        stall_cycles[s] = 0;
+        slice_disabled[s] = 1'b0;
+        last_return_due[s] = 0;
+        writebacks[s] = 0;
+        blocks_written[s] = 0;
+        tag_reads[s] = 0;
+      end
+    endfunction
+
+    // ========================================================================
+    // L2 side
+    // ========================================================================
+
+    static function void queue_block(int slice, logic [25:0] addr, logic [511:0] data,
+                                     logic [63:0] mask, logic [15:0] tag, int gap);
+      l2_item_t item;
+      logic [1:0] mode;
+      logic [3:0] code;
+      logic [511:0] out;
+      logic [63:0] out_mask;
+      item.addr = addr;
+      item.data = data;
+      item.mask = mask;
+      item.tag = tag;
+      item.gap = 16'(gap);
+      l2_queue[slice].push_back(item);
+      encode(data, mask, tag, mode, code, out, out_mask);
+      queued_mode[block_key(slice, addr)] = (mode == MODE_RAW) ? 2'd0 : 2'd3;
+    endfunction
+
+    // a block of a random kind with a random tag
+    static function void queue_kind(int slice, logic [25:0] addr, int kind);
+      queue_block(slice, addr, make_data(kind), FULL_MASK, 16'(rand64()), 0);
+    endfunction
+
+    // the L2 sends a partial write only to a block stored raw
+    static function bit partial_allowed(int slice, logic [25:0] addr);
+      longint key;
+      key = block_key(slice, addr);
+      return !queued_mode.exists(key) || queued_mode[key] == 2'd0;
+    endfunction
+
+    // next block to offer, after its gap
+    static function bit next_block(int slice, output l2_item_t item);
+      item = '0;
+      if (l2_queue[slice].size() == 0)
+        return 1'b0;
+      item = l2_queue[slice].pop_front();
+      if (item.gap != 16'd0) begin
+        item.gap = item.gap - 16'd1;
+        l2_queue[slice].push_front(item);
+        item = '0;
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    static function void accept_block(int slice, l2_item_t item, logic reset_n);
+      expect_t expected;
+      logic [1:0] mode;
+      logic [3:0] code;
+      logic [511:0] out;
+      logic [63:0] out_mask;
+      logic [511:0] old;
+      logic [63:0] line_modes;
+      longint key;
+      longint line_key;
+      longint meta_key;
+      longint slot;
+      logic [3:0] seen;
+      logic [25:0] line;
+
+      if (slice_disabled[slice])
+        fail($sformatf("slice %0d accepted a block while disabled", slice));
+      if (!reset_n)
+        fail($sformatf("slice %0d accepted a block during mrst_n", slice));
+
+      encode(item.data, item.mask, item.tag, mode, code, out, out_mask);
+      expected.addr = item.addr;
+      expected.data = out;
+      expected.mask = out_mask;
+      expected.mode = mode;
+      expected.cycle = 64'(mclk_cycle);
+      expect_queue[slice].push_back(expected);
+      accepted_count[slice]++;
+      if (log_accepts)
+        accept_log[slice].push_back(mclk_cycle);
+
+      // data image
+      key = block_key(slice, item.addr);
+      if (line_seen.exists(key))
+        fail($sformatf("bench: data block %h of slice %0d falls in the tag region", item.addr, slice));
+      data_seen[key] = 1'b1;
+      old = expect_memory.exists(key) ? expect_memory[key] : initial_block(slice, item.addr);
+      expect_memory[key] = apply_mask(old, out, out_mask);
+
+      // tag region
+      if (mode == MODE_RAW && item.mask != 64'd0) begin
+        if (!tag_base_known)
+          fail($sformatf("bench: raw block on slice %0d while the tag base changes", slice));
+        line = line_address(tag_base, item.addr);
+        line_key = block_key(slice, line);
+        if (data_seen.exists(line_key))
+          fail($sformatf("bench: tag line %h of slice %0d overlaps data", line, slice));
+        line_seen[line_key] = 1'b1;
+        old = expect_tags.exists(line_key) ? expect_tags[line_key] : initial_block(slice, line);
+        expect_tags[line_key] = merge_tags(old, item.addr[4:0], item.mask, item.tag);
+      end
+
+      // mode metadata
+      meta_key = longint'(metadata_key(slice, item.addr));
+      line_modes = expect_meta.exists(meta_key) ? expect_meta[meta_key] : 64'd0;
+      line_modes[2*item.addr[4:0] +: 2] = mode;
+      expect_meta[meta_key] = line_modes;
+      slot = meta_key * 32 + longint'(item.addr[4:0]);
+      written_since_reset[slot] = 1'b1;
+      if (flush_window_open) begin
+        seen = meta_after.exists(slot) ? meta_after[slot] : 4'd0;
+        seen[mode] = 1'b1;
+        meta_after[slot] = seen;
+      end
+    endfunction
+
+    static function bit l2_idle(logic [3:0] valid);
+      for (int s = 0; s < SLICES; s++)
+        if (l2_queue[s].size() != 0 || valid[s])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // mrst_n empties the slices and the banks: what was in flight is lost,
+    // and the configuration registers return to their reset values
+    static function void lose_in_flight();
+      for (int s = 0; s < SLICES; s++) begin
+        expect_queue[s].delete();
+        slice_disabled[s] = 1'b0;
+      end
+      tag_base = 26'd0;
+      written_since_reset.delete();
+      foreach (expect_memory[key])
+        expect_memory[key] = channel_read(int'(key >> 26), 26'(key));
+      foreach (expect_tags[key])
+        expect_tags[key] = channel_read(int'(key >> 26), 26'(key));
+      foreach (queued_mode[key])
+        queued_mode[key] = 2'd3;
+    endfunction
+
+    // ========================================================================
+    // Channel model
+    // ========================================================================
+
+    static function logic [511:0] channel_read(int slice, logic [25:0] addr);
+      longint key;
+      key = block_key(slice, addr);
+      return channel_memory.exists(key) ? channel_memory[key] : initial_block(slice, addr);
+    endfunction
+
+    static function void channel_write(int slice, logic [25:0] addr, logic [511:0] data,
+                                       logic [63:0] mask, bit packed_block);
+      logic [511:0] old;
+      longint key;
+      key = block_key(slice, addr);
+      old = channel_read(slice, addr);
+      if (mask != FULL_MASK && stored_packed.exists(key) && stored_packed[key]) begin
+        partial_flags++;
+        note($sformatf("slice %0d partial write (mask %h) to block %h stored packed", slice, mask, addr));
+      end
+      channel_memory[key] = apply_mask(old, data, mask);
+      stored_packed[key] = packed_block;
+    endfunction
+
+    // a block leaves in acceptance order; a tag-line write-back may come between
+    static function void check_write(int slice, logic [25:0] addr, logic [511:0] data,
+                                     logic [63:0] mask, logic reset_n);
+      expect_t head;
+      longint key;
+      longint latency;
+      key = block_key(slice, addr);
+      last_channel_activity = mclk_cycle;
+      if (!reset_n)
+        fail($sformatf("slice %0d wrote the channel during mrst_n", slice));
+      if (expect_queue[slice].size() != 0) begin
+        head = expect_queue[slice][0];
+        if (head.addr == addr && head.data == data && head.mask == mask) begin
+          void'(expect_queue[slice].pop_front());
+          blocks_written[slice]++;
+          latency = mclk_cycle - longint'(head.cycle);
+          if (measure_latency && head.mode != MODE_RAW && latency > max_latency)
+            max_latency = latency;
+          channel_write(slice, addr, data, mask, head.mode != MODE_RAW);
+          return;
+        end
+      end
+      if (line_seen.exists(key) && mask == FULL_MASK) begin
+        writebacks[slice]++;
+        channel_write(slice, addr, data, mask, 1'b0);
+        return;
+      end
+      if (expect_queue[slice].size() == 0) begin
+        fail($sformatf("slice %0d unexpected write to %h with no block outstanding", slice, addr));
+      end else if (head.addr != addr) begin
+        fail($sformatf("slice %0d write to %h, expected block %h (mode %0d, accepted mclk %0d)",
+                       slice, addr, head.addr, head.mode, head.cycle));
+      end else begin
+        fail($sformatf("slice %0d block %h mode %0d written wrong:%s", slice, addr, head.mode,
+                       describe_difference(data, mask, head.data, head.mask)));
+        void'(expect_queue[slice].pop_front());
+      end
+      channel_write(slice, addr, data, mask, 1'b0);
+    endfunction
+
+    // reads are answered from memory as it stands when the request is taken
+    static function void tag_read(int slice, logic [25:0] addr, logic reset_n);
+      tag_return_t entry;
+      longint due;
+      last_channel_activity = mclk_cycle;
+      tag_reads[slice]++;
+      if (!reset_n)
+        fail($sformatf("slice %0d requested a tag line during mrst_n", slice));
+      if (!line_seen.exists(block_key(slice, addr)))
+        fail($sformatf("slice %0d read tag line %h that no raw block maps to", slice, addr));
+      due = mclk_cycle + rand_range(return_latency_min, return_latency_max);
+      if (due <= last_return_due[slice])
+        due = last_return_due[slice] + 1;
+      last_return_due[slice] = due;
+      entry.data = channel_read(slice, addr);
+      entry.due = 64'(due);
+      tag_returns[slice].push_back(entry);
+    endfunction
+
+    static function bit tag_return_due(int slice);
+      return tag_returns[slice].size() != 0 && longint'(tag_returns[slice][0].due) <= mclk_cycle;
+    endfunction
+
+    // ========================================================================
+    // Fabric model
+    // ========================================================================
+
+    static function logic [63:0] config_header(logic [3:0] register);
+      return {56'd0, register, PACKET_CONFIG};
+    endfunction
+
+    static function void queue_inbound(logic [63:0] header, logic [63:0] data, int beats);
+      packet_t packet;
+      packet.header = header;
+      packet.data = data;
+      packet.beats = 2'(beats);
+      inbound_queue.push_back(packet);
+      inbound_queued++;
+    endfunction
+
+    static function void fabric_receive(logic [63:0] beat);
+      logic [3:0] kind;
+      logic [22:0] key;
+      fill_t fill;
+      if (outbound_expect_data) begin
+        fabric_memory[longint'(outbound_key)] = beat;
+        outbound_expect_data = 1'b0;
+        evictions++;
+        return;
+      end
+      kind = beat[3:0];
+      key = beat[33:11];
+      if (beat[63:34] != 30'd0) begin
+        fail($sformatf("fabric: outbound header %h has spare bits set", beat));
+        return;
+      end
+      case (kind)
+        PACKET_FILL_REQUEST: begin
+          fill_requests++;
+          if (beat[5:4] != (key[1:0] ^ key[22:21]))
+            fail($sformatf("fabric: fill request %h names bank %0d for key %h", beat, beat[5:4], key));
+          if (!expect_meta.exists(longint'(key)))
+            fail($sformatf("fabric: fill request for key %h that no block maps to", key));
+          fill.header = beat;
+          fill.data = fabric_memory.exists(longint'(key)) ? fabric_memory[longint'(key)] : 64'd0;
+          fill.due = 64'(fclk_cycle + rand_range(fill_latency_min, fill_latency_max));
+          fill.stale = 1'b0;
+          pending_fills.push_back(fill);
+        end
+        PACKET_EVICTION: begin
+          if (!expect_meta.exists(longint'(key)))
+            fail($sformatf("fabric: eviction of key %h that no block maps to", key));
+          outbound_expect_data = 1'b1;
+          outbound_key = key;
+          if (stall_after_eviction_header)
+            stalled_on_eviction = 1'b1;
+        end
+        PACKET_FLUSH_DONE: begin
+          flush_done_count++;
+          note("flush done");
+        end
+        default: fail($sformatf("fabric: outbound header %h of unknown type", beat));
+      endcase
+    endfunction
+
+    // The fabric shares frst_n: a half-sent inbound packet starts again.
+    // Fills answered across the reset carry an older epoch and must be
+    // dropped, so their lines are inverted to show any that is used.
+    static function void fabric_reset();
+      fill_t fill;
+      outbound_expect_data = 1'b0;
+      inbound_beat = 0;
+      stalled_on_eviction = 1'b0;
+      if (drop_fills_on_reset)
+        pending_fills.delete();
+      for (int i = 0; i < pending_fills.size(); i++) begin
+        fill = pending_fills[i];
+        if (!fill.stale) begin
+          fill.data = ~fill.data;
+          fill.stale = 1'b1;
+          pending_fills[i] = fill;
+        end
+      end
+    endfunction
+
+    static function void inbound_taken();
+      if (inbound_beat == 0 && inbound_queue[0].beats == 2'd2) begin
+        inbound_beat = 1;
+      end else begin
+        if (inbound_queue[0].header[3:0] == PACKET_FILL)
+          fills_sent++;
+        void'(inbound_queue.pop_front());
+        inbound_beat = 0;
+        inbound_sent++;
+      end
+    endfunction
+
+    static function void release_fills();
+      for (int i = 0; i < pending_fills.size(); i++) begin
+        if (longint'(pending_fills[i].due) <= fclk_cycle) begin
+          queue_inbound(pending_fills[i].header, pending_fills[i].data, 2);
+          pending_fills.delete(i);
+          return;
+        end
+      end
+    endfunction
+
+    static function bit inbound_beat_ready(output logic [63:0] beat);
+      beat = '0;
+      if (inbound_queue.size() == 0 || (inbound_beat == 1 && inbound_hold_data))
+        return 1'b0;
+      beat = (inbound_beat == 0) ? inbound_queue[0].header : inbound_queue[0].data;
+      return 1'b1;
+    endfunction
+
+    static function bit fabric_idle();
+      return pending_fills.size() == 0 && inbound_queue.size() == 0 && !outbound_expect_data;
+    endfunction
+
+    // ========================================================================
+    // Checks
+    // ========================================================================
+
+    static function bit channel_quiet();
+      for (int s = 0; s < SLICES; s++)
+        if (expect_queue[s].size() != 0 || tag_returns[s].size() != 0)
+          return 1'b0;
+      return mclk_cycle - last_channel_activity > 200;
+    endfunction
+
+    static function void report_fabric();
+      note($sformatf("fabric: %0d fills waiting, %0d inbound packets queued (beat %0d)",
+                     pending_fills.size(), inbound_queue.size(), inbound_beat));
+      note($sformatf("fabric: %0d fill requests, %0d fills sent, %0d evictions", fill_requests,
+                     fills_sent, evictions));
+      foreach (pending_fills[i])
+        note($sformatf("fabric: fill %h due fclk %0d", pending_fills[i].header, pending_fills[i].due));
+    endfunction
+
+    static function void report_unwritten();
+      for (int s = 0; s < SLICES; s++)
+        if (expect_queue[s].size() != 0)
+          fail($sformatf("slice %0d: %0d accepted blocks never written, first %h", s,
+                         expect_queue[s].size(), expect_queue[s][0].addr));
+    endfunction
+
+    static function void check_metadata_exact(string step);
+      logic [63:0] actual;
+      int block;
+      int mark;
+      mark = error_count;
+      foreach (expect_meta[key]) begin
+        actual = fabric_memory.exists(key) ? fabric_memory[key] : 64'd0;
+        block = first_difference(512'(actual), 512'(expect_meta[key]), 2, 0);
+        while (block >= 0) begin
+          fail($sformatf("%s: metadata of slice %0d block %h is %0d, expected %0d", step, key >> 21,
+                         {key[20:0], 5'(block)}, actual[2*block +: 2], expect_meta[key][2*block +: 2]));
+          block = first_difference(512'(actual), 512'(expect_meta[key]), 2, block + 1);
+        end
+      end
+      foreach (fabric_memory[key])
+        if (!expect_meta.exists(key) && fabric_memory[key] != 64'd0)
+          fail($sformatf("%s: metadata key %h never written holds %h", step, key, fabric_memory[key]));
+      if (error_count == mark)
+        note($sformatf("%s: metadata of %0d lines matches", step, expect_meta.size()));
+    endfunction
+
+    // after a flush that ran under traffic a block holds its last mode from
+    // before the flush, or any mode written since
+    static function void check_metadata_allowed(string step);
+      logic [63:0] actual;
+      logic [3:0] allowed;
+      longint slot;
+      int mark;
+      mark = error_count;
+      foreach (expect_meta[key]) begin
+        actual = fabric_memory.exists(key) ? fabric_memory[key] : 64'd0;
+        for (int j = 0; j < 32; j++) begin
+          slot = key * 32 + j;
+          allowed = 4'd0;
+          allowed[meta_floor.exists(key) ? meta_floor[key][2*j +: 2] : 2'd0] = 1'b1;
+          if (meta_after.exists(slot))
+            allowed = allowed | meta_after[slot];
+          if (!allowed[actual[2*j +: 2]])
+            fail($sformatf("%s: metadata of slice %0d block %h is %0d, allowed set %b", step,
+                           key >> 21, {key[20:0], 5'(j)}, actual[2*j +: 2], allowed));
+        end
+      end
+      if (error_count == mark)
+        note($sformatf("%s: metadata of %0d lines within the allowed modes", step, expect_meta.size()));
+    endfunction
+
+    static function void open_flush_window();
+      meta_floor = expect_meta;
+      meta_after.delete();
+      flush_window_open = 1'b1;
+    endfunction
+
+    // after mrst_n the fabric's copy is all that survives of blocks not
+    // written since
+    static function void take_metadata_from_fabric();
+      logic [63:0] held;
+      logic [63:0] line_modes;
+      foreach (expect_meta[key]) begin
+        held = fabric_memory.exists(key) ? fabric_memory[key] : 64'd0;
+        line_modes = expect_meta[key];
+        for (int j = 0; j < 32; j++)
+          if (!written_since_reset.exists(key * 32 + j))
+            line_modes[2*j +: 2] = held[2*j +: 2];
+        expect_meta[key] = line_modes;
+      end
+    endfunction
+
+    static function void check_tags(string step);
+      logic [511:0] actual;
+      int mark;
+      int shown;
+      int granule;
+      mark = error_count;
+      foreach (expect_tags[key]) begin
+        actual = channel_read(int'(key >> 26), 26'(key));
+        shown = 0;
+        granule = first_difference(actual, expect_tags[key], 4, 0);
+        while (granule >= 0 && shown < 4) begin
+          fail($sformatf("%s: slice %0d tag line %h block %0d granule %0d holds %h, expected %h",
+                         step, key >> 26, 26'(key), granule / 4, granule % 4,
+                         field(actual, 4, granule), field(expect_tags[key], 4, granule)));
+          shown++;
+          granule = first_difference(actual, expect_tags[key], 4, granule + 1);
+        end
+      end
+      if (error_count == mark)
+        note($sformatf("%s: tags of %0d lines match", step, expect_tags.size()));
+    endfunction
+
+    static function void check_data(string step);
+      logic [511:0] actual;
+      int mark;
+      mark = error_count;
+      foreach (expect_memory[key]) begin
+        actual = channel_read(int'(key >> 26), 26'(key));
+        if (actual != expect_memory[key])
+          fail($sformatf("%s: slice %0d block %h differs in channel memory", step, key >> 26, 26'(key)));
+      end
+      if (error_count == mark)
+        note($sformatf("%s: data of %0d blocks matches", step, expect_memory.size()));
+    endfunction
+
+    static function void check_partial_flags();
+      if (partial_flags != partial_flags_expected)
+        fail($sformatf("%0d partial writes to packed blocks, expected %0d", partial_flags,
+                       partial_flags_expected));
+    endfunction
+
+    static function void report();
+      for (int s = 0; s < SLICES; s++)
+        note($sformatf("slice %0d: %0d blocks accepted, %0d written, %0d tag-line reads, %0d write-backs",
+                       s, accepted_count[s], blocks_written[s], tag_reads[s], writebacks[s]));
+      note($sformatf("fabric: %0d fill requests, %0d fills, %0d evictions, %0d flushes done",
+                     fill_requests, fills_sent, evictions, flush_done_count));
+    endfunction
+
+    // ========================================================================
+    // Traffic
+    // ========================================================================
+
+    static function logic [25:0] random_address();
+      logic [25:0] page;
+      case (rand_range(0, 2))
+        0: page = PAGE0;
+        1: page = PAGE1;
+        default: page = PAGE2;
+      endcase
+      return page + 26'(rand_range(0, 1023));
+    endfunction
+
+    // mix: 0 balanced, 1 compressible, 2 mostly raw
+    static function void queue_random_traffic(int slice, int count, int mix, int gap_percent);
+      logic [25:0] addr;
+      logic [511:0] data;
+      logic [63:0] mask;
+      int run;
+      int kind;
+      int roll;
+      bit allowed;
+      while (count > 0) begin
+        addr = random_address();
+        run = chance(50) ? rand_range(1, 40) : rand_range(1, 3);
+        kind = rand_range(0, 8);
+        for (int i = 0; i < run && count > 0; i++) begin
+          roll = rand_range(0, 99);
+          allowed = partial_allowed(slice, addr);
+          mask = FULL_MASK;
+          if (mix == 1) begin
+            data = make_data(chance(80) ? kind % 7 : rand_range(0, 6));
+          end else if (mix == 2 && roll < 70) begin
+            data = rand512();
+            if (roll < 30 && allowed)
+              mask = make_partial_mask();
+          end else if (roll < 15 && allowed) begin
+            data = make_data(rand_range(0, 7));
+            mask = make_partial_mask();
+          end else begin
+            data = make_data(chance(70) ? kind : rand_range(0, 8));
+          end
+          queue_block(slice, addr, data, mask, 16'(rand64()),
+                      chance(gap_percent) ? rand_range(1, 6) : 0);
+          addr = addr + 26'd1;
+          count--;
+        end
+      end
+    endfunction
+
+    static function void queue_sequential(int slice, logic [25:0] start, int count, bit compressible);
+      for (int i = 0; i < count; i++)
+        queue_kind(slice, start + 26'(i), compressible ? rand_range(0, 6) : 7);
+    endfunction
+
+    // the same on every slice
+    static function void queue_traffic_everywhere(int count, int mix, int gap_percent);
+      for (int s = 0; s < SLICES; s++)
+        queue_random_traffic(s, count, (mix < 0) ? s % 3 : mix, gap_percent);
+    endfunction
+
+  endclass
+
+endpackage
