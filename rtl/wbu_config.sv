@@ -1,0 +1,184 @@
+// ============================================================================
+// wbu_config.sv
+// Configuration registers and flush controller
+// ============================================================================
+
+module wbu_config
+  import wbu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // configuration writes from the fabric link
+  input  logic                  cfg_write_valid,
+  input  logic [3:0]            cfg_write_register,
+  input  logic [63:0]           cfg_write_data,
+
+  // slice configuration, registered here
+  output logic [SLICES-1:0]     cfg_enable,
+  output logic [ADDR_WIDTH-1:0] cfg_tag_base,
+  output logic                  cfg_flush,
+  input  logic [SLICES-1:0]     md_flushed,
+
+  // mode queues and banks
+  output logic [SLICES-1:0]     drain_request,
+  input  logic [SLICES-1:0]     drain_done,
+  input  logic [BANKS-1:0]      bank_ready,
+  input  logic [BANKS-1:0]      bank_msg_valid,
+  input  logic [BANKS-1:0]      bank_msg_accept,
+  output logic                  flush_mark,
+  output logic                  walk_start,
+  input  logic [BANKS-1:0]      bank_fwait_busy,
+  input  logic [BANKS-1:0]      bank_walk_done,
+
+  // flush done packet
+  output logic                  done_request,
+  input  logic                  done_ack,
+  input  logic                  done_retired
+);
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  logic [SLICES-1:0] enables;
+  logic              flush_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_tag_base <= '0;
+      enables      <= '1;
+    end else if (cfg_write_valid) begin
+      if (cfg_write_register == REG_TAG_BASE) begin
+        cfg_tag_base <= cfg_write_data[ADDR_WIDTH-1:0];
+      end
+      if (cfg_write_register == REG_ENABLES) begin
+        enables <= cfg_write_data[SLICES-1:0];
+      end
+    end
+  end
+
+  assign flush_write = cfg_write_valid && cfg_write_register == REG_FLUSH;
+
+  // Slices stay disabled until every bank has walked its tags after reset,
+  // which keeps l2_ready low through the walk.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_enable <= '0;
+    end else begin
+      cfg_enable <= enables & {SLICES{&bank_ready}};
+    end
+  end
+
+  // ==========================================================================
+  // Flush controller
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    FLUSH_IDLE,
+    FLUSH_DRAIN,
+    FLUSH_PASS,
+    FLUSH_SETTLE,
+    FLUSH_WALK,
+    FLUSH_SEND,
+    FLUSH_RETIRE
+  } flush_state_t;
+
+  flush_state_t      flush_state;
+  logic [SLICES-1:0] md_flushed_in;
+  logic [SLICES-1:0] flushed_seen;
+  logic [BANKS-1:0]  bank_passed;
+  logic [SLICES-1:0] slice_drained;
+
+  // the slices' answers, registered at this end of the link
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      md_flushed_in <= '0;
+    end else begin
+      md_flushed_in <= md_flushed;
+    end
+  end
+
+  // The answer and the slice's last message arrive together, so the queue
+  // marks what it holds right then.
+  assign drain_request = md_flushed_in & {SLICES{flush_state == FLUSH_DRAIN}};
+  assign slice_drained = flushed_seen & drain_done;
+
+  assign done_request = flush_state == FLUSH_SEND;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_state  <= FLUSH_IDLE;
+      cfg_flush    <= 1'b0;
+      flush_mark   <= 1'b0;
+      walk_start   <= 1'b0;
+      flushed_seen <= '0;
+      bank_passed  <= '0;
+    end else begin
+      cfg_flush  <= 1'b0;
+      walk_start <= 1'b0;
+      case (flush_state)
+
+        // a flush write while one runs is ignored
+        FLUSH_IDLE: begin
+          if (flush_write) begin
+            flush_state  <= FLUSH_DRAIN;
+            cfg_flush    <= 1'b1;
+            flush_mark   <= 1'b1;
+            flushed_seen <= '0;
+          end
+        end
+
+        // open mode lines sent and every message queued before them taken
+        FLUSH_DRAIN: begin
+          flushed_seen <= flushed_seen | md_flushed_in;
+          bank_passed  <= '0;
+          if (&slice_drained) begin
+            flush_state <= FLUSH_PASS;
+          end
+        end
+
+        // those messages leave the crossbar registers and resolve, with
+        // every miss buffer they touch marked for the wait
+        FLUSH_PASS: begin
+          bank_passed <= bank_passed | ~bank_msg_valid | bank_msg_accept;
+          if (&bank_passed) begin
+            flush_state <= FLUSH_SETTLE;
+            flush_mark  <= 1'b0;
+          end
+        end
+
+        // marked miss buffers retired
+        FLUSH_SETTLE: begin
+          if (bank_fwait_busy == '0) begin
+            flush_state <= FLUSH_WALK;
+            walk_start  <= 1'b1;
+          end
+        end
+
+        FLUSH_WALK: begin
+          if (!walk_start && &bank_walk_done) begin
+            flush_state <= FLUSH_SEND;
+          end
+        end
+
+        FLUSH_SEND: begin
+          if (done_ack) begin
+            flush_state <= FLUSH_RETIRE;
+          end
+        end
+
+        FLUSH_RETIRE: begin
+          if (done_retired) begin
+            flush_state <= FLUSH_IDLE;
+          end
+        end
+
+        default: begin
+          flush_state <= FLUSH_IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

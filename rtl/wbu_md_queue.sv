@@ -1,0 +1,148 @@
+// ============================================================================
+// wbu_md_queue.sv
+// Mode message queue of one slice
+// ============================================================================
+
+module wbu_md_queue
+  import wbu_pkg::*;
+#(
+  parameter int SLICE = 0
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // mode link from the slice
+  input  logic                md_valid,
+  input  logic [MD_WIDTH-1:0] md_data,
+  output logic                md_credit,
+
+  // head towards the crossbar
+  output logic                head_valid,
+  output logic [1:0]          head_bank,
+  output logic [MD_WIDTH-1:0] head_data,
+  input  logic                pop,
+
+  // flush drain: messages queued up to a request
+  input  logic                drain_request,
+  output logic                drain_done
+);
+
+  localparam int DEPTH = MD_CREDITS;
+
+  // ==========================================================================
+  // Storage
+  // ==========================================================================
+
+  logic [MD_WIDTH-1:0] entry [DEPTH];
+  logic [1:0]          write_pointer;
+  logic [1:0]          read_pointer;
+  logic [1:0]          read_pointer_next;
+  logic [2:0]          count;
+  logic [2:0]          count_next;
+  logic                full;
+
+  assign full = count == 3'(DEPTH);
+
+  // The free slot under the write pointer samples the link every cycle, so
+  // only the pointer and count depend on md_valid.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (!full && write_pointer == 2'(i)) begin
+        entry[i] <= md_data;
+      end
+    end
+  end
+
+  // Pointers and count. The pop comes late from the banks through the
+  // crossbar, so it selects between values formed ahead of it.
+  logic [2:0] count_kept;
+  logic [2:0] count_popped;
+
+  assign count_kept   = count + 3'(md_valid);
+  assign count_popped = count_kept - 3'd1;
+  assign count_next   = pop ? count_popped : count_kept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (md_valid) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      read_pointer <= read_pointer_next;
+      count        <= count_next;
+    end
+  end
+
+  // ==========================================================================
+  // Head and credit return
+  // ==========================================================================
+
+  // The head's bank comes from a register of its own, so that the crossbar
+  // arbitrates without waiting for the 117-bit head multiplexer. Both
+  // candidates for the next head are formed before the pop is known.
+  logic [1:0] head_line_low;
+  logic [1:0] next_slot;
+  logic [1:0] low_kept;
+  logic [1:0] low_popped;
+
+  assign next_slot         = read_pointer + 2'd1;
+  assign read_pointer_next = pop ? next_slot : read_pointer;
+  assign low_kept          = !full && write_pointer == read_pointer ? md_data[1:0] : entry[read_pointer][1:0];
+  assign low_popped        = !full && write_pointer == next_slot ? md_data[1:0] : entry[next_slot][1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_line_low <= '0;
+    end else begin
+      head_line_low <= pop ? low_popped : low_kept;
+    end
+  end
+
+  assign head_valid = count != 3'd0;
+  assign head_data  = entry[read_pointer];
+  assign head_bank  = head_line_low ^ 2'(SLICE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      md_credit <= 1'b0;
+    end else begin
+      md_credit <= pop;
+    end
+  end
+
+  // ==========================================================================
+  // Flush drain
+  // ==========================================================================
+
+  // Messages leave in order, so counting down the ones queued at the request
+  // tells when the last of them has been taken.
+  logic [2:0] drain_count;
+  logic [2:0] drain_kept;
+  logic [2:0] drain_popped;
+
+  assign drain_kept   = drain_request ? count_kept : drain_count;
+  assign drain_popped = drain_request ? count_popped : drain_count - 3'(drain_count != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_count <= '0;
+    end else begin
+      drain_count <= pop ? drain_popped : drain_kept;
+    end
+  end
+
+  assign drain_done = drain_count == 3'd0;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // a message with no credit, or a pop from an empty queue
+  overflow_check: assert property (@(posedge clk) disable iff (!rst_n) !(md_valid && full));
+
+  underflow_check: assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+
+endmodule
