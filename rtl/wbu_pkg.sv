@@ -6,7 +6,7 @@
 package wbu_pkg;
 
   // sizing
-  parameter int TAG_ENTRIES  = 16;
+  parameter int TAG_ENTRIES  = 12;
   parameter int SLICES       = 4;
   parameter int BANKS        = 4;
 
