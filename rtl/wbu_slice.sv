@@ -55,14 +55,22 @@ module wbu_slice
   // Logic reset
   // ==========================================================================
 
-  // The logic resets from a registered copy of mrst_n, so that the port
-  // itself drives little more than the gates that force the port handshakes
-  // low. Its assertion and release reach the logic one cycle late, while the
-  // handshakes stay low.
+  // The top's reset is synchronized again here, on the ungated clock, so
+  // that it reaches only this synchronizer and may take up to a period to
+  // cross the top. Its output asserts at once and forces the handshakes
+  // low; the logic resets from a registered copy of it, one cycle late,
+  // while the handshakes stay low.
+  logic slice_rst_n;
   logic rst_n;
 
+  wbu_reset_sync u_reset_sync (
+    .clk       (mclk),
+    .rst_n_in  (mrst_n),
+    .rst_n_out (slice_rst_n)
+  );
+
   always_ff @(posedge mclk) begin
-    rst_n <= mrst_n;
+    rst_n <= slice_rst_n;
   end
 
   // ==========================================================================
@@ -70,7 +78,8 @@ module wbu_slice
   // ==========================================================================
 
   // These registers run on mclk itself, so that a disabled slice still sees
-  // cfg_enable rise and still answers cfg_flush.
+  // cfg_enable rise and still answers cfg_flush. The slice leaves reset
+  // disabled, because the top holds cfg_enable low through its tag walk.
   logic                  enable_q;
   logic [ADDR_WIDTH-1:0] tag_base_q;
   logic                  flush_q;
@@ -81,8 +90,8 @@ module wbu_slice
   logic                  flush_done;
 
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
-      enable_q  <= 1'b1;
+    if (!slice_rst_n) begin
+      enable_q  <= 1'b0;
       flush_q   <= 1'b0;
       drained_q <= 1'b0;
       flushed_q <= 1'b0;
@@ -98,7 +107,7 @@ module wbu_slice
     tag_base_q <= cfg_tag_base;
   end
 
-  assign gate_enable = enable_q | ~drained_q | ~mrst_n | ~rst_n;
+  assign gate_enable = enable_q | ~drained_q | ~slice_rst_n | ~rst_n;
   assign md_flushed  = flushed_q;
   assign scan_out    = '0;
 
@@ -141,7 +150,7 @@ module wbu_slice
   wbu_ingress u_ingress (
     .clk                    (clk),
     .rst_n                  (rst_n),
-    .port_enable            (mrst_n),
+    .port_enable            (slice_rst_n),
     .l2_valid               (l2_valid),
     .l2_ready               (l2_ready),
     .l2_data                (l2_data),
@@ -291,7 +300,7 @@ module wbu_slice
   wbu_tag_engine u_tag_engine (
     .clk                    (clk),
     .rst_n                  (rst_n),
-    .port_enable            (mrst_n),
+    .port_enable            (slice_rst_n),
     .update_valid           (update_valid),
     .update_line            (s2_line),
     .update_block           (s2_addr[4:0]),
@@ -326,7 +335,7 @@ module wbu_slice
   wbu_mode_coalescer u_mode_coalescer (
     .clk         (clk),
     .rst_n       (rst_n),
-    .port_enable (mrst_n),
+    .port_enable (slice_rst_n),
     .accept      (accept),
     .accept_line (l2_addr[ADDR_WIDTH-1:5]),
     .enable      (enable_q),
@@ -351,7 +360,7 @@ module wbu_slice
   wbu_write_queue u_write_queue (
     .clk                (clk),
     .rst_n              (rst_n),
-    .port_enable        (mrst_n),
+    .port_enable        (slice_rst_n),
     .block_valid        (s5_valid),
     .block_data         (s5_data),
     .block_mask         (s5_mask),
