@@ -1,0 +1,119 @@
+# ============================================================================
+# swamphen_wbu.toml
+# Sign-off configuration of the writeback unit top
+# ============================================================================
+
+include = "signoff/swamphen_wbu.limits.toml"
+design  = "designs/swamphen_wbu.json"
+patience = 4
+
+[files]
+synth = "build/synth/swamphen_wbu/synth.v"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/swamphen_wbu.func.sdc"]
+vars = { PERIOD = "952" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/swamphen_wbu.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports: shift mode keeps the functional shares of its own period
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name       = ["l2_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name       = ["ch_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["fab_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# scan ports, timed on the clock of their chain
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# ----------------------------------------------------------------------------
+# Macros, with own models, and the hardened slice
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "wbu_slice"
+lef  = "build/wbu_slice/wbu_slice.lef"
+gds  = "build/wbu_slice/wbu_slice.gds"
+lib  = { slow = "build/wbu_slice/wbu_slice.slow.lib", typical = "build/wbu_slice/wbu_slice.typical.lib", fast = "build/wbu_slice/wbu_slice.fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings between mclk and fclk
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["mrst_n", "frst_n"]
+reason = "asynchronous reset of each clock domain, asserted at once and released by a two-flop synchronizer on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fabric_port.u_out_fifo.write_gray*", "u_fabric_port.u_out_fifo.free_gray*",
+          "u_fabric_port.u_in_fifo.write_gray*", "u_fabric_port.u_in_fifo.free_gray*"]
+reason = "Gray-coded pointers of the packet FIFOs, of which one bit changes at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fabric_port.clear_ack", "u_fabric_port.fclk_request",
+          "u_fabric_port.clear_request", "u_fabric_port.link_open"]
+reason = "levels of the FIFO clearing handshake, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fabric_port.u_out_fifo.storage*", "u_fabric_port.u_in_fifo.storage*"]
+reason = "FIFO words, loaded on the other clock only under the synchronized write pointer"
+
+# ----------------------------------------------------------------------------
+# Logic that the RTL lacks
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and chained after global placement"
