@@ -1,0 +1,167 @@
+# ============================================================================
+# clock_tree.tcl
+# Clock tree with the SRAMs on the register tree
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage 7_detail_place
+set ::env(SCAN_EN_FREE) 1
+read_constraints
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_routing_layer
+
+# The platform prices clock wires at about three times the resistance of the
+# M5 that the tree is routed on, which made the tree deeper than it needs.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# Left on the net, the SRAMs get a macro tree of their own, balanced apart
+# from the registers and clocked well ahead of them, which costs hold
+# buffers at every SRAM output. They rejoin the register tree below.
+# Each macro keeps the driver of its clock net, by name, since the tree
+# rebuilds the nets below it.
+set sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] == 1} {
+      set root [list [get_full_name [get_cells -of_objects $driver]] [get_property $driver lib_pin_name]]
+    } else {
+      set root [list "" [get_full_name [get_ports -of_objects $net]]]
+    }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    dict set sram_clocks [$inst getName] root $root
+    dict lappend sram_clocks [$inst getName] pins $iterm
+    $iterm disconnect
+  }
+}
+puts "clock tree: [dict size $sram_clocks] SRAMs taken off the tree"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+# Options of the router's own for the tree (a bound on skew) come from the
+# tool settings.
+set tool_options [expr {[info exists ::env(PNR_CTS_ARGS)] ? $::env(PNR_CTS_ARGS) : {}}]
+clock_tree_synthesis \
+  -buf_list        $clock_buffers \
+  -root_buf        $clock_root_buffer \
+  -apply_ndr       root_only \
+  {*}$tool_options
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ----------------------------------------------------------------------------
+
+# Each SRAM gets a leaf buffer of its own beside its clock pins, fed from
+# the same net as the leaf buffer nearest to them, and sized for the SRAM's
+# clock load, which is about that of 25 registers. Leaves are
+# sought below the SRAM's own clock net through buffers alone, so that it
+# keeps its gating and polarity, and only those that drive registers count:
+# nets that feed clock gates lie higher up the tree.
+proc leaf_buffers {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    set registers 0
+    foreach iterm [$current getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[regexp {^BUF} $master]} {
+        lappend queue [[[$iterm getInst] getFirstOutput] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        incr registers
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {$registers > 0 && [$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves [$iterm getInst]
+      }
+    }
+  }
+  return $leaves
+}
+
+set block [ord::get_db_block]
+dict for {name sram} $sram_clocks {
+  lassign [dict get $sram root] driver pin
+  if {$driver eq ""} {
+    set root [[$block findBTerm $pin] getNet]
+  } else {
+    set root [[[$block findInst $driver] findITerm $pin] getNet]
+  }
+
+  set pins [dict get $sram pins]
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $pins]}]
+    set y [expr {$y + $pin_y / [llength $pins]}]
+  }
+  set nearest ""
+  set best 0
+  foreach leaf [leaf_buffers $root] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf of the register tree below [$root getName] for $name"
+  }
+
+  # The buffer stands just off the pin edge, on the logic side; the
+  # legalizer moves it past the halo and the hold strip.
+  set copy [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "${name}_clock_leaf"]
+  set net [odb::dbNet_create $block "${name}_clock"]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$nearest findITerm A] getNet]
+  [$copy getFirstOutput] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  set macro [[$block findInst $name] getBBox]
+  set side [expr {[[$block findInst $name] getOrient] eq "MY" ? 1 : -1}]
+  set edge [expr {$side > 0 ? [$macro xMax] : [$macro xMin]}]
+  $copy setLocation [expr {round($edge + $side * [dbu 2.0])}] [expr {round($y)}]
+  $copy setPlacementStatus PLACED
+  puts [format "clock tree: %s clocked beside %s, which stands %.1f um from its clock pins" \
+    $name [$nearest getName] [microns $best]]
+}
+
+# ----------------------------------------------------------------------------
+# Legal placement and port budgets against the built tree
+# ----------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+set file $reports/8_clock_tree.clock.rpt
+report_clock_latency -digits 1 > $file
+report_clock_skew -digits 1 >> $file
+report_clock_skew -hold -digits 1 >> $file
+report_check_types -max_slew -max_capacitance -max_fanout -digits 1 >> $file
+report_stage_timing 8_clock_tree
+
+save_stage 8_clock_tree

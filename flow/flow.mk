@@ -1,0 +1,290 @@
+# ============================================================================
+# flow.mk
+# Physical stages of wbu_slice and swamphen_wbu
+# ============================================================================
+
+# The router's command comes from tools/tools.mk as $(PNR_RUN), and options
+# of its own for the clock tree as $(PNR_CTS_ARGS). Until the tool settings
+# give the latter, the bound on skew is set here.
+PNR_CTS_ARGS   ?= -max_skew 30
+
+BUILD          ?= build
+PLATFORM_DIR   ?= /opt/orfs/flow/platforms/asap7
+FLOW_PERIOD    ?= $(or $(REPAIR_PERIOD),909)
+OPENROAD       ?= openroad
+PYTHON         ?= python3
+
+LEVELS         := wbu_slice swamphen_wbu
+PERIODS        := 909 952
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+wbu_slice_FLOW         := flow/slice
+wbu_slice_NETLIST      ?= $(BUILD)/synth/wbu_slice/synth.v
+wbu_slice_SDC          ?= constraints/wbu_slice.func.sdc
+wbu_slice_BLOCK_LEF    :=
+wbu_slice_BLOCK_LIB    :=
+wbu_slice_BLOCK_DEF    :=
+
+swamphen_wbu_FLOW      := flow/top
+swamphen_wbu_NETLIST   ?= $(BUILD)/synth/swamphen_wbu/synth.v
+swamphen_wbu_SDC       ?= constraints/swamphen_wbu.func.sdc
+swamphen_wbu_BLOCK_LEF := $(BUILD)/wbu_slice/wbu_slice.lef
+swamphen_wbu_BLOCK_LIB := $(BUILD)/wbu_slice/wbu_slice.lib
+swamphen_wbu_BLOCK_DEF := $(BUILD)/wbu_slice/3_pins.def
+
+# ----------------------------------------------------------------------------
+# Stages: script, previous stage and further inputs
+# ----------------------------------------------------------------------------
+
+script_1_floorplan     = $($(1)_FLOW)/floorplan.tcl
+script_2_grid          = $($(1)_FLOW)/grid.tcl
+script_3_pins          = $($(1)_FLOW)/pins.tcl
+script_4_scan_swap     = flow/scan_swap.tcl
+script_5_global_place  = flow/global_place.tcl
+script_6_scan_stitch   = flow/scan_stitch.tcl
+script_7_detail_place  = flow/detail_place.tcl
+
+script_8_clock_tree    = flow/clock_tree.tcl
+script_9_repair_timing = flow/repair_timing.tcl
+script_10_global_route = flow/global_route.tcl
+script_11_detail_route = flow/detail_route.tcl
+script_12_antenna      = flow/antenna.tcl
+script_13_fill         = flow/fill.tcl
+script_final           = flow/final.tcl
+
+before_2_grid          := 1_floorplan
+before_3_pins          := 2_grid
+before_4_scan_swap     := 3_pins
+before_5_global_place  := 4_scan_swap
+before_6_scan_stitch   := 5_global_place
+before_7_detail_place  := 6_scan_stitch
+before_8_clock_tree    := 7_detail_place
+before_9_repair_timing := 8_clock_tree
+before_10_global_route := 9_repair_timing
+before_11_detail_route := 10_global_route
+before_12_antenna      := 11_detail_route
+before_13_fill         := 12_antenna
+before_final           := 13_fill
+
+inputs_1_floorplan     = $($(1)_NETLIST) $($(1)_BLOCK_LEF)
+inputs_3_pins          = flow/pins.py $($(1)_BLOCK_DEF)
+inputs_4_scan_swap     = flow/scan.tcl
+inputs_5_global_place  = $($(1)_SDC) $($(1)_BLOCK_LIB)
+inputs_6_scan_stitch   = flow/scan.tcl
+inputs_7_detail_place  = $($(1)_SDC) $($(1)_BLOCK_LIB)
+inputs_8_clock_tree    = $($(1)_SDC) $($(1)_BLOCK_LIB)
+inputs_9_repair_timing = $($(1)_SDC) $($(1)_BLOCK_LIB)
+inputs_10_global_route = $($(1)_SDC) $($(1)_BLOCK_LIB)
+inputs_11_detail_route = $($(1)_SDC) $($(1)_BLOCK_LIB) $(BUILD)/$(1)/10_global_route.guide
+inputs_12_antenna      = $($(1)_SDC) $($(1)_BLOCK_LIB)
+inputs_final           = $($(1)_SDC) $($(1)_BLOCK_LIB)
+
+# Files that a stage writes beside its database and DEF
+outputs_10_global_route = 10_global_route.guide
+outputs_final          = final.v final.spef
+
+# Tool options that a stage's result depends on
+options_8_clock_tree   = $(PNR_CTS_ARGS)
+
+# The pin plan is drawn from the floorplan's DEF (and the slice's pins for
+# the top) before the stage that places the pins.
+prepare_3_pins = $(PYTHON) flow/pins.py \
+	$(if $($(1)_BLOCK_DEF),top --block-def $($(1)_BLOCK_DEF),slice) \
+	--def $(BUILD)/$(1)/2_grid.def --settings $($(1)_FLOW)/settings.tcl --out $(BUILD)/$(1)/pin_plan.tcl
+
+# ----------------------------------------------------------------------------
+# Content digests
+# ----------------------------------------------------------------------------
+
+# A stage is redone when the digest of its inputs changes: the digest file
+# is rewritten only then, so make's dates follow content, not touches. The
+# router's version counts as an input too.
+pnr_version := $(shell $(PNR_VERSION) 2>/dev/null | head -1)
+
+define digest
+	@mkdir -p $(dir $(1))
+	@{ echo 'period=$(FLOW_PERIOD) platform=$(PLATFORM_DIR) router=$(pnr_version) $(3)'; \
+	  sha256sum $(2) | sed 's/ .*//'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(1:.inputs=) changed"; fi
+endef
+
+stage_env = \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	DESIGN_NAME=$(1) \
+	FLOW_DIR=flow \
+	LEVEL_SETTINGS=$($(1)_FLOW)/settings.tcl \
+	RESULTS_DIR=$(BUILD)/$(1) \
+	REPORTS_DIR=$(BUILD)/$(1)/reports \
+	NETLIST=$($(1)_NETLIST) \
+	SDC_FILE=$($(1)_SDC) \
+	FLOW_PERIOD=$(FLOW_PERIOD) \
+	BLOCK_LEF=$($(1)_BLOCK_LEF) \
+	BLOCK_LIB=$($(1)_BLOCK_LIB) \
+	PNR_CTS_ARGS='$(PNR_CTS_ARGS)'
+
+# $(1) level, $(2) script, $(3) log name, $(4) further environment
+run_pnr = \
+	mkdir -p $(BUILD)/$(1)/logs && \
+	$(stage_env) $(4) $(PNR_RUN) $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 || \
+	{ tail -20 $(BUILD)/$(1)/logs/$(3).log; echo "$(1) $(3) failed, log in $(BUILD)/$(1)/logs/$(3).log"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Stage rules
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) stage
+define stage_rules
+$(BUILD)/$(1)/$(2).inputs: FORCE $(if $(before_$(2)),$(BUILD)/$(1)/$(before_$(2)).def) \
+  $(call script_$(2),$(1)) flow/common.tcl $($(1)_FLOW)/settings.tcl $(call inputs_$(2),$(1))
+	$$(call digest,$$@,$$(filter-out FORCE,$$^),$(options_$(2)))
+
+$(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def $(addprefix $(BUILD)/$(1)/,$(outputs_$(2))) &: \
+  $(BUILD)/$(1)/$(2).inputs
+	@echo "$(1) $(2)"
+	$(if $(prepare_$(2)),@$(call prepare_$(2),$(1)))
+	@$$(call run_pnr,$(1),$(call script_$(2),$(1)),$(2))
+endef
+
+PLACE_STAGES := 1_floorplan 2_grid 3_pins 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
+ROUTE_STAGES := 8_clock_tree 9_repair_timing 10_global_route 11_detail_route 12_antenna 13_fill final
+
+$(foreach level,$(LEVELS),$(foreach stage,$(PLACE_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rules,wbu_slice,$(stage))))
+
+# ----------------------------------------------------------------------------
+# GDS of the routed slice
+# ----------------------------------------------------------------------------
+
+KIT_LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(foreach macro,fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The kit ships no layout of its SRAMs, so they stay empty cells that the
+# decks take as black boxes.
+GDS_EMPTY_CELLS := fake.*
+
+$(BUILD)/wbu_slice/final.gds.inputs: FORCE $(BUILD)/wbu_slice/final.def flow/merge_gds.py
+	$(call digest,$@,$(filter-out FORCE,$^) $(KIT_LEF_FILES) $(KIT_GDS_FILES),$(GDS_EMPTY_CELLS))
+
+$(BUILD)/wbu_slice/final.gds: $(BUILD)/wbu_slice/final.gds.inputs
+	@echo "wbu_slice gds"
+	@klayout -zz -r flow/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=wbu_slice \
+	  -rd def=$(BUILD)/wbu_slice/final.def -rd lefs="$(KIT_LEF_FILES)" -rd cells="$(KIT_GDS_FILES)" \
+	  -rd empty='$(GDS_EMPTY_CELLS)' -rd out=$@ > $(BUILD)/wbu_slice/logs/gds.log 2>&1 || \
+	  { rm -f $@; tail -20 $(BUILD)/wbu_slice/logs/gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Slice views for the top
+# ----------------------------------------------------------------------------
+
+# The placed slice's abstract and slow view let the top start before the
+# slice is routed; the routed slice gives the hand-off views, one corner a
+# session.
+$(BUILD)/wbu_slice/views.inputs: FORCE $(BUILD)/wbu_slice/7_detail_place.def flow/views.tcl flow/common.tcl \
+  flow/slice/settings.tcl $(wbu_slice_SDC)
+	$(call digest,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/wbu_slice/wbu_slice.lef $(BUILD)/wbu_slice/wbu_slice.lib &: $(BUILD)/wbu_slice/views.inputs
+	@echo "wbu_slice views"
+	@$(call run_pnr,wbu_slice,flow/views.tcl,views,VIEW_STAGE=7_detail_place VIEW_CORNER=SS \
+	  VIEW_LIB=$(BUILD)/wbu_slice/wbu_slice.lib VIEW_LEF=$(BUILD)/wbu_slice/wbu_slice.lef)
+
+VIEW_CORNERS := slow:SS typical:TT fast:FF
+
+$(BUILD)/wbu_slice/routed_views.inputs: FORCE $(BUILD)/wbu_slice/final.def $(BUILD)/wbu_slice/final.spef \
+  flow/views.tcl flow/common.tcl flow/slice/settings.tcl $(wbu_slice_SDC)
+	$(call digest,$@,$(filter-out FORCE,$^))
+
+# $(1) role, $(2) corner
+define view_rules
+$(BUILD)/wbu_slice/wbu_slice.$(1).lib $(if $(filter slow,$(1)),$(BUILD)/wbu_slice/wbu_slice.routed.lef) &: \
+  $(BUILD)/wbu_slice/routed_views.inputs
+	@echo "wbu_slice $(1) view"
+	@$$(call run_pnr,wbu_slice,flow/views.tcl,views_$(1),VIEW_STAGE=final VIEW_CORNER=$(2) \
+	  VIEW_LIB=$(BUILD)/wbu_slice/wbu_slice.$(1).lib \
+	  VIEW_LEF=$(if $(filter slow,$(1)),$(BUILD)/wbu_slice/wbu_slice.routed.lef))
+endef
+
+$(foreach view,$(VIEW_CORNERS),$(eval $(call view_rules,$(word 1,$(subst :, ,$(view))),$(word 2,$(subst :, ,$(view))))))
+
+SLICE_VIEWS := $(BUILD)/wbu_slice/wbu_slice.routed.lef \
+               $(foreach view,$(VIEW_CORNERS),$(BUILD)/wbu_slice/wbu_slice.$(word 1,$(subst :, ,$(view))).lib)
+SLICE_FINAL := $(addprefix $(BUILD)/wbu_slice/,final.odb final.def final.v final.spef final.gds) $(SLICE_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Placed timing at both periods, and a trial global route
+# ----------------------------------------------------------------------------
+
+define report_rules
+$(BUILD)/$(1)/reports/placed.$(2).timing.rpt $(BUILD)/$(1)/reports/placed.$(2).internal.rpt &: \
+  $(BUILD)/$(1)/7_detail_place.def flow/timing.tcl flow/common.tcl $($(1)_SDC) $($(1)_BLOCK_LIB)
+	@echo "$(1) placed timing at $(2) ps"
+	@$$(call run_pnr,$(1),flow/timing.tcl,timing_$(2),REPORT_PERIOD=$(2))
+endef
+
+define congestion_rules
+$(BUILD)/$(1)/logs/congestion.log: $(BUILD)/$(1)/7_detail_place.def flow/congestion.tcl $($(1)_FLOW)/settings.tcl
+	@echo "$(1) trial global route"
+	@$$(call run_pnr,$(1),flow/congestion.tcl,congestion)
+endef
+
+$(foreach level,$(LEVELS),$(foreach period,$(PERIODS),$(eval $(call report_rules,$(level),$(period)))))
+$(foreach level,$(LEVELS),$(eval $(call congestion_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) pictures
+define picture_rules
+$(2) &: $(BUILD)/$(1)/7_detail_place.def $($(1)_BLOCK_LEF) flow/pictures.tcl
+	@echo "$(1) pictures"
+	@mkdir -p $(BUILD)/$(1)/logs
+	@$(call stage_env,$(1)) PICTURE_DEF=$(BUILD)/$(1)/7_detail_place.def QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_splash -exit flow/pictures.tcl > $(BUILD)/$(1)/logs/pictures.log 2>&1
+endef
+
+$(eval $(call picture_rules,wbu_slice,$(BUILD)/wbu_slice/pictures/placed.png $(BUILD)/wbu_slice/pictures/congestion.png))
+$(eval $(call picture_rules,swamphen_wbu,$(BUILD)/swamphen_wbu/pictures/placed.png))
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+floorplan-check-%: $(BUILD)/%/7_detail_place.def
+	@$(call stage_env,$*) CHECK_DEF=$< $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl
+
+# The check must also be seen to fail: a slice floorplan with a macro turned
+# the wrong way, a macro without halo, a channel pin on the west edge and
+# no chains.
+floorplan-check-test:
+	@mkdir -p $(BUILD)
+	@if $(call stage_env,wbu_slice) CHECK_DEF=tests/cases/floorplan_bad.def $(OPENROAD) -no_splash -exit \
+	    checks/floorplan_check.tcl > $(BUILD)/floorplan_check_test.log 2>&1; then \
+	  echo "floorplan check passed a bad floorplan"; exit 1; fi
+	@for item in macro_orientation halos pin_sides scan_chains; do \
+	  grep -q "^FAIL $$item" $(BUILD)/floorplan_check_test.log || \
+	    { echo "floorplan check missed $$item"; exit 1; }; done
+	@grep "^FAIL" $(BUILD)/floorplan_check_test.log
+	@echo "floorplan check caught the bad floorplan"
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+slice-place: $(BUILD)/wbu_slice/7_detail_place.odb $(BUILD)/wbu_slice/wbu_slice.lef
+slice-route: $(SLICE_FINAL)
+top-place: $(BUILD)/swamphen_wbu/7_detail_place.odb
+place: slice-place top-place
+placed-timing: $(foreach level,$(LEVELS),$(foreach period,$(PERIODS),$(BUILD)/$(level)/reports/placed.$(period).timing.rpt))
+congestion: $(foreach level,$(LEVELS),$(BUILD)/$(level)/logs/congestion.log)
+pictures: $(BUILD)/wbu_slice/pictures/placed.png $(BUILD)/swamphen_wbu/pictures/placed.png
+floorplan-check: $(foreach level,$(LEVELS),floorplan-check-$(level))
+
+FORCE:
+
+.PHONY: FORCE slice-place slice-route top-place place placed-timing congestion pictures floorplan-check floorplan-check-test
