@@ -87,14 +87,14 @@ set_output_delay {*}$fclk_outside -min 0 $fab_out
 set_input_delay  {*}$mclk_outside -max 0 [get_ports scan_en]
 set_input_delay  {*}$mclk_outside -min 0 [get_ports scan_en]
 
-# Chains 0 to 69 (four slices and six of the top's) shift on mclk, and the
-# top's last two on fclk.
+# Chains 0 to 70 (four slices and seven of the top's) shift on mclk, and the
+# top's last one on fclk.
 set mclk_scan_in  {}
 set mclk_scan_out {}
 set fclk_scan_in  {}
 set fclk_scan_out {}
 for {set chain 0} {$chain < 72} {incr chain} {
-  if {$chain < 70} {
+  if {$chain < 71} {
     lappend mclk_scan_in  [get_ports "scan_in\[$chain\]"]
     lappend mclk_scan_out [get_ports "scan_out\[$chain\]"]
   } else {

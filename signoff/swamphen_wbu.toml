@@ -45,9 +45,10 @@ modes      = ["shift"]
 input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
-# scan ports, timed on the clock of their chain
+# scan ports, timed on the clock of their chain while shifting
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]
+modes      = ["shift"]
 input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
