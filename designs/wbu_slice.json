@@ -12,6 +12,7 @@
     "rtl/wbu_tag_engine.sv",
     "rtl/wbu_mode_coalescer.sv",
     "rtl/wbu_write_queue.sv",
+    "rtl/wbu_reset_sync.sv",
     "rtl/wbu_slice.sv"
   ],
   "inc": [],
