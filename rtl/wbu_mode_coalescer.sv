@@ -155,11 +155,23 @@ module wbu_mode_coalescer
 
   assign {line_modes, line_mask, line_key} = md_data;
 
+  // the S2 block's own field
+  logic [MODE_BITS-1:0]  fresh_modes;
+  logic [MODE_BITS-1:0]  fresh_field;
+  logic [BLOCKS-1:0]     fresh_mask;
+
+  assign fresh_modes = MODE_BITS'(s2_mode) << (2 * s2_block);
+  assign fresh_field = MODE_BITS'(2'b11) << (2 * s2_block);
+  assign fresh_mask  = BLOCKS'(1) << s2_block;
+
   // the line as it stands, with the held block or a joining block merged
   logic [MODE_BITS-1:0]  work_modes;
   logic [BLOCKS-1:0]     work_mask;
   logic [LINE_WIDTH-1:0] work_key;
 
+  // A joining block's mode goes in through a shifted field mask. Yosys
+  // reads a part-select at a variable offset on the left as a select at a
+  // negative offset, which Verilator then simulates wrongly.
   always_comb begin
     if (held_valid) begin
       work_modes = MODE_BITS'(held_mode) << (2 * held_block);
@@ -171,17 +183,10 @@ module wbu_mode_coalescer
       work_key   = line_key;
     end
     if (s2_joins) begin
-      work_modes[2*s2_block +: 2] = s2_mode;
-      work_mask[s2_block]         = 1'b1;
+      work_modes = (work_modes & ~fresh_field) | fresh_modes;
+      work_mask  = work_mask | fresh_mask;
     end
   end
-
-  // a block that opens a line with nothing open or held starts it directly
-  logic [MODE_BITS-1:0]  fresh_modes;
-  logic [BLOCKS-1:0]     fresh_mask;
-
-  assign fresh_modes = MODE_BITS'(s2_mode) << (2 * s2_block);
-  assign fresh_mask  = BLOCKS'(1) << s2_block;
 
   // sends
   logic send_line;

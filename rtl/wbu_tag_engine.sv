@@ -136,6 +136,34 @@ module wbu_tag_engine
     assign is_full[e]    = ~|entry_unwritten[e];
   end
 
+  // Reads at a computed index go through views padded to ORDER_DEPTH
+  // entries, so that an index past the last entry reads zero in every tool
+  // rather than X or another entry.
+  logic [ORDER_DEPTH-1:0] open_view;
+  logic [ORDER_DEPTH-1:0] merged_view;
+  logic [ORDER_DEPTH-1:0] wait_view;
+  logic [1:0]             touched_view   [ORDER_DEPTH];
+  logic [GRANULES-1:0]    unwritten_view [ORDER_DEPTH];
+  logic [ADDR_WIDTH-1:0]  line_view      [ORDER_DEPTH];
+
+  for (genvar l = 0; l < ORDER_DEPTH; l++) begin : g_view
+    if (l < ENTRIES) begin : g_entry
+      assign open_view[l]      = is_open[l];
+      assign merged_view[l]    = is_merged[l];
+      assign wait_view[l]      = entry_wait[l];
+      assign touched_view[l]   = entry_touched[l];
+      assign unwritten_view[l] = entry_unwritten[l];
+      assign line_view[l]      = entry_line[l];
+    end else begin : g_pad
+      assign open_view[l]      = 1'b0;
+      assign merged_view[l]    = 1'b0;
+      assign wait_view[l]      = 1'b0;
+      assign touched_view[l]   = '0;
+      assign unwritten_view[l] = '0;
+      assign line_view[l]      = '0;
+    end
+  end
+
   // ==========================================================================
   // Tag-update FIFO
   // ==========================================================================
@@ -287,7 +315,7 @@ module wbu_tag_engine
   assign return_merging    = return_state == RETURN_MERGE;
   assign return_hold       = (return_state == RETURN_CHECK) | return_merging;
   assign return_in_combine = combine_valid & (combine_entry == return_entry) & (combine_word == return_word);
-  assign return_needs_read = entry_touched[return_entry][return_word] & ~return_in_combine;
+  assign return_needs_read = touched_view[return_entry][return_word] & ~return_in_combine;
   assign return_use_fetch  = return_needs_read & return_fetched;
   assign return_fresh      = ~return_in_combine & ~return_needs_read;
   assign return_evict      = (return_use_fetch | return_fresh) & combine_evict;
@@ -396,7 +424,7 @@ module wbu_tag_engine
   assign apply_source = apply_hit ? combine_data : (apply_fetch ? macro_rdata : '0);
 
   // A return fills every granule that no update has written.
-  assign unwritten_word   = entry_unwritten[return_entry][WORD_NIBBLES*return_word +: WORD_NIBBLES];
+  assign unwritten_word   = unwritten_view[return_entry][WORD_NIBBLES*return_word +: WORD_NIBBLES];
   assign return_word_data = ch_tret_data[WORD_WIDTH*return_word +: WORD_WIDTH];
 
   always_comb begin
@@ -474,7 +502,7 @@ module wbu_tag_engine
   end
 
   // Replacement waits while an earlier write-back is still on its way out.
-  assign victim_ok       = victim_valid & is_merged[victim_entry];
+  assign victim_ok       = victim_valid & merged_view[victim_entry];
   assign replace_request = current_valid
                          & ~hit
                          & ~any_free
@@ -618,7 +646,7 @@ module wbu_tag_engine
 
   assign writeback_valid        = writeback_write;
   assign writeback_data         = {macro_rdata, staging};
-  assign writeback_addr         = entry_line[writeback_entry];
+  assign writeback_addr         = line_view[writeback_entry];
   assign writeback_slot_request = (close_written != close_tail) & ~writeback_write & ~launch;
 
   // ==========================================================================
@@ -640,7 +668,7 @@ module wbu_tag_engine
   assign allocate_now    = current_apply & ~hit;
   assign issue_entry     = order[issue_pointer[INDEX_WIDTH-1:0]];
   assign issue_now       = (issue_pointer != allocate_pointer)
-                         & ~entry_wait[issue_entry]
+                         & ~wait_view[issue_entry]
                          & (~request_valid | ch_tr_ready);
   assign return_transfer = ch_tret_ready & ch_tret_valid;
 
@@ -668,7 +696,7 @@ module wbu_tag_engine
 
   always_ff @(posedge clk) begin
     if (issue_now) begin
-      ch_tr_addr <= entry_line[issue_entry];
+      ch_tr_addr <= line_view[issue_entry];
     end
   end
 
@@ -687,7 +715,7 @@ module wbu_tag_engine
           end
         end
         RETURN_CHECK: begin
-          if (is_open[return_entry]) begin
+          if (open_view[return_entry]) begin
             return_state <= RETURN_MERGE;
           end else begin
             return_state <= RETURN_ACK;
