@@ -110,8 +110,18 @@ module wbu_async_fifo
   );
 
   assign free_binary_write_side = gray_to_binary(free_gray_write_side);
+
+  // Both outcomes come from registers alone, so that the push, which
+  // follows a port input late in the cycle, only selects between them.
+  logic full_after_push;
+  logic full_without_push;
+
+  assign full_after_push   = is_full(write_binary + 1'b1, free_binary_write_side);
+  assign full_without_push = is_full(write_binary, free_binary_write_side);
   assign w_full                 = is_full(write_binary, free_binary_write_side);
-  assign w_full_next            = is_full(write_binary_next, free_binary_write_side);
+  assign w_full_next            = w_clear ? is_full('0, free_binary_write_side)
+                                : w_push  ? full_after_push
+                                :           full_without_push;
   assign w_read_zero            = (free_gray_write_side == '0);
 
   // one retire pulse for each slot that has come back

@@ -30,6 +30,30 @@ module wbu_md_queue
   localparam int DEPTH = MD_CREDITS;
 
   // ==========================================================================
+  // Link input register
+  // ==========================================================================
+
+  // The link is registered at both ends, so that the slice's output register
+  // reaches only this register across the top.
+  logic                link_valid;
+  logic [MD_WIDTH-1:0] link_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_valid <= 1'b0;
+    end else begin
+      link_valid <= md_valid;
+    end
+  end
+
+  // The data register loads every cycle, so that md_valid, which crosses
+  // up to 450 um from the farthest slice, reaches one flip-flop and not
+  // the enables of all of them. Only a word with link_valid is used.
+  always_ff @(posedge clk) begin
+    link_data <= md_data;
+  end
+
+  // ==========================================================================
   // Storage
   // ==========================================================================
 
@@ -44,11 +68,11 @@ module wbu_md_queue
   assign full = count == 3'(DEPTH);
 
   // The free slot under the write pointer samples the link every cycle, so
-  // only the pointer and count depend on md_valid.
+  // only the pointer and count depend on link_valid.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (!full && write_pointer == 2'(i)) begin
-        entry[i] <= md_data;
+        entry[i] <= link_data;
       end
     end
   end
@@ -58,7 +82,7 @@ module wbu_md_queue
   logic [2:0] count_kept;
   logic [2:0] count_popped;
 
-  assign count_kept   = count + 3'(md_valid);
+  assign count_kept   = count + 3'(link_valid);
   assign count_popped = count_kept - 3'd1;
   assign count_next   = pop ? count_popped : count_kept;
 
@@ -68,7 +92,7 @@ module wbu_md_queue
       read_pointer  <= '0;
       count         <= '0;
     end else begin
-      if (md_valid) begin
+      if (link_valid) begin
         write_pointer <= write_pointer + 2'd1;
       end
       read_pointer <= read_pointer_next;
@@ -90,8 +114,8 @@ module wbu_md_queue
 
   assign next_slot         = read_pointer + 2'd1;
   assign read_pointer_next = pop ? next_slot : read_pointer;
-  assign low_kept          = !full && write_pointer == read_pointer ? md_data[1:0] : entry[read_pointer][1:0];
-  assign low_popped        = !full && write_pointer == next_slot ? md_data[1:0] : entry[next_slot][1:0];
+  assign low_kept          = !full && write_pointer == read_pointer ? link_data[1:0] : entry[read_pointer][1:0];
+  assign low_popped        = !full && write_pointer == next_slot ? link_data[1:0] : entry[next_slot][1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,7 +165,7 @@ module wbu_md_queue
   // ==========================================================================
 
   // a message with no credit, or a pop from an empty queue
-  overflow_check: assert property (@(posedge clk) disable iff (!rst_n) !(md_valid && full));
+  overflow_check: assert property (@(posedge clk) disable iff (!rst_n) !(link_valid && full));
 
   underflow_check: assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
 
