@@ -68,14 +68,14 @@ set_input_delay  {*}$mclk_outside -min 0 $ch_in
 set_output_delay {*}$mclk_outside -max [expr {0.45 * $mclk_period}] $ch_out
 set_output_delay {*}$mclk_outside -min 0 $ch_out
 
-# Mode link and configuration: registered at both ends. The top gets 40% for
-# the wire of up to 450 um to the farthest slice, and the slice keeps 60%,
-# which md_valid needs behind mrst_n, since the reset forces it low.
+# Mode link and configuration: registered at both ends. The top gets 60% for
+# the wire of up to 450 um to the farthest slice, and the slice keeps 40%
+# between its pins and the registers beside them.
 set link_in  [get_ports {md_credit cfg_enable cfg_tag_base* cfg_flush}]
 set link_out [get_ports {md_valid md_data* md_flushed}]
-set_input_delay  {*}$mclk_outside -max [expr {0.40 * $mclk_period}] $link_in
+set_input_delay  {*}$mclk_outside -max [expr {0.60 * $mclk_period}] $link_in
 set_input_delay  {*}$mclk_outside -min 0 $link_in
-set_output_delay {*}$mclk_outside -max [expr {0.40 * $mclk_period}] $link_out
+set_output_delay {*}$mclk_outside -max [expr {0.60 * $mclk_period}] $link_out
 set_output_delay {*}$mclk_outside -min 0 $link_out
 
 # Reset from the top's synchronizer. The slice synchronizes it again on

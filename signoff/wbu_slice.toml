@@ -37,11 +37,11 @@ name       = ["ch_*"]
 input_pct  = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 
-# registered at both ends: 40% for the top's wire, 60% inside
+# registered at both ends: 60% for the top's wire of up to 450 um, 40% inside
 [[timing.port]]
 name       = ["md_*", "cfg_*"]
-input_pct  = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
 
 # scan ports, timed on the clock of their chain
 [[timing.port]]
