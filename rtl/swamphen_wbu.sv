@@ -67,15 +67,25 @@ module swamphen_wbu
     .rst_n_out (f_rst_n)
   );
 
+  // The fabric link restarts its epoch only while both domains are in
+  // reset, so the mclk side sees the fclk reset as a synchronized level.
+  logic fclk_in_reset;
+
+  wbu_sync u_sync_fclk_reset (
+    .clk (mclk),
+    .d   (!f_rst_n),
+    .q   (fclk_in_reset)
+  );
+
   // ==========================================================================
   // Scan
   // ==========================================================================
 
-  // Chains are stitched in the layout, and the top's own scan_in bits are
-  // joined to its chains there.
+  // The slices' chains pass straight through. The top's own chains are
+  // stitched in the layout, which joins bits 64 to 71 to them.
   logic [SLICES-1:0][SLICE_CHAINS-1:0] slice_scan_out;
 
-  assign scan_out = '0;
+  assign scan_out = {{TOP_CHAINS{1'b0}}, slice_scan_out};
 
   // ==========================================================================
   // Slices
@@ -568,6 +578,7 @@ module swamphen_wbu
     .in_beat0           (in_beat0),
     .in_beat1           (in_beat1),
     .fclk_reset_event   (fclk_reset_event),
+    .fclk_in_reset      (fclk_in_reset),
     .bank_req_valid     (bank_req_valid),
     .bank_req_kind      (bank_req_kind),
     .bank_req_buffer    (bank_req_buffer),

@@ -22,6 +22,7 @@ module wbu_fabric_link
   input  logic [BEAT_WIDTH-1:0]       in_beat0,
   input  logic [BEAT_WIDTH-1:0]       in_beat1,
   input  logic                        fclk_reset_event,
+  input  logic                        fclk_in_reset,
 
   // bank requests: kind 0 fill request, 1 eviction
   input  logic [BANKS-1:0]            bank_req_valid,
@@ -263,7 +264,6 @@ module wbu_fabric_link
       count          <= '0;
       replay_pointer <= '0;
       replay_left    <= '0;
-      epoch          <= '0;
       last_source    <= 3'(SOURCES - 1);
     end else begin
       head  <= head_next;
@@ -273,13 +273,30 @@ module wbu_fabric_link
         last_source <= pick_source;
       end
       if (fclk_reset_event) begin
-        epoch          <= epoch + 1'b1;
         replay_pointer <= head_next;
         replay_left    <= count_next;
       end else if (load && replaying) begin
         replay_pointer <= replay_pointer + 3'd1;
         replay_left    <= replay_left - 4'd1;
       end
+    end
+  end
+
+  // Epoch. A fill requested before a reset of either domain alone must not
+  // match a later miss, so the epoch steps at each such reset and is kept
+  // through mrst_n. It restarts at zero only while both domains are in
+  // reset, as at power-up, when the fabric owes no fill.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && fclk_in_reset) begin
+      epoch <= '0;
+    end else if (!rst_n && rst_n_q || fclk_reset_event) begin
+      epoch <= epoch + 1'b1;
     end
   end
 

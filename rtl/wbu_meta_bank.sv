@@ -121,6 +121,7 @@ module wbu_meta_bank
   req_state_t   req_state   [2];
   evict_state_t evict_state [2];
   logic [1:0]   expect_fill;
+  logic [1:0]   detached;
   logic [1:0]   walker_owned;
   logic [1:0]   touched;
   logic [1:0]   fwait;
@@ -158,12 +159,14 @@ module wbu_meta_bank
 
   logic [1:0] busy;
   logic [1:0] line_busy;
+  logic [1:0] line_wait;
   logic       free_any;
   logic       free_pick;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       line_busy[k] = line_state[k] != LINE_IDLE;
+      line_wait[k] = line_state[k] == LINE_WAIT;
       busy[k]      = line_busy[k] || req_state[k] != REQ_NONE || expect_fill[k] || evict_state[k] != EVICT_NONE;
     end
   end
@@ -179,7 +182,8 @@ module wbu_meta_bank
   logic [1:0] mb_index_hit;
   logic [1:0] mb_key_hit;
   logic [1:0] merge_buffer;
-  logic       index_locked;
+  logic       fill_at_index;
+  logic       detach_install;
 
   assign ow_match = ow_valid && msg_tag == ow_tag && msg_index == ow_index;
 
@@ -191,8 +195,14 @@ module wbu_meta_bank
     end
   end
 
-  // another key holds the index
-  assign index_locked = |(mb_index_hit & ~mb_key_hit);
+  // A full-mask message at an index whose line waits for its fill with
+  // another key detaches that line and has no victim, so it needs no buffer.
+  assign detach_install = &msg_mask && |(mb_index_hit & ~mb_key_hit & line_wait & ~detached);
+
+  // A fill about to be installed at the message's index goes first, so that
+  // the read sees the installed line as its victim.
+  assign fill_at_index = fill_valid && line_state[fill_buffer] == LINE_WAIT && !detached[fill_buffer]
+                      && mb_index[fill_buffer] == msg_index;
 
   // open-word bypass
   logic bypass;
@@ -209,9 +219,10 @@ module wbu_meta_bank
   // A read needs an empty write-back register, no read in flight and a free
   // miss buffer, so that the displaced word and the resolving read's buffer
   // are never claimed twice. A key hit never reads: it merges into a waiting
-  // buffer, or waits while that buffer installs.
-  assign msg_read_request = msg_valid && !init_active && !ow_match && mb_key_hit == 2'b00 && !index_locked
-                         && !ow_reading && !fw_reading && !wb_valid && free_any && !force_out;
+  // buffer, or waits while that buffer installs. Another key's line waiting
+  // for its fill does not hold the index, because the read detaches it.
+  assign msg_read_request = msg_valid && !init_active && !ow_match && mb_key_hit == 2'b00 && !fill_at_index
+                         && !ow_reading && !fw_reading && !wb_valid && (free_any || detach_install) && !force_out;
 
   // ==========================================================================
   // Macro port arbitration
@@ -239,7 +250,9 @@ module wbu_meta_bank
   assign install_pick = !install_request[0];
   assign clean_pick   = !clean_request[0];
 
-  assign fw_read_request = fw_active && !fw_reading && !ow_reading && free_any
+  // The walker reads without a free buffer, because most lines need none.
+  // A dirty line found with every buffer busy is read again later.
+  assign fw_read_request = fw_active && !fw_reading && !ow_reading
                         && !(ow_valid && ow_index == fw_index) && !(wb_valid && wb_index == fw_index);
 
   // reset walk, miss tag, install, clean mark, write-back, then the walker
@@ -326,6 +339,7 @@ module wbu_meta_bank
   logic [31:0] pending_mask;
   logic        allocate_message;
   logic        allocate_walker;
+  logic        walk_retry;
   logic        allocate;
   logic        allocate_evict;
 
@@ -345,7 +359,8 @@ module wbu_meta_bank
   assign pending_mask  = bypass ? ow_mask | msg_mask : ow_mask;
 
   assign allocate_message = miss_partial || miss && victim_dirty;
-  assign allocate_walker  = fw_reading && stored_valid && tag_rdata[META_DIRTY_BIT];
+  assign allocate_walker  = fw_reading && stored_valid && tag_rdata[META_DIRTY_BIT] && free_any;
+  assign walk_retry       = fw_reading && stored_valid && tag_rdata[META_DIRTY_BIT] && !free_any;
   assign allocate         = allocate_message || allocate_walker;
   assign allocate_evict   = allocate_walker || miss && victim_dirty;
 
@@ -426,6 +441,9 @@ module wbu_meta_bank
 
   logic [1:0] fill_key_hit;
   logic [1:0] fill_take;
+  logic [1:0] detach_here;
+  logic [1:0] detach_evict;
+  logic [63:0] fill_merged [2];
   logic [1:0] retire_fill;
   logic [1:0] retire_evict;
   logic [1:0] ack_fill;
@@ -452,6 +470,9 @@ module wbu_meta_bank
       fill_key_hit[k]  = fill_key[22:10] == mb_tag[k] && fill_key[9:2] == mb_index[k]
                       && fill_key[1:0] == (2'(BANK) ^ fill_key[22:21]);
       fill_take[k]     = fill_valid && fill_ready && fill_buffer == 1'(k) && expect_fill[k] && fill_key_hit[k];
+      fill_merged[k]   = merge_modes(mb_mask[k], mb_modes[k], fill_data);
+      detach_here[k]   = miss && line_state[k] == LINE_WAIT && !detached[k] && mb_index[k] == ow_index;
+      detach_evict[k]  = fill_take[k] && detached[k];
       retire_fill[k]   = retire_valid && retire_buffer == 1'(k) && retire_kind == KIND_FILL_REQUEST;
       retire_evict[k]  = retire_valid && retire_buffer == 1'(k) && retire_kind == KIND_EVICTION;
       ack_fill[k]      = ack_valid && ack_buffer == 1'(k) && ack_kind == KIND_FILL_REQUEST;
@@ -461,8 +482,12 @@ module wbu_meta_bank
     end
   end
 
-  // a message merging into the buffer goes first
-  assign fill_ready = !merge_buffer[fill_buffer];
+  // A message merging into the buffer goes first. A fill waits while a read
+  // of its index resolves, which detaches the buffer, and a detached buffer
+  // takes its fill only once its victim slot is free for the eviction.
+  assign fill_ready = !merge_buffer[fill_buffer]
+                   && !(ow_reading && ow_index == mb_index[fill_buffer] && !detached[fill_buffer])
+                   && !(detached[fill_buffer] && evict_state[fill_buffer] != EVICT_NONE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -472,6 +497,7 @@ module wbu_meta_bank
         evict_state[k] <= EVICT_NONE;
       end
       expect_fill  <= '0;
+      detached     <= '0;
       walker_owned <= '0;
       touched      <= '0;
       fwait        <= '0;
@@ -483,7 +509,7 @@ module wbu_meta_bank
         if (allocate_here[k] && allocate_message && miss_partial) begin
           line_state[k] <= LINE_WAIT;
         end else if (fill_take[k] && line_state[k] == LINE_WAIT) begin
-          line_state[k] <= LINE_INSTALL;
+          line_state[k] <= detached[k] ? LINE_IDLE : LINE_INSTALL;
         end else if (grant_install && install_pick == 1'(k)) begin
           line_state[k] <= LINE_IDLE;
         end
@@ -507,8 +533,16 @@ module wbu_meta_bank
           expect_fill[k] <= 1'b0;
         end
 
+        // A read of another key at the index takes the line out of the
+        // array. The buffer keeps waiting, and its fill becomes an eviction.
+        if (allocate_here[k] || fill_take[k]) begin
+          detached[k] <= 1'b0;
+        end else if (detach_here[k]) begin
+          detached[k] <= 1'b1;
+        end
+
         // eviction
-        if (allocate_here[k] && allocate_evict) begin
+        if (allocate_here[k] && allocate_evict || detach_evict[k]) begin
           evict_state[k] <= EVICT_NEED;
         end else if (ack_evict[k]) begin
           evict_state[k] <= EVICT_SENT;
@@ -535,6 +569,8 @@ module wbu_meta_bank
 
       if (allocate && allocate_evict) begin
         evict_older <= evict_state[!free_pick] == EVICT_NEED ? !free_pick : free_pick;
+      end else if (|detach_evict) begin
+        evict_older <= evict_state[!detach_evict[1]] == EVICT_NEED ? !detach_evict[1] : detach_evict[1];
       end
     end
   end
@@ -545,6 +581,9 @@ module wbu_meta_bank
         mb_index[k]       <= allocate_walker ? fw_index : ow_index;
         mb_victim_tag[k]  <= allocate_walker ? tag_rdata[12:0] : victim_tag;
         mb_victim_data[k] <= allocate_walker ? data_rdata : victim_data;
+      end else if (detach_evict[k]) begin
+        mb_victim_tag[k]  <= mb_tag[k];
+        mb_victim_data[k] <= fill_merged[k];
       end
       if (allocate_here[k] && allocate_message) begin
         mb_tag[k]   <= ow_tag;
@@ -554,7 +593,7 @@ module wbu_meta_bank
         mb_mask[k]  <= mb_mask[k] | msg_mask;
         mb_modes[k] <= merge_modes(msg_mask, msg_modes, mb_modes[k]);
       end else if (fill_take[k] && line_state[k] == LINE_WAIT) begin
-        mb_modes[k] <= merge_modes(mb_mask[k], mb_modes[k], fill_data);
+        mb_modes[k] <= fill_merged[k];
       end
     end
   end
@@ -634,16 +673,19 @@ module wbu_meta_bank
       fw_reading <= 1'b1;
     end else if (fw_reading) begin
       fw_reading <= 1'b0;
-      fw_index   <= fw_index + 8'd1;
-      if (fw_index == 8'hff) begin
-        fw_active  <= 1'b0;
-        fw_scanned <= 1'b1;
+      if (!walk_retry) begin
+        fw_index <= fw_index + 8'd1;
+        if (fw_index == 8'hff) begin
+          fw_active  <= 1'b0;
+          fw_scanned <= 1'b1;
+        end
       end
     end
   end
 
-  // every eviction found so far has entered the link
-  assign walk_done = fw_scanned && evict_need == 2'b00;
+  // every eviction found so far has entered the link, and the walker's own
+  // have retired and been marked
+  assign walk_done = fw_scanned && evict_need == 2'b00 && (walker_owned & busy) == 2'b00;
 
   // ==========================================================================
   // Checks
@@ -651,6 +693,15 @@ module wbu_meta_bank
 
   // a read resolves with a free buffer for its miss
   allocate_check: assert property (@(posedge clk) disable iff (!rst_n) !(allocate && !free_any));
+
+  // a detached line's eviction never overwrites a victim still owned
+  detach_check: assert property (@(posedge clk) disable iff (!rst_n)
+    !(detach_evict[0] && evict_state[0] != EVICT_NONE || detach_evict[1] && evict_state[1] != EVICT_NONE));
+
+  // one line waits for its fill at an index
+  detach_index_check: assert property (@(posedge clk) disable iff (!rst_n)
+    !(line_state[0] == LINE_WAIT && line_state[1] == LINE_WAIT && !detached[0] && !detached[1]
+      && mb_index[0] == mb_index[1]));
 
   // the displaced word never overwrites one still to be written
   write_back_check: assert property (@(posedge clk) disable iff (!rst_n) !((grant_msg && ow_valid || force_out) && wb_valid));
