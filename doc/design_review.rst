@@ -9,9 +9,10 @@ The plan of swamphen-wbu was reviewed before any design work by reviewers who
 had no part in it and were given only the requirements and the plan. They
 worked concrete cases through it, recomputed its budgets and reported only
 faults that they could show with a failing case. A second review of the plan
-added six cases. Writing the Murphi models added three more. Each row gives the
-failing case, its severity, the fix now in the Datasheet or the reason for none,
-and the test or run that covers it.
+added six cases. Writing the Murphi models added three more, and work on the
+RTL found four later ones. Each row gives the failing case, its severity, the
+fix now in the Datasheet or the reason for none, and the test or run that
+covers it.
 
 Section numbers refer to the Datasheet. Tests are runs of the top-level
 testbench (``workload`` and ``test=NAME``). Model runs are those of
@@ -48,10 +49,11 @@ The findings of the first review are listed below.
        victim between its eviction and the fill is lost, and a victim held in
        the open word is evicted from a stale macro copy.
      - The new tag is written at miss time marked fill pending. A message for
-       a busy buffer's line merges into it, and one for its index with another
-       key waits. The victim is taken from the write-back register when it is
-       there (sections 10.2, 10.3).
-     - Model runs ``metabank_*`` and ``metabank_no_index_wait``, and
+       a busy buffer's line merges into it. One for its index with another key
+       first waited, and now detaches the waiting line (DR-29). The victim is
+       taken from the write-back register when it is there (sections 10.2 to
+       10.4).
+     - Model runs ``metabank_*`` and ``metabank_no_detach``, and
        ``test=metadata`` with two slices alternating lines on one index
    * - DR-03
      - high
@@ -112,11 +114,12 @@ The findings of the first review are listed below.
      - A flush walk finds only the victim at an index whose new line waits in
        a miss buffer, reads a stale copy of the open word and sends flush
        done. A following mrst_n loses those modes.
-     - A flush drains the slices' open lines, waits for the busy miss
-       buffers, takes the open word first at each index and waits while a
-       buffer holds the index it reads (section 13.2).
-     - Model run ``metabank_flush``, and ``test=config``: flush under traffic,
-       then mrst_n, then the fabric memory compared with the reference model
+     - A flush drains the slices' open lines, waits for every miss buffer
+       that holds flushed modes, detached or not, and takes the open word
+       first at each index (section 13.2).
+     - Model runs ``metabank_flush`` and ``metabank_walk_detached``, and
+       ``test=config``: flush under traffic, then mrst_n, then the fabric
+       memory compared with the reference model
    * - DR-09
      - high
      - A disabled slice's root clock gate stops, and re-enabling never reaches
@@ -337,3 +340,75 @@ section 20.3). Each fix is in the Datasheet.
        head of the list in their original order (section 12.3).
      - Model run ``metabank_resend_any``, and ``test=resets`` with frst_n
        during a flush under traffic
+
+5. Later changes
+----------------
+
+The cases below were found after the RTL was written, by the top-level
+testbench, by the first placement of the top and by checking the RTL against
+the Datasheet. The architecture change of DR-29 was reviewed as the plan was.
+DR-30 is not yet fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR-29
+     - high
+     - Four sequential streams start in mid-line. A slice's partial first line
+       misses and waits 100 to 300 fclk cycles for its fill. Another slice's
+       line on the same bank and index waits for that buffer (DR-02), which
+       blocks its four-entry queue in the top. Its credits run out,
+       ``l2_ready`` falls, and the 16-cycle idle rule then sends partial lines
+       that miss again. Streams 48 blocks apart stalled for 3,492 cycles.
+     - A message with another key no longer waits for the index. Its read
+       detaches the waiting buffer, which keeps its key, mask and modes, merges
+       later messages for its key and sends its line as an eviction once the
+       fill arrives. Only a partial message waits, and only for a free buffer.
+       The flush walker reads again a dirty line found with no free buffer
+       instead of waiting before every read (sections 10.4, 13.2).
+     - ``test=unaligned`` at offset 48 (0 stall cycles), model runs
+       ``metabank_no_detach`` and ``metabank_detached_merge``, and
+       ``metabank_index_wait``, which restores the old wait and passes
+   * - DR-30
+     - high
+     - Streams 40 blocks apart put the partial first and last lines of slices
+       1 to 3 all in bank 0. With two lines already waiting for fills there, a
+       third partial message waits for a free buffer in the bank's input
+       register for up to about 330 cycles, and every slice's messages to bank
+       0 wait behind it, so the slices run out of credits. Seeds 1 to 3 stall
+       for 592 to 1,474 cycles.
+     - No fix yet. The fill packet's one-bit buffer field allows two fills in
+       flight for each bank, so a fix needs more line storage in each bank,
+       with fills matched by key, or messages that can pass one that waits.
+     - ``test=unaligned`` at offset 40, which fails
+   * - DR-31
+     - high
+     - The top's message queues used the slice's ``md_valid`` and ``md_data``
+       directly in their count logic. The path leaves the top, passes the
+       slice's output gate and comes back to the queue count, about 1.2 ns at
+       placement against the ECO period of 909 ps.
+     - ``md_valid``, ``md_data`` and ``md_flushed`` enter registers in the top,
+       and ``md_credit`` stays registered at both ends. The credit round trip
+       grows by one cycle, to ten cycles from one block to the next that can
+       use the credit. A sequential stream holds at most two of its four
+       credits, so no credit is added (section 8).
+     - ``workload``, ``compressible_stall_cycles`` = 0, and flat timing across
+       the hierarchy
+   * - DR-32
+     - high
+     - A partial message misses and requests a fill with epoch 0. mrst_n
+       asserts alone, and the epoch restarted at 0 with the banks. After the
+       reset a miss with the same key takes the same buffer, and the fill
+       requested before the reset matches it and installs the old line.
+     - The epoch is kept through mrst_n and steps at every reset of either
+       domain alone. It restarts at 0 only while both domains are in reset, as
+       at power-up, when the fabric owes no fill (section 12.3).
+     - ``test=resets`` with fills outstanding across mrst_n alone. The stale
+       fill carries the fabric's current line there, so a wrong match would not
+       show, and no directed test covers the rule yet

@@ -56,8 +56,10 @@ Port                  Dir   Width       Clock  Meaning
 ``scan_out``          out   72                 chain outputs, same numbering
 ====================  ====  ==========  =====  ==========================================================
 
-The top's chains 64 to 69 are on mclk and 70 and 71 on fclk. ``scan_out`` is
-tied low in the RTL, and the chains are stitched by the implementation flow.
+The top's chains 64 to 69 are on mclk and 70 and 71 on fclk. Bit 16s+c of
+``scan_out`` is chain c of slice s. The top's own bits 64 to 71 are tied low in
+the RTL, and the implementation flow stitches those chains and joins them to
+their bits.
 
 3. Slice ports
 --------------
@@ -331,7 +333,9 @@ fabric processed the request. It processes outbound packets in the order they we
 sent, so a fill request that follows an eviction of the same line returns the
 evicted line. Fills may come back in any order. An eviction may repeat one that
 the fabric already took (after a link reset), and writing the same line again
-is harmless.
+is harmless. A fill can wait on ``fab_in_`` until an eviction that the unit
+sent earlier has retired, so the fabric must go on taking outbound beats while
+an inbound packet waits.
 
 9.4 Registers
 ~~~~~~~~~~~~~
@@ -383,12 +387,14 @@ When mrst_n asserts while frst_n stays high:
   ``fab_out_``, and then ``fab_out_valid`` stays low while the reset lasts;
 - a half-received inbound packet is completed once ``fab_in_ready`` rises
   again, and a fill completed that way is dropped while a configuration write
-  applies.
+  applies;
+- the link epoch changes, so every fill that the fabric answers to a request
+  made before the reset is dropped, whenever it arrives.
 
-``l2_ready`` and ``fab_in_ready`` rise again at most 300 mclk cycles after mrst_n
-rises, once the banks' walk has ended. Each slice then holds four credits. The
-L2 and the channel controllers share mrst_n, so no tag-line read or return is
-outstanding across the reset.
+``l2_ready`` and ``fab_in_ready`` rise again at most 300 mclk cycles after
+mrst_n rises, once the banks' walk has ended, and ``l2_ready`` stays low until
+then. Each slice then holds four credits. The L2 and the channel controllers
+share mrst_n, so no tag-line read or return is outstanding across the reset.
 
 10.2 frst_n alone
 ~~~~~~~~~~~~~~~~~
@@ -409,6 +415,10 @@ When frst_n asserts while mrst_n stays high:
 
 The mclk ports keep working. While misses wait for their fills, mode credits
 can run out, so ``l2_ready`` may fall until the fills arrive.
+
+When both resets are asserted at once (as at power-up), the link epoch
+restarts at 0. The fabric must then drop every fill that it still owes, as its
+end of the port shares frst_n.
 
 10.3 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -474,9 +484,24 @@ acceptance on ``l2_`` within one slice.
    * - One metadata line from two slices
      - Cannot occur, because the key holds the slice number.
    * - Two slices' lines on one bank and index
-     - The first miss takes the index. While that line waits for its fill,
-       the other line's messages wait. The other line then replaces it, and
-       the replaced line is evicted, so both lines' modes are kept.
+     - The first miss takes the index. A message for the other line that
+       arrives while the first waits for its fill does not wait: it takes the
+       index, and the first line's buffer is detached and keeps waiting. When
+       its fill arrives, the first line is completed with it and sent as an
+       eviction. Once an index holds a line, a miss of the other line evicts it
+       if it is dirty. Both lines' modes are kept in every order.
+   * - A message for a line whose buffer is detached
+     - Before the line's fill arrives, the message merges into the buffer.
+       From the cycle the fill is taken, the message misses, and its fill
+       request follows the line's eviction, so its fill returns the line with
+       every earlier update.
+   * - A fill for a detached buffer
+     - The blocks that no update wrote take the fill's modes, and the line is
+       sent as an eviction. It is not installed. The fill waits while an
+       eviction that the same buffer sent earlier has not retired.
+   * - A fill for a line whose index another line's message is reading
+     - Taken in the next cycle, when the read has detached the buffer, and then
+       sent as an eviction.
    * - Two slices' messages to one bank at different indexes
      - Taken round robin, and their order is free.
    * - Three messages to one bank for lines B, C and A in consecutive cycles,
@@ -515,7 +540,11 @@ acceptance on ``l2_`` within one slice.
    * - frst_n alone in mid-traffic
      - Section 10.2.
    * - frst_n alone while a fill is outstanding and its request has retired
-     - The miss buffer requests again with the new epoch and completes.
+     - The miss buffer requests again with the new epoch and completes. A
+       detached buffer does the same and then sends its eviction.
+   * - mrst_n alone while a fill is outstanding
+     - The fill carries an older epoch when it arrives and is dropped, even if
+       a miss after the reset waits for the same key in the same buffer.
    * - A slice disabled while mode credits or tag-line returns are owed
      - The slice clock stops only after all four credits are back and no
        return is owed, so any number of disables and enables works.

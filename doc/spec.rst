@@ -287,12 +287,17 @@ next. Keys are compared at S0, so a block that opens a new line takes a credit
 at acceptance, and the old line's message leaves at S2 once its last mode is
 known. A sequential stream sends one full-mask message for every 32 blocks.
 
-The slice starts with four credits after reset, takes one for each
-``md_valid`` and gets one back for each ``md_credit`` pulse. The top returns a
-credit when a bank takes the message from that slice's four-entry queue.
-Random traffic, which opens a line with every block, is limited to about four
-blocks for each credit round trip of seven cycles. Full rate is promised only
-for sequential streams. On ``cfg_flush`` the slice sends its open line once the
+The slice starts with four credits after reset, takes one for each ``md_valid``
+and gets one back for each ``md_credit`` pulse. The top returns a credit when a
+bank takes the message from that slice's four-entry queue. The link is
+registered at both ends: ``md_valid``, ``md_data`` and ``md_flushed`` enter
+registers in the top, and ``md_credit`` leaves one. A credit taken by a block in
+cycle 0 comes back in time for a block accepted in cycle 10 when the message's
+bank is free, so random traffic, which opens a line with every block, is limited
+to four blocks in ten cycles. A sequential stream holds two credits at most (its
+open line and the message of the line before), so the other two cover a message
+that waits about 64 cycles at its bank. Full rate is promised only for
+sequential streams. On ``cfg_flush`` the slice sends its open line once the
 modes of every block accepted up to that cycle are in it, then pulses
 ``md_flushed``.
 
@@ -307,7 +312,9 @@ gate then stops the slice clock. The ``cfg_`` input registers, the drained flag,
 the flush answer and the gate enable stay on the ungated clock. The gate is
 enabled by ``cfg_enable``, by a slice that has not drained, by reset and by
 ``scan_en``. When ``cfg_enable`` rises the clock restarts and acceptance
-resumes. A change of ``cfg_tag_base`` applies to raw blocks accepted afterwards.
+resumes. A slice leaves reset disabled. The top holds ``cfg_enable`` low until
+the banks' tag walk has ended (section 10.1), so ``l2_ready`` stays low until
+then. A change of ``cfg_tag_base`` applies to raw blocks accepted afterwards.
 Open entries keep their line address.
 
 10. Metadata banks
@@ -323,7 +330,8 @@ and the tag word format are given in the Interface document, section 8.
 
 A bank keeps the line that it last updated in an open-word register. A line
 moved out of the open word waits in a write-back register until it is written
-to the macros. Each bank has two miss buffers.
+to the macros. Each bank has two miss buffers. After mrst_n each bank writes
+its 256 tag entries invalid before it takes a message.
 
 10.2 Bank cycle
 ~~~~~~~~~~~~~~~
@@ -348,18 +356,23 @@ A message in stage A is handled as follows:
 - its key matches the open word, after the merge of stage B in the same cycle:
   it merges into the open word under its mask (the one-cycle bypass, so
   back-to-back updates to one line never stall);
-- its key matches a miss buffer waiting for its fill: it merges into the
-  buffer. In a cycle in which that buffer's fill could be installed, either the
-  message or the fill waits one cycle, and the design may choose which;
+- its key matches a miss buffer waiting for its fill, detached or not
+  (section 10.4): it merges into the buffer. In a cycle in which that buffer's
+  fill could be taken, either the message or the fill waits one cycle, and the
+  design may choose which;
 - otherwise it reads the macros and moves the open word, if any, into the
   write-back register.
 
 A message that needs a read waits while any of these holds:
 
 - the write-back register holds a line, or the ports go to another user;
-- no miss buffer is free;
-- a miss buffer waiting for its fill holds its index with another key.
+- no miss buffer is free, unless the message has a full mask and its index
+  holds another key's line that waits for its fill, because such a read finds
+  no victim;
+- a fill is about to be installed at its index, which takes one cycle, so that
+  the read finds the installed line as its victim.
 
+A line that waits for its fill never makes a message with another key wait.
 Because a read waits until the write-back register is empty, no read ever
 returns a line older than the register's copy. The register is compared only
 with the victim of the miss that moved it there.
@@ -381,6 +394,33 @@ When a fill arrives for a waiting buffer, the fields that no message wrote take
 the fill's values and the line is installed dirty. A miss buffer retires when
 its line is installed and every packet it sent has retired (section 12.2). A
 buffer whose fill arrives drops a fill request that it has not yet sent.
+
+10.4 Detached lines
+~~~~~~~~~~~~~~~~~~~
+
+A message with another key at an index whose line waits for its fill takes the
+index at once. Its read finds the fill-pending tag and resolves as a miss with
+no victim. The waiting buffer is detached: its line leaves the arrays, and the
+buffer keeps its key, mask and modes and goes on waiting. The new message then
+installs its line as the open word when its mask is full, or takes a free miss
+buffer and requests its own fill when it is partial. A fill for the detached
+buffer waits while a read of its index resolves, so that the buffer never
+installs and detaches in the same cycle.
+
+A message whose key matches a detached buffer merges into it, as for any
+waiting buffer. When the detached buffer's fill arrives, the fields that no
+message wrote take the fill's values, and the result is sent as an eviction
+instead of being installed. The eviction uses the buffer's victim slot, so the
+fill waits until the buffer's own victim eviction, if any, has retired. The
+buffer retires when that eviction retires. From the cycle in which the fill is
+taken, a message for that key is an ordinary miss, and its fill request leaves
+after the eviction because evictions go ahead of fill requests (section 12.2).
+A detached buffer stays busy for the flush (section 13.2) and requests its fill
+again after a link reset like any waiting buffer (section 12.3).
+
+Two miss buffers hold at most two lines that wait for fills. A partial message
+that finds both busy waits for one in the bank's input register, and every
+slice's messages to that bank wait behind it.
 
 11. Crossbar
 ------------
@@ -419,22 +459,28 @@ newer one.
 ~~~~~~~~~~~~~~~~~~~~~
 
 A 4-bit epoch counter in the mclk domain increments when the mclk side sees that
-the fclk side was reset. The list is then sent again from its head, in its
+the fclk side was reset, and also when mrst_n asserts alone. It is kept
+through mrst_n, so a fill requested before a reset of either domain never
+matches a miss made after it. It restarts at 0 only while both domains are in
+reset, as at power-up, when the fabric, which shares frst_n, owes no fill. For
+this the mclk side sees the fclk reset through a two-flop synchronizer.
+
+After a reset of the fclk side, the list is sent again from its head, in its
 original order and before any new packet, with every packet that had not
 retired. A fill request goes again with the new epoch, and one whose buffer no
 longer waits is dropped from the list. Every miss buffer still waiting for a
-fill whose request had already retired requests again with the new epoch. A
-fill whose bank, buffer, epoch or key matches no waiting miss buffer is
-dropped.
+fill whose request had already retired, detached or not, requests again with
+the new epoch. A fill whose bank, buffer, epoch or key matches no waiting miss
+buffer is dropped.
 
 12.4 Flush walker and the link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The flush walker's evictions are held in miss buffers. The walker reads an
-index only when a miss buffer is free, and a dirty line's eviction takes that
-buffer until it has retired and the line has been marked clean. The ordered
-sending and replay of sections 12.2 and 12.3 keep an older walker copy from
-reaching the fabric after a newer victim eviction of the same line (section
+The flush walker's evictions are held in miss buffers. A dirty line's eviction
+takes a free miss buffer until it has retired and the line has been marked
+clean, and a dirty line found with no buffer free is read again later. The
+ordered sending and replay of sections 12.2 and 12.3 keep an older walker copy
+from reaching the fabric after a newer victim eviction of the same line (section
 20.3).
 
 12.5 mrst_n and the fabric port
@@ -443,8 +489,9 @@ reaching the fabric after a newer victim eviction of the same line (section
 The fclk side holds an outbound packet whose first beat was accepted in an fclk
 register that mrst_n does not clear, and finishes sending it. The fclk packet
 assembler completes a half-received inbound packet after mrst_n ends. A fill
-that it delivers then matches no miss buffer and is dropped. ``fab_in_ready`` is
-driven by fclk logic that sees mrst_n through an fclk synchronizer, assertion
+that it delivers then, or that the fabric answers later to a request made before
+mrst_n, carries an older epoch (section 12.3) and is dropped. ``fab_in_ready``
+is driven by fclk logic that sees mrst_n through an fclk synchronizer, assertion
 included, so it changes only on fclk edges. frst_n forces ``fab_in_ready`` and
 ``fab_out_valid`` low through the fclk reset synchronizer.
 
@@ -468,19 +515,25 @@ ignored. Traffic continues during a flush. The flush runs these steps:
 
 1. It pulses ``cfg_flush`` to every slice and waits for all four ``md_flushed``
    answers and for every message queued before them to be taken by a bank.
-2. It waits until each miss buffer that was busy at that point has retired.
+2. It waits until each miss buffer that was busy at that point, or that a
+   message taken before it takes as the message resolves, has retired. A
+   detached buffer counts as busy until its eviction has retired.
 3. The walker visits every index of every bank. At each index it first moves
-   the open word to the write-back register if the open word is at that index,
-   waits for the register to be written, waits while a miss buffer holds the
-   index and waits for a free miss buffer. It then reads the line and evicts it
-   if it is dirty.
+   the open word to the write-back register if the open word is at that index
+   and waits for the register to be written. It then reads the line. A line
+   that waits for its fill is passed over, because every buffer that held
+   flushed modes retired in step 2. A dirty line takes a free miss buffer for
+   its eviction. When every buffer is busy the walker reads that index again
+   later, so that lines that need no buffer are never held up.
 4. When a walker eviction retires, the walker marks the line clean with a tag
    write, but only if no other tag write at that index (a miss, a write-back
    of the open word or a fill) took place after the walker's read. A message
    that only updates the line in the open word does not cancel the mark,
    because the open word's write-back sets the dirty bit again.
-5. After the last index has been read and every walker eviction has retired and
-   been marked, the top sends flush done.
+5. After the last index has been read, every eviction made so far has entered
+   the outbound list and every walker eviction has retired and been marked,
+   the top sends flush done. No buffer that holds flushed modes is busy then,
+   detached or not. Buffers that later traffic took may be.
 
 Flush done is sent after the modes of every block accepted before the slices
 saw ``cfg_flush`` have reached the fabric, possibly replaced there by newer
@@ -494,10 +547,12 @@ flip-flop, except the synchronizers' and reset synchronizers' flip-flops. Chains
 are built for each clock domain and level, at most about 1,000 flip-flops each,
 and never end on a synchronizer's first stage. A slice has 16 chains. The top
 has 8 of its own, 6 on mclk and 2 on fclk, so ``scan_in`` and ``scan_out`` are
-72 bits wide. ``scan_en`` drives the test enable of every clock gate, so every
-clock runs during shift. SRAMs, clock gates, synchronizers and reset
-synchronizers sit behind the wrappers ``wbu_sram_*``, ``wbu_clock_gate``,
-``wbu_sync`` and ``wbu_reset_sync``.
+72 bits wide. The top passes each slice's chains straight to its bits of
+``scan_out``. Its own bits 64 to 71 are tied low in the RTL and are joined to
+the top's chains when the layout stitches them. ``scan_en`` drives the test
+enable of every clock gate, so every clock runs during shift. SRAMs, clock
+gates, synchronizers and reset synchronizers sit behind the wrappers
+``wbu_sram_*``, ``wbu_clock_gate``, ``wbu_sync`` and ``wbu_reset_sync``.
 
 15. Memories
 ------------
@@ -768,6 +823,13 @@ tag-line write-back drops ``l2_ready`` for one cycle, so a compressible stream
 that follows raw traffic can lose up to one cycle for each entry that is still
 open. The workload measures streams after traffic has settled.
 
+Streams that start in mid-line on several slices at once are not yet held to
+these figures. Their first and last lines are partial and need fills, and
+when more than two of them wait for fills in one bank, messages to that bank
+wait for a free miss buffer (section 10.4, Design Review DR-30). A stream's
+partial first line also has its tag-line return merged while the stream runs,
+which can cost an incompressible stream a few cycles in that line's window.
+
 20. Model checking
 ------------------
 
@@ -786,15 +848,17 @@ Run                         Size                                       Result   
 ==========================  =========================================  =======  ==========
 tagline                     2 entries, 3 lines of 2 granules,          pass     3,700,798
                             4 raw blocks
-metabank_flush              1 bank, 2 indexes, 3 keys from 2 slices,   pass     4,053,280
+metabank_flush              1 bank, 2 indexes, 3 keys from 2 slices,   pass     6,124,272
                             2 fields, 3 messages, 1 flush
-metabank_reset              as above, 1 link reset, no flush           pass     1,088,618
-metabank_flush_reset        as above with 1 slice, 1 flush and         pass     21,044,730
+metabank_reset              as above, 1 link reset, no flush           pass     2,182,174
+metabank_flush_reset        as above with 1 slice, 1 flush and         pass     9,620,616
                             1 link reset
+metabank_index_wait         as metabank_reset, with the earlier        pass     1,088,618
+                            index wait
 ==========================  =========================================  =======  ==========
 
-A full ``make model`` took about 11 minutes on three threads, and no run took
-more than three minutes.
+A full ``make model`` took about 15 minutes on three threads, and no run took
+more than four minutes.
 
 The tag-line model has the engine's entries and their states, the read order
 FIFO, the write data queue's write-backs and a channel that completes a read
@@ -808,14 +872,21 @@ The bank model steps the bank cycle by cycle with its tag and data arrays, open
 word, write-back register, both miss buffers and the port order of section
 10.2, and has the outbound list with retirement, ordered sending and replay, the
 epoch, frst_n at any step and the flush walker with messages racing its
-evictions. It checks
-that the open word and the write-back register hold the line at their index,
-that a fill-pending tag exists exactly while a buffer waits for it, that flush
-done follows the flushed modes into the fabric, that every key ends with its
-last modes, and that the bank always drains. The two runs with a flush and
-with a reset prove that the bank always drains. The run with both, whose state
-space is too large for that proof within five minutes, is checked for deadlock
-only.
+evictions. A read of another key detaches a waiting buffer, whose fill then
+becomes an eviction (section 10.4). It checks that the open word and the
+write-back register hold the line at their index, that a fill-pending tag
+exists exactly while a buffer that holds the index waits for it, that a
+detached line is in neither the arrays, the open word nor the write-back
+register, that flush done follows the flushed modes into the fabric, that
+every key ends with its last modes, and that the bank always drains. The two
+runs with a flush and with a reset prove that the bank always drains. The run
+with both, whose state space is too large for that proof within five minutes,
+is checked for deadlock only.
+
+The run ``metabank_index_wait`` puts back the earlier rule that a message
+waits while another key's line waits for its fill at its index. That rule was
+safe but slow (Design Review, DR-29), so the run must pass. It reaches the
+same states as the model did before detaching was added.
 
 20.2 Earlier rules
 ~~~~~~~~~~~~~~~~~~
@@ -830,14 +901,19 @@ tagline_read_early         a read for a CLOSING line goes at once               
 tagline_no_draining        an entry is freed when its write-back is accepted         return owed to a free entry
 tagline_join_closing       an update joins a CLOSING entry                           update lost
 metabank_no_register       reads go ahead of the open word's write-back              dirty victim dropped
-metabank_no_index_wait     a message does not wait for a busy index                  fill overwrites a line
+metabank_no_detach         a busy index is taken without detaching its buffer        fill installed over a new line
 metabank_no_epoch          fills carry no epoch check                                stale fill installed
 metabank_resend_some       only unretired requests are sent again                    miss buffer waits forever
 metabank_clean_blind       a line is marked clean when its eviction retires          tag written over a new line
 metabank_clean_key         only a message for the same line cancels the clean mark   tag written over a new line
 metabank_evict_any         owners send evictions and fill requests in any order      fill returns older modes
 metabank_resend_any        owners send again in any order after a link reset         fabric ends with older modes
+metabank_detached_merge    a message for a detached buffer's key misses              one line in two places
+metabank_walk_detached     the walker passes a detached buffer at its index          flush done ahead of flushed modes
 =========================  ========================================================  ===============================
+
+The last two rows are not earlier rules but alternatives that writing the
+detach rule had to decide.
 
 20.3 Findings
 ~~~~~~~~~~~~~
@@ -869,14 +945,22 @@ Writing the models fixed these points, which the sections above state:
   the open word, and a fill and a message for its buffer never acting in the
   same cycle (10.2, 10.3).
 - A miss buffer owns its victim eviction and retires when every packet it sent
-  has retired, only a buffer waiting for its fill holds its index, a miss with
-  a dirty victim takes a buffer even with a full mask, and the walker's
-  evictions are held in miss buffers (10.2, 10.3, 12.4).
+  has retired. Only a buffer waiting for its fill holds its index, until
+  another key's read detaches it. A miss with a dirty victim takes a buffer
+  even with a full mask, and the walker's evictions are held in miss buffers
+  (10.2, 10.3, 12.4).
+- A read of another key detaches a waiting buffer when it resolves, and the
+  buffer's fill waits while that read resolves. A message for a detached
+  buffer's key merges into it until the fill is taken, and the fill waits for
+  the buffer's victim slot, which the line's eviction then uses (10.4).
+- A dirty line that the walker finds with every buffer busy is read again
+  (13.2).
 - After a link reset a fill request whose buffer no longer waits is dropped
   from the list, and a buffer whose fill arrives drops an unsent request
   (10.3, 12.3).
 - The flush waits only for the miss buffers busy when the slices have drained,
-  and the walker waits for any buffer at the index it reads (13.2).
+  and the walker waits for any buffer at the index it reads, detached or not
+  (13.2, 20.5).
 
 20.5 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -886,11 +970,21 @@ write-combining register, the block traffic in the queue, slice disable and
 resets. The L2 and the channel share the mclk reset, so no tag-line transfer
 crosses a reset. The bank model has one bank and one walker, one flush, one
 link reset and a list of two packets, and treats the link reset and the epoch
-change as one step. It
+change as one step. In the run with both a flush and a link reset, the fabric
+loses the fills that it owes at the reset. The reset run also lets it keep
+them and checks that they are dropped. It
 leaves out mrst_n, which clears the banks by design, the beats within a packet,
 the crossbar's arbitration, which it replaces by a free choice, and the 4-bit
 epoch's wrap. These are covered by the testbench runs listed in the Design
 Review.
+
+The bank model marks the buffers that are busy when the last flushed message
+has been taken, but not a buffer that such a message takes as it resolves.
+Its walker waits instead for every buffer at the index it reads, detached or
+not, and ``metabank_walk_detached`` shows that this wait is needed. The design
+marks both kinds of buffer and passes over a line that waits for its fill
+(13.2). The model has no miss-buffer shortage across banks and slices, so it
+cannot show the stall of Design Review DR-30.
 
 21. First synthesis
 -------------------

@@ -6,6 +6,10 @@
 -- One bank with two indexes. Keys 0 and 1 share index 0 and come from slices
 -- 0 and 1, key 2 sits at index 1 and comes from slice 0. A line has two
 -- fields, and a message writes one or both with its own number.
+--
+-- A message with another key at an index whose line waits for its fill
+-- takes the index at once. The waiting buffer is detached: its line leaves
+-- the arrays, and its fill becomes an eviction instead of an install.
 
 const
   KEYS      : 3;
@@ -20,9 +24,20 @@ const
   FLUSHES   : 1;
   RESPONSES : BUFFERS * (RESETS + 1);
 
-  -- Earlier rules, each set true by run.sh in a run that must fail
+  -- The fabric may keep the fills that it owes across a link reset; the run
+  -- with both a flush and a link reset has it lose them, to stay within its
+  -- time
+  RESET_KEEPS_FILLS : true;
+
+  -- The earlier index wait, which was slow but safe; run.sh sets it true in
+  -- a run that must pass
+  INDEX_WAIT             : false;
+
+  -- Earlier or rejected rules, each set true by run.sh in a run that must fail
   NO_WRITE_BACK_REGISTER : false;
-  NO_INDEX_WAIT          : false;
+  NO_DETACH              : false;
+  DETACHED_NO_MERGE      : false;
+  WALK_PASSES_DETACHED   : false;
   NO_EPOCH_CHECK         : false;
   RESEND_ONLY_UNRETIRED  : false;
   CLEAN_WITHOUT_CHECK    : false;
@@ -82,6 +97,7 @@ type
   -- A walker eviction is held in a miss buffer with walker set and no line
   MissBuffer : record
     state      : BufferState;
+    detached   : boolean;
     key        : Key;
     mask       : Mask;
     data       : Line;
@@ -192,27 +208,43 @@ begin
   return BUFFERS;
 end;
 
--- The walker waits for every buffer at the index it reads
+-- The walker waits for every buffer at the index it reads, detached or not
 function BufferAtIndex(i : Index) : boolean;
 begin
   return exists b : BufferId do
     buffers[b].state != MB_FREE & KeyIndex(buffers[b].key) = i
+    & !(WALK_PASSES_DETACHED & buffers[b].state = MB_FILL & buffers[b].detached)
   endexists;
 end;
 
+-- Only a buffer that still holds its index can make another key wait
 function IndexConflict(k : Key) : boolean;
 begin
   return exists b : BufferId do
-    buffers[b].state = MB_FILL
+    buffers[b].state = MB_FILL & !buffers[b].detached
     & KeyIndex(buffers[b].key) = KeyIndex(k)
     & buffers[b].key != k
   endexists;
 end;
 
+-- The buffer whose fill-pending line holds its index
+function Holder(k : Key) : 0..BUFFERS;
+begin
+  for b : BufferId do
+    if buffers[b].state = MB_FILL & !buffers[b].detached & buffers[b].key = k then
+      return b;
+    endif;
+  endfor;
+  return BUFFERS;
+end;
+
 function FillBuffer(k : Key) : 0..BUFFERS;
 begin
   for b : BufferId do
-    if buffers[b].state = MB_FILL & buffers[b].key = k then return b; endif;
+    if buffers[b].state = MB_FILL & buffers[b].key = k
+       & !(DETACHED_NO_MERGE & buffers[b].detached) then
+      return b;
+    endif;
   endfor;
   return BUFFERS;
 end;
@@ -223,6 +255,19 @@ begin
        & buffers[inbound.buffer].state = MB_FILL
        & buffers[inbound.buffer].key = inbound.key
        & (inbound.epoch = epoch | NO_EPOCH_CHECK);
+end;
+
+-- A fill for a buffer that holds its index is installed through the ports
+function InstallWaiting() : boolean;
+begin
+  return FillWaiting() & !buffers[inbound.buffer].detached;
+end;
+
+-- A detached buffer takes its fill once its victim eviction has retired
+function EvictionWaiting() : boolean;
+begin
+  return FillWaiting() & buffers[inbound.buffer].detached
+       & buffers[inbound.buffer].victim = PKT_NONE;
 end;
 
 function CleanWaiting() : 0..BUFFERS;
@@ -244,7 +289,7 @@ procedure ReleaseBuffer(b : BufferId);
 begin
   if buffers[b].state = MB_DONE
      & (buffers[b].request = PKT_NONE | buffers[b].request = PKT_RETIRED)
-     & (buffers[b].victim = PKT_NONE | buffers[b].victim = PKT_RETIRED)
+     & buffers[b].victim = PKT_NONE
      & !buffers[b].clean then
     undefine buffers[b];
     buffers[b].state := MB_FREE;
@@ -432,8 +477,8 @@ ruleset pick : SliceId; first : 0..2; walkerFirst : boolean; mergeFirst : boolea
   rule "bank cycle"
     (offered[pick].valid | (pick = 0 & forall s : SliceId do !offered[s].valid endforall))
     & (first = 0
-       | (first = 1 & FillWaiting() & (writeBack.valid | CleanWaiting() < BUFFERS))
-       | (first = 2 & CleanWaiting() < BUFFERS & (writeBack.valid | FillWaiting())))
+       | (first = 1 & InstallWaiting() & (writeBack.valid | CleanWaiting() < BUFFERS))
+       | (first = 2 & CleanWaiting() < BUFFERS & (writeBack.valid | InstallWaiting())))
     & (walkerFirst | (walkPhase = WALK_LINES & offered[pick].valid))
     & (!mergeFirst | (FillWaiting() & offered[pick].valid
                       & FillBuffer(offered[pick].key) = inbound.buffer))
@@ -449,6 +494,7 @@ ruleset pick : SliceId; first : 0..2; walkerFirst : boolean; mergeFirst : boolea
     tagWrite       : boolean;
     writeBackWrite : boolean;
     install        : boolean;
+    evictFill      : boolean;
     cleanWrite     : boolean;
     portFree       : boolean;
     fillMatch      : 0..BUFFERS;
@@ -484,11 +530,20 @@ ruleset pick : SliceId; first : 0..2; walkerFirst : boolean; mergeFirst : boolea
         openWord.valid := true;
         openWord.key := k;
       else
-        if stage.tag.valid & stage.tag.fill & !NO_INDEX_WAIT then
-          error "miss on an index whose fill is pending";
+        if stage.tag.valid & stage.tag.fill then
+          if INDEX_WAIT then
+            error "miss on an index whose fill is pending";
+          endif;
+          b := Holder(stage.tag.key);
+          if b = BUFFERS then
+            error "fill-pending line with no buffer waiting for it";
+          endif;
+          if !NO_DETACH then
+            buffers[b].detached := true;
+          endif;
         endif;
         victimDirty := false;
-        if stage.tag.valid then
+        if stage.tag.valid & !stage.tag.fill then
           victimKey := stage.tag.key;
           victimData := stage.line;
           victimDirty := stage.tag.dirty;
@@ -530,6 +585,7 @@ ruleset pick : SliceId; first : 0..2; walkerFirst : boolean; mergeFirst : boolea
             buffers[b].request := PKT_NONE;
           else
             buffers[b].state := MB_FILL;
+            buffers[b].detached := false;
             buffers[b].mask := stage.mask;
             buffers[b].data := stage.data;
             buffers[b].request := PKT_SEND;
@@ -549,11 +605,11 @@ ruleset pick : SliceId; first : 0..2; walkerFirst : boolean; mergeFirst : boolea
       if stage.tag.valid & stage.tag.fill then
         error "walker read a line that waits for its fill";
       endif;
-      if stage.tag.valid & stage.tag.dirty then
-        b := FreeBuffer();
-        if b = BUFFERS then
-          error "walker eviction with no free miss buffer";
-        endif;
+      -- A dirty line found with no free buffer is read again
+      b := FreeBuffer();
+      if stage.tag.valid & stage.tag.dirty & b = BUFFERS then
+        walkIndex := i;
+      elsif stage.tag.valid & stage.tag.dirty then
         buffers[b].state := MB_DONE;
         buffers[b].key := stage.tag.key;
         buffers[b].request := PKT_NONE;
@@ -572,9 +628,10 @@ ruleset pick : SliceId; first : 0..2; walkerFirst : boolean; mergeFirst : boolea
 
     -- Port users ahead of the reads
     fillMatch := BUFFERS;
-    if FillWaiting() & !mergeFirst then
+    if InstallWaiting() & !mergeFirst then
       fillMatch := inbound.buffer;
     endif;
+    evictFill := EvictionWaiting() & !mergeFirst;
     cleanBuffer := CleanWaiting();
 
     writeBackWrite := false;
@@ -603,7 +660,7 @@ ruleset pick : SliceId; first : 0..2; walkerFirst : boolean; mergeFirst : boolea
       if openWord.valid & KeyIndex(openWord.key) = i then
         if !startWriteBack then walkAction := ACT_DISPLACE; endif;
       elsif (!startWriteBack | NO_WRITE_BACK_REGISTER) & portFree
-            & !BufferAtIndex(i) & FreeBuffer() < BUFFERS then
+            & !BufferAtIndex(i) then
         walkAction := ACT_READ;
       endif;
     endif;
@@ -618,7 +675,7 @@ ruleset pick : SliceId; first : 0..2; walkerFirst : boolean; mergeFirst : boolea
       elsif (walkAction = ACT_NONE | (walkAction = ACT_READ & !walkerFirst)) & portFree
             & (!startWriteBack | NO_WRITE_BACK_REGISTER)
             & FreeBuffer() < BUFFERS
-            & (NO_INDEX_WAIT | !IndexConflict(k)) then
+            & !(INDEX_WAIT & IndexConflict(k)) then
         messageAction := ACT_READ;
       endif;
     endif;
@@ -638,8 +695,10 @@ ruleset pick : SliceId; first : 0..2; walkerFirst : boolean; mergeFirst : boolea
       endif;
     endif;
 
-    -- A message for a buffer that installs in this cycle waits one cycle
-    if messageAction = ACT_MERGE_BUFFER & install & FillBuffer(k) = fillMatch then
+    -- A message for a buffer that takes its fill in this cycle waits one cycle
+    if messageAction = ACT_MERGE_BUFFER
+       & ((install & FillBuffer(k) = fillMatch)
+          | (evictFill & FillBuffer(k) = inbound.buffer)) then
       messageAction := ACT_NONE;
     endif;
 
@@ -664,15 +723,31 @@ ruleset pick : SliceId; first : 0..2; walkerFirst : boolean; mergeFirst : boolea
       tags[i].fill := false;
       datas[i] := Merge(inbound.data, buffers[b].mask, buffers[b].data);
       buffers[b].state := MB_DONE;
+      undefine buffers[b].detached;
       undefine buffers[b].mask;
       undefine buffers[b].data;
-      if buffers[b].request = PKT_SEND then
+      if buffers[b].request != PKT_SENT then
         buffers[b].request := PKT_NONE;
       endif;
       ReleaseBuffer(b);
       undefine inbound;
       inboundValid := false;
       TouchIndex(i, BUFFERS);
+    elsif evictFill then
+      b := inbound.buffer;
+      buffers[b].state := MB_DONE;
+      undefine buffers[b].detached;
+      buffers[b].victim := PKT_SEND;
+      buffers[b].victimKey := buffers[b].key;
+      buffers[b].victimData := Merge(inbound.data, buffers[b].mask, buffers[b].data);
+      undefine buffers[b].mask;
+      undefine buffers[b].data;
+      if buffers[b].request != PKT_SENT then
+        buffers[b].request := PKT_NONE;
+      endif;
+      QueueEviction(b);
+      undefine inbound;
+      inboundValid := false;
     elsif inboundValid & !FillWaiting() then
       undefine inbound;
       inboundValid := false;
@@ -835,6 +910,9 @@ ruleset b : BufferId do
     Push(EVICTION, buffers[b].victimKey, b, buffers[b].victimData, OWN_VICTIM);
     undefine outbound[outCount-1].epoch;
     buffers[b].victim := PKT_SENT;
+    if !RESEND_ANY_ORDER then
+      undefine buffers[b].victimData;
+    endif;
     DropEviction(b);
   end;
 endruleset;
@@ -886,15 +964,22 @@ begin
     if buffers[owner].state = MB_FREE | buffers[owner].request != PKT_SENT then
       error "fill request retired for a buffer that did not send one";
     endif;
-    buffers[owner].request := PKT_RETIRED;
+    -- Only a buffer that still waits needs to know that its request retired
+    if buffers[owner].state = MB_FILL then
+      buffers[owner].request := PKT_RETIRED;
+    else
+      buffers[owner].request := PKT_NONE;
+    endif;
     ReleaseBuffer(owner);
   case OWN_VICTIM:
     if buffers[owner].state = MB_FREE | buffers[owner].victim != PKT_SENT then
       error "eviction retired for a buffer that did not send one";
     endif;
-    buffers[owner].victim := PKT_RETIRED;
+    buffers[owner].victim := PKT_NONE;
     if buffers[owner].walker & !buffers[owner].touched then
       buffers[owner].clean := true;
+    elsif !buffers[owner].walker then
+      undefine buffers[owner].victimKey;
     endif;
     ReleaseBuffer(owner);
   case OWN_DONE:
@@ -903,6 +988,7 @@ begin
     endif;
     doneState := PKT_NONE;
     walkPhase := WALK_IDLE;
+    undefine flushTarget;
   endswitch;
 end;
 
@@ -971,7 +1057,7 @@ endruleset;
 -- The fabric side may lose or keep the fills it had not sent
 ruleset keep : boolean do
   rule "frst_n pulse"
-    resets < RESETS
+    resets < RESETS & (!keep | RESET_KEEPS_FILLS)
   ==>
   begin
     resets := resets + 1;
@@ -1044,13 +1130,21 @@ invariant "write-back register is the line at its index"
      & !tags[KeyIndex(writeBack.key)].fill
      & !(openWord.valid & openWord.key = writeBack.key));
 
-invariant "fill pending exactly while a buffer waits"
+invariant "fill pending exactly while a buffer that holds the index waits"
   forall i : Index do
     (tags[i].valid & tags[i].fill)
     = (exists b : BufferId do
-         buffers[b].state = MB_FILL & KeyIndex(buffers[b].key) = i
+         buffers[b].state = MB_FILL & !buffers[b].detached & KeyIndex(buffers[b].key) = i
          & tags[i].valid & buffers[b].key = tags[i].key
        endexists)
+  endforall;
+
+invariant "a detached line is nowhere in the bank"
+  forall b : BufferId do
+    (buffers[b].state = MB_FILL & buffers[b].detached) ->
+      (!(tags[KeyIndex(buffers[b].key)].valid & tags[KeyIndex(buffers[b].key)].key = buffers[b].key)
+       & !(openWord.valid & openWord.key = buffers[b].key)
+       & !(writeBack.valid & writeBack.key = buffers[b].key))
   endforall;
 
 invariant "every key reads its latest modes"

@@ -99,12 +99,15 @@ run tagline_join_closing    tagline.m fail off 1 JOIN_CLOSING_ENTRY=true
 # Metadata bank: flush under traffic, link reset, and both with one slice
 flush=(RESETS=0)
 reset=(FLUSHES=0)
-both=(SLICES=1)
+both=(SLICES=1 RESET_KEEPS_FILLS=false)
 run metabank_flush          metabank.m pass on  "$threads" "${flush[@]}"
 run metabank_reset          metabank.m pass on  "$threads" "${reset[@]}"
 run metabank_flush_reset    metabank.m pass off "$threads" "${both[@]}"
 run metabank_no_register    metabank.m fail off 1 "${reset[@]}" NO_WRITE_BACK_REGISTER=true
-run metabank_no_index_wait  metabank.m fail off 1 "${reset[@]}" NO_INDEX_WAIT=true
+run metabank_index_wait     metabank.m pass on  "$threads" "${reset[@]}" INDEX_WAIT=true
+run metabank_no_detach      metabank.m fail off 1 "${reset[@]}" NO_DETACH=true
+run metabank_detached_merge metabank.m fail off 1 "${reset[@]}" DETACHED_NO_MERGE=true
+run metabank_walk_detached  metabank.m fail off 1 "${flush[@]}" WALK_PASSES_DETACHED=true
 run metabank_no_epoch       metabank.m fail off 1 "${reset[@]}" NO_EPOCH_CHECK=true
 run metabank_resend_some    metabank.m fail off 1 "${reset[@]}" RESEND_ONLY_UNRETIRED=true
 run metabank_clean_blind    metabank.m fail off 1 "${flush[@]}" CLEAN_WITHOUT_CHECK=true
