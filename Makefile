@@ -291,3 +291,14 @@ help:
 
 versions:
 	$(TOOL_VERSIONS)
+
+# ----------------------------------------------------------------------------
+# Committed pictures: the flow's placed pictures, scaled for the documents
+# ----------------------------------------------------------------------------
+
+.PHONY: doc-pictures
+doc-pictures: pictures
+	mkdir -p doc/images
+	convert $(BUILD)/$(TOP)/pictures/placed.png -resize 900x doc/images/$(TOP)_placed.png
+	convert $(BUILD)/$(SLICE)/pictures/placed.png -resize 500x doc/images/$(SLICE)_placed.png
+	convert $(BUILD)/$(SLICE)/pictures/congestion.png -resize 500x doc/images/$(SLICE)_congestion.png
