@@ -1,0 +1,27 @@
+====
+Runs
+====
+
+Every run that decided something has a record beside this file. Setup
+figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 3%
+uncertainty; at placement they use placement parasitics and ideal clocks.
+Hold is at the fast corner once a clock tree exists. Overflow is global-route
+overflow in tracks, DRC is the router's marker count, and area is
+standard-cell area in um2 (taps included, fill excluded). A dash marks a
+figure that the stage does not produce.
+
+The table below lists the runs in order.
+
+====  ============  ==============  =======  ========  ===========  ========  ====  ====  ========  =========================
+Run   Level         Stage           Period   WNS       TNS          Hold      Ovf   DRC   Area      Record
+====  ============  ==============  =======  ========  ===========  ========  ====  ====  ========  =========================
+R01   wbu_slice     synthesis       909 ps   -         -            -         -     -     -         r01-first-synthesis.rst
+R02   wbu_slice     placement       952 ps   -52 ps    -170 ps      -         0     -     7,905     r02-first-placement.rst
+R02   swamphen_wbu  placement       952 ps   -644 ps   -42,240 ps   -         0     -     -         r02-first-placement.rst
+R03   both          mutants         -        -         -            -         -     -     -         r03-mutants-yosys-read.rst
+R04   wbu_slice     placement       952 ps   -21 ps    -53 ps       -         -     -     7,972     r04-second-placement.rst
+R04   swamphen_wbu  placement       952 ps   -84 ps    -28,944 ps   -         -     -     -         r04-second-placement.rst
+R05   swamphen_wbu  RTL bench       -        -         -            -         -     -     -         r05-unaligned-streams.rst
+R06   wbu_slice     routed, GDS     909 ps   +17.7 ps  0            +10.1 ps  0     0     -         r06-slice-routing.rst
+R06   wbu_slice     routed, GDS     952 ps   +43.7 ps  0            +10.1 ps  0     0     -         r06-slice-routing.rst
+====  ============  ==============  =======  ========  ===========  ========  ====  ====  ========  =========================
