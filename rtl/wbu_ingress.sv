@@ -9,6 +9,7 @@ module wbu_ingress
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 port_enable,
+  input  logic                                 check_enable,
 
   // L2 port
   input  logic                                 l2_valid,
@@ -212,7 +213,7 @@ module wbu_ingress
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       assert (queue_reserved <= QUEUE_COUNT_WIDTH'(QUEUE_ENTRIES));
       assert (update_reserved <= 3'(UPDATE_FIFO_DEPTH));
     end

@@ -9,6 +9,7 @@ module wbu_mode_coalescer
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  port_enable,
+  input  logic                  check_enable,
 
   // acceptance
   input  logic                  accept,
@@ -251,7 +252,7 @@ module wbu_mode_coalescer
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       assert (!(s2_joins && !line_open && !held_valid));
       assert (!(s2_close && !line_open && !held_valid));
       assert (credits <= 3'(MD_CREDITS));

@@ -8,6 +8,7 @@ module wbu_rs_encode #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  check_enable,
 
   input  logic                  in_valid,
   input  logic [511:0]          in_data,
@@ -194,7 +195,7 @@ module wbu_rs_encode #(
 
   // the trees assume the packed format's zero fields
   always_ff @(posedge clk) begin
-    if (rst_n && in_valid && in_packed) begin
+    if (check_enable && in_valid && in_packed) begin
       assert ((in_data[MESSAGE_BITS-1:0] & ~LIVE_BITS) == '0);
       assert (in_data[511:MESSAGE_BITS] == '0);
     end

@@ -73,6 +73,13 @@ module wbu_slice
     rst_n <= slice_rst_n;
   end
 
+  // Checks run only once every stage of the reset path is released. From a
+  // random start the registered copy and the synchronizer can hold a high
+  // start value at the first clock edge, when nothing has been reset yet.
+  logic check_enable;
+
+  assign check_enable = mrst_n & slice_rst_n & rst_n;
+
   // ==========================================================================
   // Ungated control
   // ==========================================================================
@@ -151,6 +158,7 @@ module wbu_slice
     .clk                    (clk),
     .rst_n                  (rst_n),
     .port_enable            (slice_rst_n),
+    .check_enable           (check_enable),
     .l2_valid               (l2_valid),
     .l2_ready               (l2_ready),
     .l2_data                (l2_data),
@@ -255,20 +263,21 @@ module wbu_slice
   wbu_rs_encode #(
     .SIDE_WIDTH (1)
   ) u_rs_encode (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .in_valid   (s3_valid),
-    .in_data    (s3_data),
-    .in_mask    (s3_mask),
-    .in_addr    (s3_addr),
-    .in_packed  (s3_packed),
-    .in_side    (s3_side),
-    .out_valid  (s5_valid),
-    .out_data   (s5_data),
-    .out_mask   (s5_mask),
-    .out_addr   (s5_addr),
-    .out_packed (),
-    .out_side   ()
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .check_enable (check_enable),
+    .in_valid     (s3_valid),
+    .in_data      (s3_data),
+    .in_mask      (s3_mask),
+    .in_addr      (s3_addr),
+    .in_packed    (s3_packed),
+    .in_side      (s3_side),
+    .out_valid    (s5_valid),
+    .out_data     (s5_data),
+    .out_mask     (s5_mask),
+    .out_addr     (s5_addr),
+    .out_packed   (),
+    .out_side     ()
   );
 
   // ==========================================================================
@@ -301,6 +310,7 @@ module wbu_slice
     .clk                    (clk),
     .rst_n                  (rst_n),
     .port_enable            (slice_rst_n),
+    .check_enable           (check_enable),
     .update_valid           (update_valid),
     .update_line            (s2_line),
     .update_block           (s2_addr[4:0]),
@@ -333,22 +343,23 @@ module wbu_slice
   logic coalescer_idle;
 
   wbu_mode_coalescer u_mode_coalescer (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .port_enable (slice_rst_n),
-    .accept      (accept),
-    .accept_line (l2_addr[ADDR_WIDTH-1:5]),
-    .enable      (enable_q),
-    .flush       (flush_q),
-    .credit_ok   (mode_credit_ok),
-    .s2_valid    (s2_valid),
-    .s2_mode     (s2_mode),
-    .s2_addr     (s2_addr),
-    .md_valid    (md_valid),
-    .md_data     (md_data),
-    .md_credit   (md_credit),
-    .flush_done  (flush_done),
-    .idle        (coalescer_idle)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_enable  (slice_rst_n),
+    .check_enable (check_enable),
+    .accept       (accept),
+    .accept_line  (l2_addr[ADDR_WIDTH-1:5]),
+    .enable       (enable_q),
+    .flush        (flush_q),
+    .credit_ok    (mode_credit_ok),
+    .s2_valid     (s2_valid),
+    .s2_mode      (s2_mode),
+    .s2_addr      (s2_addr),
+    .md_valid     (md_valid),
+    .md_data      (md_data),
+    .md_credit    (md_credit),
+    .flush_done   (flush_done),
+    .idle         (coalescer_idle)
   );
 
   // ==========================================================================
@@ -361,6 +372,7 @@ module wbu_slice
     .clk                (clk),
     .rst_n              (rst_n),
     .port_enable        (slice_rst_n),
+    .check_enable       (check_enable),
     .block_valid        (s5_valid),
     .block_data         (s5_data),
     .block_mask         (s5_mask),
@@ -390,7 +402,7 @@ module wbu_slice
 
   // the write-back slot relies on the encoder's S4 stage
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       assert (!(writeback_valid && s5_valid));
     end
   end

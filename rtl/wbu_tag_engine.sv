@@ -9,6 +9,7 @@ module wbu_tag_engine
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              port_enable,
+  input  logic                              check_enable,
 
   // raw tags from S2
   input  logic                              update_valid,
@@ -880,7 +881,7 @@ module wbu_tag_engine
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       assert ($onehot0(joinable));
       assert (!(return_ready && !ch_tret_valid));
       assert (!(writeback_accepted && (close_accepted == close_written)));

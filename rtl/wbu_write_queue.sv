@@ -9,6 +9,7 @@ module wbu_write_queue
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  port_enable,
+  input  logic                  check_enable,
 
   // block from S5
   input  logic                  block_valid,
@@ -254,7 +255,7 @@ module wbu_write_queue
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       assert (!(block_valid && writeback_valid));
       assert (!(write_enable && (stored == (POINTER_WIDTH+1)'(DEPTH))));
       assert (!(buffer_push && (buffer_count == 2'd2) && !from_buffer));
