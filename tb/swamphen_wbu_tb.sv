@@ -543,7 +543,7 @@ module swamphen_wbu_tb;
   // sequential streams on all four slices at once, each from its own offset;
   // returns the stall cycles of the compressible stream and the most cycles
   // that 32 consecutive incompressible blocks took on one slice
-  task automatic run_streams(int blocks, int offset, output longint stalls, output longint worst);
+  task automatic run_streams(int blocks, int offset, bit judged, output longint stalls, output longint worst);
     longint worst_start;
     int     worst_slice;
     longint span;
@@ -589,6 +589,8 @@ module swamphen_wbu_tb;
                           bench::max_latency));
     bench::note($sformatf("offset %0d: 32 incompressible blocks in %0d cycles at worst (slice %0d from mclk %0d)",
                           offset, worst, worst_slice, worst_start));
+    if (!judged)
+      return;
     if (stalls != 0)
       bench::fail($sformatf("compressible streams %0d blocks apart stalled %0d cycles", offset, stalls));
     if (bench::max_latency > 12)
@@ -604,7 +606,7 @@ module swamphen_wbu_tb;
     longint stalls;
     longint worst;
     $display("FIGURE workload_start_ns %0d", longint'($realtime));
-    run_streams(1024, 32, stalls, worst);
+    run_streams(1024, 32, 1'b1, stalls, worst);
     $display("FIGURE workload_end_ns %0d", longint'($realtime));
     $display("FIGURE compressible_stall_cycles %0d", stalls);
     $display("FIGURE compressible_latency_cycles %0d", bench::max_latency);
@@ -612,12 +614,23 @@ module swamphen_wbu_tb;
     final_checks("workload");
   endtask
 
-  // the same streams from offsets that start each slice in mid-line
+  // the same streams from offsets that start each slice in mid-line; data,
+  // tags and metadata are checked here, and the throughput figures are
+  // judged against their goals by the sign-off
   task automatic run_unaligned();
     longint stalls;
     longint worst;
-    run_streams(512, 48, stalls, worst);
-    run_streams(512, 40, stalls, worst);
+    longint all_stalls;
+    longint all_worst;
+    run_streams(512, 48, 1'b0, stalls, worst);
+    all_stalls = stalls;
+    all_worst = worst;
+    run_streams(512, 40, 1'b0, stalls, worst);
+    all_stalls += stalls;
+    if (worst > all_worst)
+      all_worst = worst;
+    $display("FIGURE unaligned_stall_cycles %0d", all_stalls);
+    $display("FIGURE unaligned_cycles_per_32 %0d", all_worst);
     final_checks("unaligned");
   endtask
 
@@ -763,6 +776,26 @@ module swamphen_wbu_tb;
       flush(40000);
       bench::check_metadata_exact("flush against a miss");
     end
+
+    // a fill meeting a read of its index by another line: X waits for its
+    // fill in bank 3 while Y's message reads the same index, with Y sent a
+    // cycle later in each round so that the two sweep past each other
+    bench::fill_latency_min = 120;
+    bench::fill_latency_max = 120;
+    for (int round = 0; round < 80; round++) begin
+      x = PAGE0 + 26'((100 + round) << 7) + 26'(3 << 5);
+      y = PAGE1 + 26'((100 + round) << 7) + 26'(3 << 5);
+      bench::queue_kind(0, x + 26'(round % 32), rand_range(0, 6));
+      bench::queue_kind(0, PAGE2 + 26'(round << 6), rand_range(0, 6));
+      wait_l2_idle(2000);
+      wait_mclk(90 + round);
+      bench::queue_kind(0, y + 26'(round % 29), rand_range(0, 6));
+      bench::queue_kind(0, PAGE2 + 26'((round << 6) + 32), rand_range(0, 6));
+      wait_l2_idle(2000);
+      wait_mclk(200);
+    end
+    bench::fill_latency_min = 100;
+    bench::fill_latency_max = 300;
 
     // traffic from every slice packed onto a few indices; nearly every
     // message misses and waits for its index, so this part is slow
@@ -1089,6 +1122,202 @@ module swamphen_wbu_tb;
     final_checks("partial");
   endtask
 
+  // tag-line entries all in use: interleaved lines, rewrites of closing
+  // lines behind a slow channel, the idle rule and a full write queue
+  localparam logic [25:0] ENTRY_PAGE = 26'h250_0000;
+
+  task automatic wait_tag_reads(longint target [SLICES], int timeout);
+    int waited;
+    bit done;
+    waited = 0;
+    done = 1'b0;
+    while (!done) begin
+      done = 1'b1;
+      for (int s = 0; s < SLICES; s++)
+        if (bench::tag_reads[s] < target[s])
+          done = 1'b0;
+      if (!done) begin
+        @(posedge mclk);
+        waited++;
+        if (waited == timeout)
+          stop("tag-line reads were not requested");
+      end
+    end
+  endtask
+
+  task automatic run_entries();
+    logic [25:0] line_m;
+    logic [25:0] line_l;
+    logic [25:0] base;
+    logic [25:0] addr;
+    longint target [SLICES];
+    longint key;
+    int holders;
+    int count;
+
+    // one raw block for each new line under a slow return: a slice accepts
+    // blocks while free entries outnumber those in flight, so every entry
+    // ends up waiting for a read
+    bench::return_latency_min = 3000;
+    bench::return_latency_max = 3000;
+    for (int s = 0; s < SLICES; s++) begin
+      bench::most_reads_owed[s] = 0;
+      for (int n = 0; n < wbu_pkg::TAG_ENTRIES + 4; n++)
+        bench::queue_block(s, ENTRY_PAGE + 26'h3_8000 + 26'(s << 12) + 26'(32 * n + n % 32), rand512(),
+                           FULL_MASK, 16'(rand64()), 0);
+    end
+    settle(40000);
+    for (int s = 0; s < SLICES; s++)
+      if (bench::most_reads_owed[s] != wbu_pkg::TAG_ENTRIES)
+        bench::fail($sformatf("slice %0d had at most %0d tag-line reads owed, expected %0d", s,
+                              bench::most_reads_owed[s], wbu_pkg::TAG_ENTRIES));
+
+    // sixteen raw lines in turn, more than there are entries, so that every
+    // entry is joined and entries close by replacement and by idle time
+    bench::return_latency_min = 100;
+    bench::return_latency_max = 260;
+    for (int round = 0; round < 10; round++)
+      for (int n = 0; n < 16; n++)
+        for (int s = 0; s < SLICES; s++)
+          bench::queue_block(s, ENTRY_PAGE + 26'(s << 12) + 26'(32 * n + rand_range(0, 31)), rand512(),
+                             chance(50) ? FULL_MASK : make_partial_mask(), 16'(rand64()),
+                             chance(20) ? rand_range(1, 3) : 0);
+    settle(40000);
+    bench::check_tags("interleaved lines");
+
+    // lines M and L fill and close, and are written again while their
+    // write-backs wait behind a slow channel; open lines ahead of them move
+    // the new entries through every position
+    for (int round = 0; round < 22; round++) begin
+      holders = round % 11;
+      base = ENTRY_PAGE + 26'h1_0000 + 26'(round * 1024);
+      line_m = base + 26'd512;
+      line_l = base + 26'd544;
+      bench::return_latency_min = 64;
+      bench::return_latency_max = (round % 2 == 1) ? 120 : 250;
+      for (int s = 0; s < SLICES; s++) begin
+        for (int h = 0; h < holders; h++)
+          bench::queue_block(s, base + 26'(s << 12) + 26'(32 * h + rand_range(0, 31)), rand512(),
+                             make_partial_mask() | 64'd1, 16'(rand64()), 0);
+        for (int i = 0; i < 32; i++)
+          bench::queue_block(s, line_m + 26'(s << 12) + 26'(i), rand512(), FULL_MASK, 16'(rand64()), 0);
+        for (int i = 0; i < 32; i++)
+          bench::queue_block(s, line_l + 26'(s << 12) + 26'(i), rand512(), FULL_MASK, 16'(rand64()), 0);
+        for (int i = 0; i < 4; i++) begin
+          bench::queue_block(s, line_l + 26'(s << 12) + 26'(rand_range(0, 31)), rand512(),
+                             make_partial_mask() | 64'h8000, 16'(rand64()), 0);
+          bench::queue_block(s, line_m + 26'(s << 12) + 26'(rand_range(0, 31)), rand512(),
+                             make_partial_mask() | 64'h1, 16'(rand64()), 0);
+        end
+      end
+      bench::write_ready_percent = 10 + 10 * (round % 3);
+      wait_l2_idle(40000);
+      wait_mclk(20 * (round % 4));
+      bench::write_ready_percent = 100;
+      if (round % 4 == 3)
+        settle(40000);
+    end
+    settle(40000);
+
+    // line H fills and closes, and its entry is free again once its return
+    // is in; lines M and L close behind it while the channel stalls, and L
+    // and M written again take new entries whose reads must wait for the
+    // old write-backs
+    for (int round = 0; round < 3; round++) begin
+      base = ENTRY_PAGE + 26'h2_8000 + 26'(round * 1024);
+      bench::return_latency_min = 150;
+      bench::return_latency_max = 150;
+      for (int s = 0; s < SLICES; s++) begin
+        target[s] = bench::writebacks[s] + 1;
+        for (int i = 0; i < 96; i++)
+          bench::queue_block(s, base + 26'(s << 12) + 26'((i < 32) ? i : 480 + i), rand512(), FULL_MASK,
+                             16'(rand64()), 0);
+      end
+      count = 0;
+      for (int s = 0; s < SLICES; s++)
+        while (bench::writebacks[s] < target[s] && count < 4000) begin
+          @(posedge mclk);
+          count++;
+        end
+      bench::write_ready_percent = 3;
+      wait_mclk(220 + 20 * round);
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < 4; i++) begin
+          bench::queue_block(s, base + 26'(s << 12) + 26'(544 + rand_range(0, 31)), rand512(),
+                             make_partial_mask() | 64'h1, 16'(rand64()), 0);
+          bench::queue_block(s, base + 26'(s << 12) + 26'(512 + rand_range(0, 31)), rand512(),
+                             make_partial_mask() | 64'h8000, 16'(rand64()), 0);
+        end
+      wait_l2_idle(40000);
+      wait_mclk(100);
+      bench::write_ready_percent = 100;
+      settle(40000);
+    end
+    bench::check_tags("rewritten while closing");
+
+    // eight lines joined about every 20 cycles close once each, after
+    // their last block; open lines ahead of them place them on entries 0
+    // to 7 and then 4 to 11
+    for (int round = 0; round < 2; round++) begin
+      holders = 4 * round;
+      base = ENTRY_PAGE + 26'h2_0000 + 26'(round * 1024);
+
+      // whole lines first, so that their metadata is installed and later
+      // mode messages need no fill
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < 32 * holders + 256; i++)
+          bench::queue_block(s, base + 26'(s << 12) + 26'((i < 32 * holders) ? i : 512 - 32 * holders + i),
+                             rand512(), FULL_MASK, 16'(rand64()), 0);
+      settle(40000);
+      bench::line_writebacks.delete();
+      bench::return_latency_min = 64;
+      bench::return_latency_max = 70;
+      for (int s = 0; s < SLICES; s++) begin
+        target[s] = bench::tag_reads[s] + holders;
+        for (int h = 0; h < holders; h++)
+          bench::queue_block(s, base + 26'(s << 12) + 26'(32 * h), rand512(), FULL_MASK, 16'(rand64()), 0);
+      end
+      wait_tag_reads(target, 4000);
+      bench::return_latency_min = 200;
+      bench::return_latency_max = 220;
+      for (int k = 0; k < 24; k++)
+        for (int n = 0; n < 8; n++)
+          for (int s = 0; s < SLICES; s++)
+            bench::queue_block(s, base + 26'(s << 12) + 26'(512 + 32 * n + rand_range(0, 27)), rand512(),
+                               chance(30) ? make_partial_mask() | 64'h8000 : FULL_MASK,
+                               16'(rand64()), 1);
+      settle(40000);
+      for (int s = 0; s < SLICES; s++)
+        for (int n = 0; n < 8; n++) begin
+          key = bench::block_key(s, line_address(bench::tag_base, base + 26'(s << 12) + 26'(512 + 32 * n)));
+          count = bench::line_writebacks.exists(key) ? bench::line_writebacks[key] : 0;
+          if (count != 1)
+            bench::fail($sformatf("slice %0d tag line %h written back %0d times, joined every few cycles",
+                                  s, 26'(key), count));
+        end
+    end
+    bench::check_tags("idle rule");
+
+    // a full write queue: the channel takes nothing until l2_ready has
+    // stayed low, so the queue wraps and fills to its last entry
+    bench::return_latency_min = 64;
+    bench::return_latency_max = 200;
+    bench::write_ready_percent = 0;
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 180; i++) begin
+        addr = ENTRY_PAGE + 26'h3_0000 + 26'(s << 12) + 26'(i);
+        if (i % 64 < 40)
+          bench::queue_block(s, addr, rand512(), FULL_MASK, 16'(rand64()), 0);
+        else
+          bench::queue_kind(s, addr, rand_range(0, 6));
+      end
+    wait_mclk(400);
+    if (l2_ready !== 4'h0)
+      bench::fail($sformatf("l2_ready %b with the write queue full", l2_ready));
+    bench::write_ready_percent = 100;
+    final_checks("entries");
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1122,6 +1351,7 @@ module swamphen_wbu_tb;
       end
       "partial":   run_partial();
       "unaligned": run_unaligned();
+      "entries":   run_entries();
       default:        bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::report();

@@ -104,8 +104,10 @@ package wbu_tb_bench_pkg;
     static int           partial_flags = 0;
     static int           partial_flags_expected = 0;
     static longint       writebacks [SLICES];
+    static int           line_writebacks [longint];
     static longint       blocks_written [SLICES];
     static longint       tag_reads [SLICES];
+    static int           most_reads_owed [SLICES];
 
     // fabric side
     static logic [63:0] fabric_memory [longint];
@@ -251,7 +253,9 @@ package wbu_tb_bench_pkg;
       if (line_seen.exists(key))
         fail($sformatf("bench: data block %h of slice %0d falls in the tag region", item.addr, slice));
       data_seen[key] = 1'b1;
-      old = expect_memory.exists(key) ? expect_memory[key] : initial_block(slice, item.addr);
+      old = initial_block(slice, item.addr);
+      if (expect_memory.exists(key))
+        old = expect_memory[key];
       expect_memory[key] = apply_mask(old, out, out_mask);
 
       // tag region
@@ -263,7 +267,9 @@ package wbu_tb_bench_pkg;
         if (data_seen.exists(line_key))
           fail($sformatf("bench: tag line %h of slice %0d overlaps data", line, slice));
         line_seen[line_key] = 1'b1;
-        old = expect_tags.exists(line_key) ? expect_tags[line_key] : initial_block(slice, line);
+        old = initial_block(slice, line);
+        if (expect_tags.exists(line_key))
+          old = expect_tags[line_key];
         expect_tags[line_key] = merge_tags(old, item.addr[4:0], item.mask, item.tag);
       end
 
@@ -312,7 +318,9 @@ package wbu_tb_bench_pkg;
     static function logic [511:0] channel_read(int slice, logic [25:0] addr);
       longint key;
       key = block_key(slice, addr);
-      return channel_memory.exists(key) ? channel_memory[key] : initial_block(slice, addr);
+      if (channel_memory.exists(key))
+        return channel_memory[key];
+      return initial_block(slice, addr);
     endfunction
 
     static function void channel_write(int slice, logic [25:0] addr, logic [511:0] data,
@@ -353,6 +361,7 @@ package wbu_tb_bench_pkg;
       end
       if (line_seen.exists(key) && mask == FULL_MASK) begin
         writebacks[slice]++;
+        line_writebacks[key] = line_writebacks.exists(key) ? line_writebacks[key] + 1 : 1;
         channel_write(slice, addr, data, mask, 1'b0);
         return;
       end
@@ -386,6 +395,8 @@ package wbu_tb_bench_pkg;
       entry.data = channel_read(slice, addr);
       entry.due = 64'(due);
       tag_returns[slice].push_back(entry);
+      if (tag_returns[slice].size() > most_reads_owed[slice])
+        most_reads_owed[slice] = tag_returns[slice].size();
     endfunction
 
     static function bit tag_return_due(int slice);

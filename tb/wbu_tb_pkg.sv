@@ -340,18 +340,19 @@ package wbu_tb_pkg;
   endfunction
 
   // all but one byte, one granule, one byte, one 8-byte word (rarely no
-  // byte at all), or random bytes
+  // byte at all), the first or last byte of a granule, or random bytes
   function automatic logic [63:0] make_partial_mask();
     logic [63:0] mask;
     int kind;
     int place;
-    kind = rand_range(0, 6);
+    kind = rand_range(0, 7);
     place = rand_range(0, 63);
     case (kind)
       0: mask = FULL_MASK & ~(64'd1 << place);
       1: mask = 64'hFFFF << (16 * (place % 4));
       2: mask = 64'd1 << place;
       3: mask = (place < 6) ? 64'd0 : 64'hFF << (8 * (place % 8));
+      4: mask = 64'd1 << ((place & 6'h30) | ((place & 1) ? 6'd15 : 6'd0));
       default: mask = rand64() & ~(64'd1 << place);
     endcase
     return mask;
