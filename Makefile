@@ -219,7 +219,8 @@ $(EQUIV_DIR)/%/passed: $(EQUIV_DIR)/%/inputs.sha256 $(BUILD)/netlist/%/placed.v 
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_ONLY ?= lock,design,bench,mutants
+SIGNOFF_ONLY ?= lock,design,bench,mutants,goals
+SIGNOFF_JOBS ?= 4
 
 .PHONY: lock signoff-design signoff-design-slice signoff-design-top early early-slice early-top signoff
 lock:
@@ -227,9 +228,9 @@ lock:
 
 signoff-design: signoff-design-slice signoff-design-top
 signoff-design-slice:
-	signoff run signoff/$(SLICE).toml --only $(SIGNOFF_ONLY)
+	signoff run signoff/$(SLICE).toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_JOBS)
 signoff-design-top:
-	signoff run signoff/$(TOP).toml --only $(SIGNOFF_ONLY)
+	signoff run signoff/$(TOP).toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_JOBS)
 
 # Constraints and taps before routing: the placed slice where the flow has
 # placed it, and the top's synthesized netlist, timed into the slices by

@@ -71,7 +71,9 @@
       "+test=metadata",
       "+test=config",
       "+test=resets",
-      "+test=partial"
+      "+test=partial",
+      "+test=unaligned",
+      "+test=entries"
     ]
   },
   "spec": "doc/spec.rst",

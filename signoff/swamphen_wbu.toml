@@ -118,3 +118,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chained after global placement"
+
+# ----------------------------------------------------------------------------
+# Throughput from unaligned sequential streams (the testbench's unaligned run)
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_unaligned_stall_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_unaligned_cycles_per_32"
+max = 34
