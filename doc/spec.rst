@@ -52,10 +52,10 @@ Scan shift mode   ``shift``               both clocks at 100 MHz, ``scan_en`` = 
 Sizing parameter  ``TAG_ENTRIES``         tag-line entries per slice, in ``wbu_pkg``
 ================  ======================  ==========================================
 
-``TAG_ENTRIES`` is 16 as planned. The requirements accept 8 to 32. The entry
-count moves the slice size more than any other choice (about 600 cells for each
-entry), so the first synthesis may correct it (section 21). Section 7.6 gives
-the tag-line read latency that 16 entries support.
+``TAG_ENTRIES`` is 12, set at the first synthesis (section 21) from the 16
+that were planned. The requirements accept 8 to 32. The entry count moves the
+slice size more than any other choice (about 700 cells for each entry).
+Section 7.6 gives the tag-line read latency that each entry count supports.
 
 The RTL, netlist function, floorplan, macros, pins and clock tree are frozen
 before the 1.10 GHz ECO. The ECO may resize, swap Vt, buffer and move cells on
@@ -269,12 +269,14 @@ stream keeps full rate while ceil(T / 34) entries are no more than
 TAG_ENTRIES    Entries for lines   Read latency L kept at full rate
 =============  ==================  ================================
 16 (planned)   12                  up to 406 cycles
+12 (chosen)    8                   up to 270 cycles
 8              4                   up to 134 cycles
 =============  ==================  ================================
 
-With 16 entries, tag-line reads that return within 406 mclk cycles keep the
-incompressible figure of section 19. That is 387 ns at 1.05 GHz and 369 ns at
-1.10 GHz.
+With 12 entries, tag-line reads that return within 270 mclk cycles keep the
+incompressible figure of section 19. That is 257 ns at 1.05 GHz and 245 ns at
+1.10 GHz, and covers the 64 to 200 cycles that the channel is specified to
+take.
 
 8. Mode coalescer and mode link
 -------------------------------
@@ -989,9 +991,27 @@ cannot show the stall of Design Review DR-30.
 21. First synthesis
 -------------------
 
-**First synthesis counts, to be entered from the first synthesis run.** This
-paragraph will carry the cell and flip-flop counts of ``wbu_slice`` and of the
-top's own logic with ``TAG_ENTRIES`` = 16, the run that made them, the entry
-count chosen from them with its reason, and the outline derived from them. No
-synthesis has been run for this document, so sections 2, 16 and 17 hold
-the first estimates.
+The first synthesis of both levels (flat, SS LVT and RVT libraries, 909 ps,
+run R01 of the run records) counted the cells below.
+
+===========  ===========  ============  =====================================
+Level        Cells        Flip-flops    Note
+===========  ===========  ============  =====================================
+wbu_slice    40,353       13,400        ``TAG_ENTRIES`` = 16
+wbu_slice    37,530       12,707        ``TAG_ENTRIES`` = 12
+wbu_slice    34,198       11,917        ``TAG_ENTRIES`` = 8
+top (own)    24,390       7,399         slices as black boxes
+===========  ===========  ============  =====================================
+
+Eight entries keep 32 incompressible blocks in 34 cycles only while tag-line
+reads return within about 130 cycles under the admission rule of section 4,
+short of the 200 cycles that the channel may take. Twelve entries are the
+fewest that hold the rate at 200 cycles, so ``TAG_ENTRIES`` is 12. The
+storage that the plan fixes (the queue's sideband, the output buffer and the
+pipeline registers) dominates, and every kit flip-flop drives only QN, which
+adds about one inverter for each flip-flop. The planned size is therefore
+corrected to about 38,000 cells for a slice and about 28,500 for the top's
+own logic (run R04: 38,135 and 28,468 cells), both under the ceilings of the
+limits. The top's 6,373 mclk flip-flops take seven chains and its fclk
+flip-flops one. The slice's utilization at placement is 50.7% in a
+124.848 x 193.32 um outline.

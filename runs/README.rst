@@ -24,4 +24,5 @@ R04   swamphen_wbu  placement       952 ps   -84 ps    -28,944 ps   -         - 
 R05   swamphen_wbu  RTL bench       -        -         -            -         -     -     -         r05-unaligned-streams.rst
 R06   wbu_slice     routed, GDS     909 ps   +17.7 ps  0            +10.1 ps  0     0     -         r06-slice-routing.rst
 R06   wbu_slice     routed, GDS     952 ps   +43.7 ps  0            +10.1 ps  0     0     -         r06-slice-routing.rst
+R07   both          mutants, gates  -        -         -            -         -     -     -         r07-survivors-and-gate-runs.rst
 ====  ============  ==============  =======  ========  ===========  ========  ====  ====  ========  =========================
