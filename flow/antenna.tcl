@@ -19,7 +19,7 @@ puts "antenna: $violations nets over the rules"
 if {$violations > 0} {
   repair_antennas -jumper_only
   detailed_route \
-    -bottom_routing_layer $min_routing_layer \
+    -bottom_routing_layer $min_signal_layer \
     -top_routing_layer    $max_routing_layer \
     -output_drc           $reports/12_antenna.drc.rpt \
     -verbose              1

@@ -23,9 +23,11 @@ estimate_parasitics -placement
 # Left on the net, the SRAMs get a macro tree of their own, balanced apart
 # from the registers and clocked well ahead of them, which costs hold
 # buffers at every SRAM output. They rejoin the register tree below.
+
 # Each macro keeps the driver of its clock net, by name, since the tree
 # rebuilds the nets below it.
-set sram_clocks {}
+set sram_roots {}
+set sram_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -39,12 +41,12 @@ foreach inst [[ord::get_db_block] getInsts] {
       set root [list "" [get_full_name [get_ports -of_objects $net]]]
     }
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    dict set sram_clocks [$inst getName] root $root
-    dict lappend sram_clocks [$inst getName] pins $iterm
+    dict set sram_roots [$inst getName] $root
+    dict lappend sram_pins [$inst getName] $iterm
     $iterm disconnect
   }
 }
-puts "clock tree: [dict size $sram_clocks] SRAMs taken off the tree"
+puts "clock tree: [llength [concat {*}[dict values $sram_pins]]] clock pins of [dict size $sram_pins] SRAMs taken off the tree"
 
 # ----------------------------------------------------------------------------
 # Tree
@@ -66,46 +68,44 @@ set_propagated_clock [all_clocks]
 
 # Each SRAM gets a leaf buffer of its own beside its clock pins, fed from
 # the same net as the leaf buffer nearest to them, and sized for the SRAM's
-# clock load, which is about that of 25 registers. Leaves are
-# sought below the SRAM's own clock net through buffers alone, so that it
-# keeps its gating and polarity, and only those that drive registers count:
-# nets that feed clock gates lie higher up the tree.
+# clock load, which is about that of 25 registers. Leaves are sought below
+# the SRAM's own clock net through buffers alone, so that it keeps its
+# gating and polarity, and only those that drive registers count: nets that
+# feed clock gates alone lie higher up the tree.
 proc leaf_buffers {net} {
   set leaves {}
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue current]
+    set driver ""
     set registers 0
     foreach iterm [$current getITerms] {
-      set master [[[$iterm getInst] getMaster] getName]
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[regexp {^BUF} $master]} {
-        lappend queue [[[$iterm getInst] getFirstOutput] getNet]
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[regexp {^BUF} $master]} {
+        lappend queue [[$inst getFirstOutput] getNet]
       } elseif {[regexp {^(SDF|DFF)} $master]} {
         incr registers
       }
     }
-    foreach iterm [$current getITerms] {
-      if {$registers > 0 && [$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-        lappend leaves [$iterm getInst]
-      }
+    if {$registers > 0 && $driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      lappend leaves $driver
     }
   }
   return $leaves
 }
 
 set block [ord::get_db_block]
-dict for {name sram} $sram_clocks {
-  lassign [dict get $sram root] driver pin
+dict for {name pins} $sram_pins {
+  lassign [dict get $sram_roots $name] driver pin
   if {$driver eq ""} {
     set root [[$block findBTerm $pin] getNet]
   } else {
     set root [[[$block findInst $driver] findITerm $pin] getNet]
   }
 
-  set pins [dict get $sram pins]
   set x 0
   set y 0
   foreach iterm $pins {
@@ -129,19 +129,19 @@ dict for {name sram} $sram_clocks {
 
   # The buffer stands just off the pin edge, on the logic side; the
   # legalizer moves it past the halo and the hold strip.
-  set copy [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "${name}_clock_leaf"]
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "${name}_clock_leaf"]
   set net [odb::dbNet_create $block "${name}_clock"]
   $net setSigType CLOCK
-  [$copy findITerm A] connect [[$nearest findITerm A] getNet]
-  [$copy getFirstOutput] connect $net
+  [$leaf findITerm A] connect [[$nearest findITerm A] getNet]
+  [$leaf getFirstOutput] connect $net
   foreach iterm $pins {
     $iterm connect $net
   }
   set macro [[$block findInst $name] getBBox]
   set side [expr {[[$block findInst $name] getOrient] eq "MY" ? 1 : -1}]
   set edge [expr {$side > 0 ? [$macro xMax] : [$macro xMin]}]
-  $copy setLocation [expr {round($edge + $side * [dbu 2.0])}] [expr {round($y)}]
-  $copy setPlacementStatus PLACED
+  $leaf setLocation [expr {round($edge + $side * [dbu 2.0])}] [expr {round($y)}]
+  $leaf setPlacementStatus PLACED
   puts [format "clock tree: %s clocked beside %s, which stands %.1f um from its clock pins" \
     $name [$nearest getName] [microns $best]]
 }

@@ -148,6 +148,30 @@ proc repair_hold {margin} {
   set_dont_use [get_lib_cells HB*]
 }
 
+# The SLVT share of the standard cells stops a stage once it passes the
+# base's target: the rest is kept for the ECO.
+proc check_slvt {label} {
+  global slvt_share
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set share [expr {double($slvt) / $cells}]
+  puts [format "SLVT %s: %d of %d cells (%.1f%%), at most %.0f%%" $label $slvt $cells \
+    [expr {100 * $share}] [expr {100 * $slvt_share}]]
+  if {$share > $slvt_share} {
+    error [format "SLVT share %.1f%% is over %.0f%%" [expr {100 * $share}] [expr {100 * $slvt_share}]]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

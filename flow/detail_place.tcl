@@ -18,11 +18,11 @@ set_routing_layers -signal $min_signal_layer-$max_routing_layer
 # Repair
 # ----------------------------------------------------------------------------
 
-# The legalizer takes soft blockages for hard ones. Those that only steered
-# global placement go now; the hold strips, which belong to a macro, stay
-# free until hold repair.
+# The legalizer takes soft and partial blockages for hard ones. Those that
+# only steered global placement go now; the hold strips, which belong to a
+# macro, stay free until hold repair.
 foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
+  if {([$blockage isSoft] || [$blockage getMaxDensity] > 0) && [$blockage getInstance] eq "NULL"} {
     odb::dbBlockage_destroy $blockage
   }
 }

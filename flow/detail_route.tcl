@@ -1,6 +1,6 @@
 # ============================================================================
 # detail_route.tcl
-# Detailed route on the global guides
+# Detailed route on the global routes
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
@@ -10,10 +10,11 @@ set ::env(SCAN_EN_FREE) 1
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-read_guides $results/10_global_route.guide
 
+# M1 stays within the cells: router wires and patches on it widened
+# the cells' M1 over their V0 cuts (V0.M1.AUX.3).
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
+  -bottom_routing_layer $min_signal_layer \
   -top_routing_layer    $max_routing_layer \
   -output_drc           $reports/11_detail_route.drc.rpt \
   -verbose              1

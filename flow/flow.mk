@@ -78,12 +78,11 @@ inputs_7_detail_place  = $($(1)_SDC) $($(1)_BLOCK_LIB)
 inputs_8_clock_tree    = $($(1)_SDC) $($(1)_BLOCK_LIB)
 inputs_9_repair_timing = $($(1)_SDC) $($(1)_BLOCK_LIB)
 inputs_10_global_route = $($(1)_SDC) $($(1)_BLOCK_LIB)
-inputs_11_detail_route = $($(1)_SDC) $($(1)_BLOCK_LIB) $(BUILD)/$(1)/10_global_route.guide
+inputs_11_detail_route = $($(1)_SDC) $($(1)_BLOCK_LIB)
 inputs_12_antenna      = $($(1)_SDC) $($(1)_BLOCK_LIB)
 inputs_final           = $($(1)_SDC) $($(1)_BLOCK_LIB)
 
 # Files that a stage writes beside its database and DEF
-outputs_10_global_route = 10_global_route.guide
 outputs_final          = final.v final.spef
 
 # Tool options that a stage's result depends on

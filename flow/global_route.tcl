@@ -30,12 +30,13 @@ report_stage_timing 10_global_route.before {SS FF}
 # Only the nets that the repair touches are routed again.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 foreach round {1 2} {
   repair_hold $hold_margin
   repair_design
 }
 repair_hold $hold_margin
+check_slvt "after repair on the global routes"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/10_global_route.congestion.rpt
@@ -45,5 +46,4 @@ report_stage_timing 10_global_route {SS FF}
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
   >> $reports/10_global_route.timing.rpt
 
-write_guides $results/10_global_route.guide
 save_stage 10_global_route

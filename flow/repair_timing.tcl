@@ -18,26 +18,6 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_routing_layer
 estimate_parasitics -placement
 
-proc report_slvt {label} {
-  global slvt_share
-  set cells 0
-  set slvt 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
-      continue
-    }
-    incr cells
-    if {[string match *_SL [$master getName]]} {
-      incr slvt
-    }
-  }
-  set share [expr {double($slvt) / $cells}]
-  puts [format "SLVT %s: %d of %d cells (%.1f%%), target about %.0f%%" $label $slvt $cells \
-    [expr {100 * $share}] [expr {100 * $slvt_share}]]
-  return $share
-}
-
 # ----------------------------------------------------------------------------
 # Electrical repair on the tree
 # ----------------------------------------------------------------------------
@@ -50,15 +30,16 @@ repair_design
 
 # RVT and LVT first, then SLVT for the paths that these leave short, so
 # that SLVT stays near its share of the base and the rest is kept for the
-# ECO.
-repair_timing -setup -setup_margin $setup_margin
+# ECO. The repair keeps the synthesized logic and its pin order: cones that
+# it rebuilt in the RS encoder's XOR trees were left undecided by the
+# equivalence check, for no slack gained.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 report_worst_slack -max -digits 1
-report_slvt "before SLVT"
 
 unset_dont_use [get_lib_cells *_SL]
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells *_SL]
-repair_timing -setup -setup_margin $setup_margin
-report_slvt "after setup repair"
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+check_slvt "after setup repair"
 
 detailed_placement
 
@@ -85,7 +66,7 @@ foreach round {1 2} {
   repair_design
   repair_hold $hold_margin
 }
-report_slvt "after hold repair"
+check_slvt "after hold repair"
 
 detailed_placement
 check_placement -verbose

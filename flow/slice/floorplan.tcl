@@ -79,6 +79,25 @@ foreach inst [$block getInsts] {
     -inst [$inst getName] -soft
 }
 
+# At the foot of each macro column the lowest SRAM pins meet the logic of
+# the south band. Rows there filled to over 80%, and detailed routing could
+# not close around that corner, so global placement keeps the density near
+# it low.
+foreach orient {MY R0} {
+  set foot ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq $orient &&
+        ($foot eq "" || [[$inst getBBox] yMin] < [[$foot getBBox] yMin])} {
+      set foot $inst
+    }
+  }
+  set box [$foot getBBox]
+  set edge [microns [expr {$orient eq "MY" ? [$box xMax] : [$box xMin]}]]
+  create_blockage -region [list [expr {$edge - $foot_relief_width}] $core_margin \
+    [expr {$edge + $foot_relief_width}] [expr {[microns [$box yMin]] + $foot_relief_height}]] \
+    -max_density $foot_relief_density
+}
+
 # ----------------------------------------------------------------------------
 # Logic column
 # ----------------------------------------------------------------------------

@@ -43,6 +43,12 @@ set macro_stack_gap     0.096
 set hold_strip_width    4.320
 set min_logic_column    57.0
 
+# Density cap (percent) on each side of a column's pin edge at its foot,
+# from the core edge to a little above the lowest macro
+set foot_relief_width   10.0
+set foot_relief_height  5.0
+set foot_relief_density 45
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -109,6 +115,9 @@ set sram_clock_buffer   BUFx8_ASAP7_75t_L
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# Hold keeps 10 ps in hand at both corners for the few picoseconds that the
+# block loses in flat timing. SLVT stays near a tenth of the cells, so that
+# the ECO keeps the room up to the specification's 32%.
 set setup_margin        0
 set hold_margin         10
 set slvt_share          0.10
