@@ -346,8 +346,9 @@ section 20.3). Each fix is in the Datasheet.
 
 The cases below were found after the RTL was written, by the top-level
 testbench, by the first placement of the top and by checking the RTL against
-the Datasheet. The architecture change of DR-29 was reviewed as the plan was.
-DR-30 is not yet fixed.
+the Datasheet. The architecture change of DR-29 was checked in the bank's
+Murphi model and by the testbench, but has not yet had a review by readers
+who took no part in it, as the plan had. DR-30 is not yet fixed.
 
 .. list-table::
    :header-rows: 1
