@@ -96,6 +96,30 @@ set_output_delay {*}$fclk_outside -min 0 $fab_out
 set_input_delay  {*}$mclk_outside -max 0 [get_ports scan_en]
 set_input_delay  {*}$mclk_outside -min 0 [get_ports scan_en]
 
+# Chains 0 to 70 (four slices and seven of the top's) shift on mclk, and the
+# top's last one on fclk.
+set mclk_scan_in  {}
+set mclk_scan_out {}
+set fclk_scan_in  {}
+set fclk_scan_out {}
+for {set chain 0} {$chain < 72} {incr chain} {
+  if {$chain < 71} {
+    lappend mclk_scan_in  [get_ports "scan_in\[$chain\]"]
+    lappend mclk_scan_out [get_ports "scan_out\[$chain\]"]
+  } else {
+    lappend fclk_scan_in  [get_ports "scan_in\[$chain\]"]
+    lappend fclk_scan_out [get_ports "scan_out\[$chain\]"]
+  }
+}
+set_input_delay  {*}$mclk_outside -max [expr {0.50 * $mclk_period}] $mclk_scan_in
+set_input_delay  {*}$mclk_outside -min 0 $mclk_scan_in
+set_output_delay {*}$mclk_outside -max [expr {0.50 * $mclk_period}] $mclk_scan_out
+set_output_delay {*}$mclk_outside -min 0 $mclk_scan_out
+set_input_delay  {*}$fclk_outside -max [expr {0.50 * $fclk_period}] $fclk_scan_in
+set_input_delay  {*}$fclk_outside -min 0 $fclk_scan_in
+set_output_delay {*}$fclk_outside -max [expr {0.50 * $fclk_period}] $fclk_scan_out
+set_output_delay {*}$fclk_outside -min 0 $fclk_scan_out
+
 # In this mode scan_in reaches only the scan inputs of flip-flops, which
 # scan_en = 0 deselects, and scan_out carries data only while shifting. The
 # pins sit on the east edge, up to 600 um from the chains' ends, so their

@@ -25,4 +25,5 @@ R05   swamphen_wbu  RTL bench       -        -         -            -         - 
 R06   wbu_slice     routed, GDS     909 ps   +17.7 ps  0            +10.1 ps  0     0     -         r06-slice-routing.rst
 R06   wbu_slice     routed, GDS     952 ps   +43.7 ps  0            +10.1 ps  0     0     -         r06-slice-routing.rst
 R07   both          mutants, gates  -        -         -            -         -     -     -         r07-survivors-and-gate-runs.rst
+R08   both          CI trial        -        -         -            -         -     -     -         r08-ci-rehearsal.rst
 ====  ============  ==============  =======  ========  ===========  ========  ====  ====  ========  =========================
