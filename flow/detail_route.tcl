@@ -19,6 +19,9 @@ detailed_route \
   -output_drc           $reports/11_detail_route.drc.rpt \
   -verbose              1
 
+set file [open $reports/11_detail_route.drc.rpt]
+puts "detail route: [regexp -all {violation type} [read $file]] violations left"
+close $file
 check_wiring
 
 save_stage 11_detail_route

@@ -42,5 +42,5 @@ report_clock_skew -digits 1 >> $reports/final.timing.rpt
 report_clock_latency -digits 1 >> $reports/final.timing.rpt
 report_cell_usage >> $reports/final.timing.rpt
 
-read_constraints 952
-report_stage_timing final.952 {SS FF}
+read_constraints $::env(BASE_PERIOD)
+report_stage_timing final.$::env(BASE_PERIOD) {SS FF}

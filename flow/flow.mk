@@ -11,11 +11,12 @@ PNR_CTS_ARGS   ?= -max_skew 30
 BUILD          ?= build
 PLATFORM_DIR   ?= /opt/orfs/flow/platforms/asap7
 FLOW_PERIOD    ?= $(or $(REPAIR_PERIOD),909)
+BASE_PERIOD    ?= 952
 OPENROAD       ?= openroad
 PYTHON         ?= python3
 
 LEVELS         := wbu_slice swamphen_wbu
-PERIODS        := 909 952
+PERIODS        := $(FLOW_PERIOD) $(BASE_PERIOD)
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -120,6 +121,7 @@ stage_env = \
 	NETLIST=$($(1)_NETLIST) \
 	SDC_FILE=$($(1)_SDC) \
 	FLOW_PERIOD=$(FLOW_PERIOD) \
+	BASE_PERIOD=$(BASE_PERIOD) \
 	BLOCK_LEF=$($(1)_BLOCK_LEF) \
 	BLOCK_LIB=$($(1)_BLOCK_LIB) \
 	PNR_CTS_ARGS='$(PNR_CTS_ARGS)'
