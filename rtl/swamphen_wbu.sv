@@ -3,9 +3,9 @@
 // Writeback unit top: slices, metadata banks, fabric link
 // ============================================================================
 
-module swamphen_wbu
-  import wbu_pkg::*;
-(
+import wbu_pkg::*;
+
+module swamphen_wbu (
   input  logic                         mclk,
   input  logic                         mrst_n,
   input  logic                         fclk,

@@ -3,9 +3,9 @@
 // Eight-entry asynchronous FIFO of fabric packets
 // ============================================================================
 
-module wbu_async_fifo
-  import wbu_pkg::*;
-(
+import wbu_pkg::*;
+
+module wbu_async_fifo (
   // write side
   input  logic                  wclk,
   input  logic                  w_clear,

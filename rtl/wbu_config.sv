@@ -3,9 +3,9 @@
 // Configuration registers and flush controller
 // ============================================================================
 
-module wbu_config
-  import wbu_pkg::*;
-(
+import wbu_pkg::*;
+
+module wbu_config (
   input  logic                  clk,
   input  logic                  rst_n,
 

@@ -3,9 +3,9 @@
 // Slice queues to metadata banks, registered outputs
 // ============================================================================
 
-module wbu_crossbar
-  import wbu_pkg::*;
-(
+import wbu_pkg::*;
+
+module wbu_crossbar (
   input  logic                             clk,
   input  logic                             rst_n,
 

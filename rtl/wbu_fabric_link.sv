@@ -3,9 +3,9 @@
 // Fabric packets on mclk: owners, replay, inbound parse
 // ============================================================================
 
-module wbu_fabric_link
-  import wbu_pkg::*;
-(
+import wbu_pkg::*;
+
+module wbu_fabric_link (
   input  logic                        clk,
   input  logic                        rst_n,
 

@@ -3,9 +3,9 @@
 // Fabric port, packet FIFOs and fclk logic
 // ============================================================================
 
-module wbu_fabric_port
-  import wbu_pkg::*;
-(
+import wbu_pkg::*;
+
+module wbu_fabric_port (
   input  logic                  mclk,
   input  logic                  m_rst_n,
   input  logic                  fclk,

@@ -3,9 +3,9 @@
 // Compression fit detector, stages S1 and S2
 // ============================================================================
 
-module wbu_fit_detect
-  import wbu_pkg::*;
-#(
+import wbu_pkg::*;
+
+module wbu_fit_detect #(
   parameter int SIDE_WIDTH = 1
 ) (
   input  logic                  clk,

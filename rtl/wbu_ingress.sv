@@ -3,9 +3,9 @@
 // Input register and admission of L2 blocks
 // ============================================================================
 
-module wbu_ingress
-  import wbu_pkg::*;
-(
+import wbu_pkg::*;
+
+module wbu_ingress (
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 port_enable,

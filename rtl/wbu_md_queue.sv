@@ -3,9 +3,9 @@
 // Mode message queue of one slice
 // ============================================================================
 
-module wbu_md_queue
-  import wbu_pkg::*;
-#(
+import wbu_pkg::*;
+
+module wbu_md_queue #(
   parameter int SLICE = 0
 ) (
   input  logic                clk,

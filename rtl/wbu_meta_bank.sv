@@ -3,9 +3,9 @@
 // Mode-metadata bank: open word, miss buffers, walks
 // ============================================================================
 
-module wbu_meta_bank
-  import wbu_pkg::*;
-#(
+import wbu_pkg::*;
+
+module wbu_meta_bank #(
   parameter int BANK = 0
 ) (
   input  logic        clk,

@@ -3,9 +3,9 @@
 // Open mode line and the mode link to the top
 // ============================================================================
 
-module wbu_mode_coalescer
-  import wbu_pkg::*;
-(
+import wbu_pkg::*;
+
+module wbu_mode_coalescer (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  port_enable,

@@ -3,9 +3,9 @@
 // Packed block assembly, stage S3
 // ============================================================================
 
-module wbu_packer
-  import wbu_pkg::*;
-#(
+import wbu_pkg::*;
+
+module wbu_packer #(
   parameter int SIDE_WIDTH = 1
 ) (
   input  logic                  clk,

@@ -3,9 +3,9 @@
 // One channel slice of the writeback unit
 // ============================================================================
 
-module wbu_slice
-  import wbu_pkg::*;
-(
+import wbu_pkg::*;
+
+module wbu_slice (
   input  logic                     mclk,
   input  logic                     mrst_n,
 

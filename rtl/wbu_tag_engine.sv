@@ -3,9 +3,9 @@
 // Tag-line entries, merge and write-back
 // ============================================================================
 
-module wbu_tag_engine
-  import wbu_pkg::*;
-(
+import wbu_pkg::*;
+
+module wbu_tag_engine (
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              port_enable,

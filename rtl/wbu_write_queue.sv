@@ -3,9 +3,9 @@
 // Write data queue, stages S6 to S9
 // ============================================================================
 
-module wbu_write_queue
-  import wbu_pkg::*;
-(
+import wbu_pkg::*;
+
+module wbu_write_queue (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  port_enable,
