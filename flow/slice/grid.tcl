@@ -31,11 +31,43 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
+# M5 strap offset
+# ----------------------------------------------------------------------------
+
+# Hold buffers and the SRAMs' clock leaves crowd against both pin edges of
+# the logic column. At a plain offset they hung on 8 um of thin rail from
+# the nearest M5 strap, and drew the largest drop of the slice there, so a
+# pair of straps (ground first) is set just inside the column's west edge.
+# The column is five pitches and a little wide, so a pair also stands just
+# inside its east edge, and one crosses the narrow mask SRAM.
+set west_edge $core_margin
+set east_edge [expr {$die_width - $core_margin}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      set west_edge [expr {max($west_edge, [microns [$box xMax]])}]
+    } else {
+      set east_edge [expr {min($east_edge, [microns [$box xMin]])}]
+    }
+  }
+}
+set pair_half [expr {($m5_strap_width + $m5_strap_spacing) / 2}]
+set first_pair [expr {$west_edge + $halo_x + $m5_edge_inset}]
+set m5_strap_offset [expr {fmod($first_pair - $core_margin - $pair_half, $m5_strap_pitch)}]
+set last_pair [expr {$first_pair + floor(($east_edge - $halo_x - $first_pair) / $m5_strap_pitch) * $m5_strap_pitch}]
+puts [format "grid: M5 offset %.3f um, pairs %.3f um inside the west cell edge and %.3f um inside the east" \
+  $m5_strap_offset [expr {$first_pair - $west_edge - $halo_x}] [expr {$east_edge - $halo_x - $last_pair}]]
+
+# ----------------------------------------------------------------------------
 # Core grid: M1 and M2 rails, M3 and M5 straps, pins on M5
 # ----------------------------------------------------------------------------
 
 # M3 and M5 both run north to south and never cross, so each set of straps
 # is joined to the rails on its own: M3 by single vias, M5 by via stacks.
+# The M3 straps stand midway between the M5 pairs, clear of the stacks,
+# which drop every M5 strap whose vias would land on an M3 strap.
+set m3_strap_offset [expr {fmod($m5_strap_offset - $m3_strap_pitch / 4 + $m3_strap_pitch, $m3_strap_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins

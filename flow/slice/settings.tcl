@@ -69,11 +69,10 @@ set rail_width          0.018
 set rail_pitch          0.540
 set m3_strap_width      0.090
 set m3_strap_pitch      10.800
-set m3_strap_offset     2.700
 set m5_strap_width      0.120
 set m5_strap_spacing    0.072
 set m5_strap_pitch      10.800
-set m5_strap_offset     5.400
+set m5_edge_inset       0.600
 set tap_distance        25
 set tap_cell            TAPCELL_ASAP7_75t_R
 
