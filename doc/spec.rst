@@ -445,6 +445,16 @@ between the clocks through an eight-entry asynchronous FIFO with Gray pointers,
 one whole packet (two beats and a beat count) to an entry. The packet types and
 fields are given in the Interface document, section 9.
 
+An inbound beat is registered straight behind the pins, in the packet
+assembler's header register and in the FIFO entry that follows the published
+ones. Both load in every cycle in which they are free, and only one flip-flop
+samples ``fab_in_valid``. The assembler and the write pointer act on the beat
+in the next fclk cycle, so no write enable waits for a port input.
+``fab_in_ready`` comes from a register and is high only while the FIFO, as the
+fclk side sees it, has a free entry for a beat taken in the next cycle besides
+one for the beat that may be taken in the current cycle. At most eight packets
+wait in the FIFO and a ninth in the mclk output register.
+
 12.2 Retiring and ordering
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -492,8 +502,10 @@ The fclk side holds an outbound packet whose first beat was accepted in an fclk
 register that mrst_n does not clear, and finishes sending it. The fclk packet
 assembler completes a half-received inbound packet after mrst_n ends. A fill
 that it delivers then, or that the fabric answers later to a request made before
-mrst_n, carries an older epoch (section 12.3) and is dropped. ``fab_in_ready``
-is driven by fclk logic that sees mrst_n through an fclk synchronizer, assertion
+mrst_n, carries an older epoch (section 12.3) and is dropped. A packet whose
+last beat is taken in the fclk cycle before the fclk side sees the FIFOs' clear
+is emptied with them, as one taken a cycle earlier would be. ``fab_in_ready`` is
+driven by fclk logic that sees mrst_n through an fclk synchronizer, assertion
 included, so it changes only on fclk edges. frst_n forces ``fab_in_ready`` and
 ``fab_out_valid`` low through the fclk reset synchronizer.
 

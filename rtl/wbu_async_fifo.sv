@@ -5,16 +5,19 @@
 
 import wbu_pkg::*;
 
-module wbu_async_fifo (
+module wbu_async_fifo #(
+  parameter bit PRELOAD = 1'b0
+) (
   // write side
   input  logic                  wclk,
   input  logic                  w_clear,
+  input  logic                  w_write,
   input  logic                  w_push,
   input  logic                  w_beats,
   input  logic [BEAT_WIDTH-1:0] w_beat0,
   input  logic [BEAT_WIDTH-1:0] w_beat1,
   output logic                  w_full,
-  output logic                  w_full_next,
+  output logic [3:0]            w_used_next,
   input  logic                  w_retire_enable,
   output logic                  w_retire,
   output logic                  w_read_zero,
@@ -80,9 +83,16 @@ module wbu_async_fifo (
   // stays stopped until it sees them at zero (w_read_zero, r_write_zero).
   // The owner of the FIFO orders the two clears.
 
+  // w_write stores an entry and w_push publishes it. With PRELOAD the entry
+  // goes to the slot after those published in the same cycle, and a later
+  // w_push publishes it, so the store can come a cycle ahead of the decision.
+  logic [INDEX_WIDTH-1:0] write_slot;
+
+  assign write_slot = PRELOAD ? write_binary_next[INDEX_WIDTH-1:0] : write_binary[INDEX_WIDTH-1:0];
+
   always_ff @(posedge wclk) begin
-    if (w_push) begin
-      storage[write_binary[INDEX_WIDTH-1:0]] <= {w_beats, w_beat1, w_beat0};
+    if (w_write) begin
+      storage[write_slot] <= {w_beats, w_beat1, w_beat0};
     end
   end
 
@@ -111,18 +121,10 @@ module wbu_async_fifo (
 
   assign free_binary_write_side = gray_to_binary(free_gray_write_side);
 
-  // Both outcomes come from registers alone, so that the push, which
-  // follows a port input late in the cycle, only selects between them.
-  logic full_after_push;
-  logic full_without_push;
-
-  assign full_after_push   = is_full(write_binary + 1'b1, free_binary_write_side);
-  assign full_without_push = is_full(write_binary, free_binary_write_side);
-  assign w_full                 = is_full(write_binary, free_binary_write_side);
-  assign w_full_next            = w_clear ? is_full('0, free_binary_write_side)
-                                : w_push  ? full_after_push
-                                :           full_without_push;
-  assign w_read_zero            = (free_gray_write_side == '0);
+  // entries held after this cycle, as far as this side has seen them freed
+  assign w_full      = is_full(write_binary, free_binary_write_side);
+  assign w_used_next = write_binary_next - free_binary_write_side;
+  assign w_read_zero = (free_gray_write_side == '0);
 
   // one retire pulse for each slot that has come back
   assign w_retire = w_retire_enable && (retire_binary != free_binary_write_side);

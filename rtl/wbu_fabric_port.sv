@@ -89,12 +89,15 @@ module wbu_fabric_port (
   // inbound assembler
   logic                  fab_in_ready_q;
   logic                  fab_in_ready_next;
-  logic                  in_accept;
+  logic                  in_taken;
   logic                  in_two_beats;
   logic                  in_push;
+  logic                  in_slot_free;
+  logic                  in_room_next;
   logic                  assembling;
+  logic                  assembling_now;
   logic [BEAT_WIDTH-1:0] header;
-  logic                  in_fifo_full_next;
+  logic [3:0]            in_fifo_used_next;
   logic                  in_fifo_read_zero;
 
   // inbound FIFO and output register
@@ -214,12 +217,13 @@ module wbu_fabric_port (
   wbu_async_fifo u_out_fifo (
     .wclk            (mclk),
     .w_clear         (clear_mclk),
+    .w_write         (out_push),
     .w_push          (out_push),
     .w_beats         (out_beats),
     .w_beat0         (out_beat0),
     .w_beat1         (out_beat1),
     .w_full          (out_fifo_full),
-    .w_full_next     (),
+    .w_used_next     (),
     .w_retire_enable (mclk_run),
     .w_retire        (out_fifo_retire),
     .w_read_zero     (),
@@ -285,31 +289,51 @@ module wbu_fabric_port (
   // Inbound assembler, fclk
   // ==========================================================================
 
-  // The assembler is reset by f_rst_n alone. A packet half received when
-  // the FIFOs are cleared keeps its header, takes its last beat once the
-  // port is ready again and is delivered after the clear.
-  assign in_two_beats = (fab_in_data[3:0] == PKT_FILL) || (fab_in_data[3:0] == PKT_CONFIG);
-  assign in_accept    = fab_in_valid && fab_in_ready;
-  assign in_push      = in_accept && (assembling || !in_two_beats);
+  // A beat on fab_in_ is registered where it lands, in the header register
+  // and in the FIFO slot after the published ones, both of which load every
+  // cycle that they are free. Only in_taken follows fab_in_valid. The
+  // assembler and the write pointer act on the beat in the next cycle, so
+  // that no write enable waits for a port input.
+  always_ff @(posedge fclk) begin
+    if (!f_rst_n) begin
+      in_taken <= 1'b0;
+    end else begin
+      in_taken <= fab_in_valid && fab_in_ready;
+    end
+  end
+
+  // The beat taken in the last cycle is in the header register, unless it is
+  // the second beat of a packet. The assembler is reset by f_rst_n alone. A packet
+  // half received when the FIFOs are cleared keeps its header, takes its
+  // last beat once the port is ready again and is delivered after the clear.
+  // A packet completed in a cycle with no FIFO access is dropped, as the
+  // clear would have emptied it from the FIFO.
+  assign in_two_beats   = (header[3:0] == PKT_FILL) || (header[3:0] == PKT_CONFIG);
+  assign assembling_now = in_taken ? !assembling && in_two_beats : assembling;
+  assign in_push        = in_taken && (assembling || !in_two_beats) && fclk_go && f_rst_n;
 
   always_ff @(posedge fclk) begin
     if (!f_rst_n) begin
       assembling <= 1'b0;
-    end else if (in_accept) begin
-      assembling <= !assembling && in_two_beats;
+    end else begin
+      assembling <= assembling_now;
     end
   end
 
   always_ff @(posedge fclk) begin
-    if (in_accept && !assembling) begin
+    if (!assembling_now) begin
       header <= fab_in_data;
     end
   end
 
-  // Ready is a register with room for one packet. The mclk reset reaches it
-  // only through link_open and clear_request, both synchronized here, so it
+  // Ready is a register. A beat is published a cycle after it is taken, so
+  // ready rises only while the FIFO has a free slot for the next beat after
+  // the one that may be taken in this cycle. The mclk reset reaches it only
+  // through link_open and clear_request, both synchronized here, so it
   // changes on fclk edges alone. f_rst_n drops it at once.
-  assign fab_in_ready_next = fclk_run_next && link_open_fclk && !in_fifo_full_next;
+  assign in_slot_free      = in_fifo_used_next < 4'd8;
+  assign in_room_next      = 5'(in_fifo_used_next) + 5'(fab_in_ready) < 5'd8;
+  assign fab_in_ready_next = fclk_run_next && link_open_fclk && in_room_next;
 
   always_ff @(posedge fclk) begin
     if (!f_rst_n) begin
@@ -321,19 +345,26 @@ module wbu_fabric_port (
 
   assign fab_in_ready = fab_in_ready_q && !clear_request_fclk && f_rst_n;
 
+  // a beat taken with no free slot for it
+  inbound_room_check: assert property (@(posedge fclk) disable iff (!f_rst_n)
+    !(fab_in_valid && fab_in_ready && !in_slot_free));
+
   // ==========================================================================
   // Inbound FIFO
   // ==========================================================================
 
-  wbu_async_fifo u_in_fifo (
+  wbu_async_fifo #(
+    .PRELOAD (1'b1)
+  ) u_in_fifo (
     .wclk            (fclk),
     .w_clear         (clear_fclk),
+    .w_write         (in_slot_free),
     .w_push          (in_push),
-    .w_beats         (assembling),
-    .w_beat0         (assembling ? header : fab_in_data),
+    .w_beats         (assembling_now),
+    .w_beat0         (assembling_now ? header : fab_in_data),
     .w_beat1         (fab_in_data),
     .w_full          (),
-    .w_full_next     (in_fifo_full_next),
+    .w_used_next     (in_fifo_used_next),
     .w_retire_enable (1'b0),
     .w_retire        (),
     .w_read_zero     (in_fifo_read_zero),

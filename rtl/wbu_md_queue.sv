@@ -78,8 +78,12 @@ module wbu_md_queue #(
   end
 
   // Pointers and count. The pop comes late from the banks through the
-  // crossbar, so it selects between values formed ahead of it.
+  // crossbar, so it selects between values formed ahead of it. These values
+  // are kept as nets, because synthesis otherwise folds the pop into the
+  // logic that forms them, and the pop then passes several gates.
+  (* keep *)
   logic [2:0] count_kept;
+  (* keep *)
   logic [2:0] count_popped;
 
   assign count_kept   = count + 3'(link_valid);
@@ -105,29 +109,35 @@ module wbu_md_queue #(
   // ==========================================================================
 
   // The head's bank comes from a register of its own, so that the crossbar
-  // arbitrates without waiting for the 117-bit head multiplexer. Both
-  // candidates for the next head are formed before the pop is known.
-  logic [1:0] head_line_low;
-  logic [1:0] next_slot;
-  logic [1:0] low_kept;
-  logic [1:0] low_popped;
+  // arbitrates without waiting for the 117-bit head multiplexer. The low
+  // line bits of every slot are held in head order (line_low[j] for slot
+  // read_pointer + j), and the place under the write pointer takes the link
+  // word, as the storage does. The pop then only shifts them by one place,
+  // between candidates kept as nets like those of the count.
+  logic [DEPTH-1:0][1:0] line_low;
+  logic [1:0]            next_slot;
+
+  (* keep *)
+  logic [DEPTH-1:0][1:0] low_kept;
 
   assign next_slot         = read_pointer + 2'd1;
   assign read_pointer_next = pop ? next_slot : read_pointer;
-  assign low_kept          = !full && write_pointer == read_pointer ? link_data[1:0] : entry[read_pointer][1:0];
-  assign low_popped        = !full && write_pointer == next_slot ? link_data[1:0] : entry[next_slot][1:0];
+
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      low_kept[j] = !full && count[1:0] == 2'(j) ? link_data[1:0] : line_low[j];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_line_low <= '0;
-    end else begin
-      head_line_low <= pop ? low_popped : low_kept;
+    for (int j = 0; j < DEPTH; j++) begin
+      line_low[j] <= pop ? low_kept[(j + 1) % DEPTH] : low_kept[j];
     end
   end
 
   assign head_valid = count != 3'd0;
   assign head_data  = entry[read_pointer];
-  assign head_bank  = head_line_low ^ 2'(SLICE);
+  assign head_bank  = line_low[0] ^ 2'(SLICE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,7 +154,10 @@ module wbu_md_queue #(
   // Messages leave in order, so counting down the ones queued at the request
   // tells when the last of them has been taken.
   logic [2:0] drain_count;
+
+  (* keep *)
   logic [2:0] drain_kept;
+  (* keep *)
   logic [2:0] drain_popped;
 
   assign drain_kept   = drain_request ? count_kept : drain_count;
