@@ -32,6 +32,11 @@ set_clock_uncertainty -hold  8 [get_clocks fclk]
 # (SCAN_EN_FREE=1) so that shift paths also get hold repair.
 if {![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE)} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Left free, scan_en is still static in both modes. Its setup is cut so
+  # that the flow does not chase single-cycle paths from it into the fclk
+  # flip-flops and through the slices' scan enable trees.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

@@ -32,9 +32,16 @@ wbu_slice_BLOCK_DEF    :=
 swamphen_wbu_FLOW      := flow/top
 swamphen_wbu_NETLIST   ?= $(BUILD)/synth/swamphen_wbu/synth.v
 swamphen_wbu_SDC       ?= constraints/swamphen_wbu.func.sdc
-swamphen_wbu_BLOCK_LEF := $(BUILD)/wbu_slice/wbu_slice.lef
-swamphen_wbu_BLOCK_LIB := $(BUILD)/wbu_slice/wbu_slice.lib
+swamphen_wbu_BLOCK_LEF := $(BUILD)/wbu_slice/wbu_slice.routed.lef
+swamphen_wbu_BLOCK_LIB := $(BUILD)/wbu_slice/wbu_slice.slow.lib
 swamphen_wbu_BLOCK_DEF := $(BUILD)/wbu_slice/3_pins.def
+swamphen_wbu_BLOCK_GDS := $(BUILD)/wbu_slice/final.gds
+
+# The top is placed and routed against the routed slice. Stages that load
+# more than one corner take the slice's view of each.
+swamphen_wbu_BLOCK_VIEWS := SS:$(BUILD)/wbu_slice/wbu_slice.slow.lib \
+                            TT:$(BUILD)/wbu_slice/wbu_slice.typical.lib \
+                            FF:$(BUILD)/wbu_slice/wbu_slice.fast.lib
 
 # ----------------------------------------------------------------------------
 # Stages: script, previous stage and further inputs
@@ -48,13 +55,15 @@ script_5_global_place  = flow/global_place.tcl
 script_6_scan_stitch   = flow/scan_stitch.tcl
 script_7_detail_place  = flow/detail_place.tcl
 
-script_8_clock_tree    = flow/clock_tree.tcl
-script_9_repair_timing = flow/repair_timing.tcl
-script_10_global_route = flow/global_route.tcl
+# The top's own stages time the slices by their view at each corner, keep
+# the slices' clock pins on the tree and route the mode links on M6.
+script_8_clock_tree    = $(if $($(1)_BLOCK_VIEWS),flow/top/clock_tree.tcl,flow/clock_tree.tcl)
+script_9_repair_timing = $(if $($(1)_BLOCK_VIEWS),flow/top/repair_timing.tcl,flow/repair_timing.tcl)
+script_10_global_route = $(if $($(1)_BLOCK_VIEWS),flow/top/global_route.tcl,flow/global_route.tcl)
 script_11_detail_route = flow/detail_route.tcl
 script_12_antenna      = flow/antenna.tcl
 script_13_fill         = flow/fill.tcl
-script_final           = flow/final.tcl
+script_final           = $(if $($(1)_BLOCK_VIEWS),flow/top/final.tcl,flow/final.tcl)
 
 before_2_grid          := 1_floorplan
 before_3_pins          := 2_grid
@@ -71,17 +80,21 @@ before_13_fill         := 12_antenna
 before_final           := 13_fill
 
 inputs_1_floorplan     = $($(1)_NETLIST) $($(1)_BLOCK_LEF)
-inputs_3_pins          = flow/pins.py $($(1)_BLOCK_DEF)
+inputs_3_pins          = flow/pins.py $($(1)_BLOCK_DEF) $(if $($(1)_BLOCK_VIEWS),flow/top/links.tcl)
 inputs_4_scan_swap     = flow/scan.tcl
 inputs_5_global_place  = $($(1)_SDC) $($(1)_BLOCK_LIB)
 inputs_6_scan_stitch   = flow/scan.tcl
 inputs_7_detail_place  = $($(1)_SDC) $($(1)_BLOCK_LIB)
-inputs_8_clock_tree    = $($(1)_SDC) $($(1)_BLOCK_LIB)
-inputs_9_repair_timing = $($(1)_SDC) $($(1)_BLOCK_LIB)
-inputs_10_global_route = $($(1)_SDC) $($(1)_BLOCK_LIB)
+inputs_8_clock_tree    = $($(1)_SDC) $($(1)_BLOCK_LIB) $(call top_inputs,$(1))
+inputs_9_repair_timing = $($(1)_SDC) $($(1)_BLOCK_LIB) $(call top_inputs,$(1))
+inputs_10_global_route = $($(1)_SDC) $($(1)_BLOCK_LIB) $(call top_inputs,$(1))
 inputs_11_detail_route = $($(1)_SDC) $($(1)_BLOCK_LIB)
 inputs_12_antenna      = $($(1)_SDC) $($(1)_BLOCK_LIB)
-inputs_final           = $($(1)_SDC) $($(1)_BLOCK_LIB)
+inputs_final           = $($(1)_SDC) $($(1)_BLOCK_LIB) $(call top_inputs,$(1))
+
+# The top's own stage scripts share its libraries and link nets, and read
+# the slice's views at every corner.
+top_inputs             = $(if $($(1)_BLOCK_VIEWS),flow/top/common.tcl $(foreach view,$($(1)_BLOCK_VIEWS),$(lastword $(subst :, ,$(view)))))
 
 # Files that a stage writes beside its database and DEF
 outputs_final          = final.v final.spef
@@ -124,6 +137,7 @@ stage_env = \
 	BASE_PERIOD=$(BASE_PERIOD) \
 	BLOCK_LEF=$($(1)_BLOCK_LEF) \
 	BLOCK_LIB=$($(1)_BLOCK_LIB) \
+	$(if $($(1)_BLOCK_VIEWS),BLOCK_VIEWS='$(strip $($(1)_BLOCK_VIEWS))') \
 	PNR_CTS_ARGS='$(PNR_CTS_ARGS)'
 
 # $(1) level, $(2) script, $(3) log name, $(4) further environment
@@ -153,7 +167,7 @@ PLACE_STAGES := 1_floorplan 2_grid 3_pins 4_scan_swap 5_global_place 6_scan_stit
 ROUTE_STAGES := 8_clock_tree 9_repair_timing 10_global_route 11_detail_route 12_antenna 13_fill final
 
 $(foreach level,$(LEVELS),$(foreach stage,$(PLACE_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
-$(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rules,wbu_slice,$(stage))))
+$(foreach level,$(LEVELS),$(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
 # ----------------------------------------------------------------------------
 # GDS of the routed slice
@@ -177,6 +191,32 @@ $(BUILD)/wbu_slice/final.gds: $(BUILD)/wbu_slice/final.gds.inputs
 	  -rd def=$(BUILD)/wbu_slice/final.def -rd lefs="$(KIT_LEF_FILES)" -rd cells="$(KIT_GDS_FILES)" \
 	  -rd empty='$(GDS_EMPTY_CELLS)' -rd out=$@ > $(BUILD)/wbu_slice/logs/gds.log 2>&1 || \
 	  { rm -f $@; tail -20 $(BUILD)/wbu_slice/logs/gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# GDS of the routed top, with the slice's layout in each slice
+# ----------------------------------------------------------------------------
+
+# The top is merged with the kit's cells and its own SRAMs first, the slice
+# cells left empty; the slice's GDS then fills them, sharing the kit's
+# cells by name.
+TOP_LEF_FILES := $(KIT_LEF_FILES) $(foreach macro,fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef) \
+                 $(swamphen_wbu_BLOCK_LEF)
+
+$(BUILD)/swamphen_wbu/final.gds.inputs: FORCE $(BUILD)/swamphen_wbu/final.def $(swamphen_wbu_BLOCK_GDS) \
+  flow/merge_gds.py flow/top/add_blocks.py
+	$(call digest,$@,$(filter-out FORCE,$^) $(TOP_LEF_FILES) $(KIT_GDS_FILES),$(GDS_EMPTY_CELLS))
+
+$(BUILD)/swamphen_wbu/final.gds: $(BUILD)/swamphen_wbu/final.gds.inputs
+	@echo "swamphen_wbu gds"
+	@klayout -zz -r flow/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=swamphen_wbu \
+	  -rd def=$(BUILD)/swamphen_wbu/final.def -rd lefs="$(TOP_LEF_FILES)" -rd cells="$(KIT_GDS_FILES)" \
+	  -rd empty='$(GDS_EMPTY_CELLS)|wbu_slice' -rd out=$(BUILD)/swamphen_wbu/top_only.gds \
+	  > $(BUILD)/swamphen_wbu/logs/gds.log 2>&1 || \
+	  { tail -20 $(BUILD)/swamphen_wbu/logs/gds.log; exit 1; }
+	@klayout -zz -r flow/top/add_blocks.py -rd top_gds=$(BUILD)/swamphen_wbu/top_only.gds \
+	  -rd blocks=$(swamphen_wbu_BLOCK_GDS) -rd cells="$(KIT_GDS_FILES)" -rd out=$@ \
+	  >> $(BUILD)/swamphen_wbu/logs/gds.log 2>&1 || \
+	  { rm -f $@; tail -20 $(BUILD)/swamphen_wbu/logs/gds.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Slice views for the top
@@ -217,14 +257,68 @@ SLICE_VIEWS := $(BUILD)/wbu_slice/wbu_slice.routed.lef \
 SLICE_FINAL := $(addprefix $(BUILD)/wbu_slice/,final.odb final.def final.v final.spef final.gds) $(SLICE_VIEWS)
 
 # ----------------------------------------------------------------------------
+# Views of the routed top, one corner a session
+# ----------------------------------------------------------------------------
+
+$(BUILD)/swamphen_wbu/routed_views.inputs: FORCE $(BUILD)/swamphen_wbu/final.def $(BUILD)/swamphen_wbu/final.spef \
+  flow/top/views.tcl flow/common.tcl flow/top/common.tcl flow/top/settings.tcl $(swamphen_wbu_SDC) \
+  $(call top_inputs,swamphen_wbu)
+	$(call digest,$@,$(filter-out FORCE,$^))
+
+# $(1) role, $(2) corner
+define top_view_rules
+$(BUILD)/swamphen_wbu/swamphen_wbu.$(1).lib $(if $(filter slow,$(1)),$(BUILD)/swamphen_wbu/swamphen_wbu.lef) &: \
+  $(BUILD)/swamphen_wbu/routed_views.inputs
+	@echo "swamphen_wbu $(1) view"
+	@$$(call run_pnr,swamphen_wbu,flow/top/views.tcl,views_$(1),VIEW_STAGE=final VIEW_CORNER=$(2) \
+	  VIEW_LIB=$(BUILD)/swamphen_wbu/swamphen_wbu.$(1).lib \
+	  VIEW_LEF=$(if $(filter slow,$(1)),$(BUILD)/swamphen_wbu/swamphen_wbu.lef))
+endef
+
+$(foreach view,$(VIEW_CORNERS),$(eval $(call top_view_rules,$(word 1,$(subst :, ,$(view))),$(word 2,$(subst :, ,$(view))))))
+
+TOP_VIEWS := $(BUILD)/swamphen_wbu/swamphen_wbu.lef \
+             $(foreach view,$(VIEW_CORNERS),$(BUILD)/swamphen_wbu/swamphen_wbu.$(word 1,$(subst :, ,$(view))).lib)
+TOP_FINAL := $(addprefix $(BUILD)/swamphen_wbu/,final.odb final.def final.v final.spef final.gds) $(TOP_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of both levels
+# ----------------------------------------------------------------------------
+
+# Each level's folder holds its GDS, abstract, Liberty at each corner,
+# netlist, slow-corner parasitics and the constraints of each mode.
+HANDOFF_DIR := $(BUILD)/handoff
+
+# $(1) level, $(2) abstract
+define handoff_level
+	@mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $(BUILD)/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(2) $(HANDOFF_DIR)/$(1)/$(1).lef
+	$(foreach view,$(VIEW_CORNERS),cp $(BUILD)/$(1)/$(1).$(word 1,$(subst :, ,$(view))).lib $(HANDOFF_DIR)/$(1)/;)
+	cp $(BUILD)/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(BUILD)/$(1)/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
+endef
+
+handoff: $(SLICE_FINAL) $(TOP_FINAL)
+	$(call handoff_level,wbu_slice,$(BUILD)/wbu_slice/wbu_slice.routed.lef)
+	$(call handoff_level,swamphen_wbu,$(BUILD)/swamphen_wbu/swamphen_wbu.lef)
+	@echo "hand-off views in $(HANDOFF_DIR)"
+
+# ----------------------------------------------------------------------------
 # Placed timing at both periods, and a trial global route
 # ----------------------------------------------------------------------------
 
+# The top is timed on trial global routes, which price the links on the
+# layers that cross the slices.
+timing_script = $(if $($(1)_BLOCK_VIEWS),flow/top/timing.tcl,flow/timing.tcl)
+
 define report_rules
 $(BUILD)/$(1)/reports/placed.$(2).timing.rpt $(BUILD)/$(1)/reports/placed.$(2).internal.rpt &: \
-  $(BUILD)/$(1)/7_detail_place.def flow/timing.tcl flow/common.tcl $($(1)_SDC) $($(1)_BLOCK_LIB)
+  $(BUILD)/$(1)/7_detail_place.def $(call timing_script,$(1)) flow/common.tcl $($(1)_SDC) $($(1)_BLOCK_LIB) \
+  $(call top_inputs,$(1))
 	@echo "$(1) placed timing at $(2) ps"
-	@$$(call run_pnr,$(1),flow/timing.tcl,timing_$(2),REPORT_PERIOD=$(2))
+	@$$(call run_pnr,$(1),$(call timing_script,$(1)),timing_$(2),REPORT_PERIOD=$(2))
 endef
 
 define congestion_rules
@@ -279,6 +373,7 @@ floorplan-check-test:
 
 slice-place: $(BUILD)/wbu_slice/7_detail_place.odb $(BUILD)/wbu_slice/wbu_slice.lef
 slice-route: $(SLICE_FINAL)
+top-route: $(TOP_FINAL)
 top-place: $(BUILD)/swamphen_wbu/7_detail_place.odb
 place: slice-place top-place
 placed-timing: $(foreach level,$(LEVELS),$(foreach period,$(PERIODS),$(BUILD)/$(level)/reports/placed.$(period).timing.rpt))
@@ -288,4 +383,4 @@ floorplan-check: $(foreach level,$(LEVELS),floorplan-check-$(level))
 
 FORCE:
 
-.PHONY: FORCE slice-place slice-route top-place place placed-timing congestion pictures floorplan-check floorplan-check-test
+.PHONY: FORCE slice-place slice-route top-place top-route handoff place placed-timing congestion pictures floorplan-check floorplan-check-test

@@ -82,12 +82,15 @@ foreach inst $slices {
 # ----------------------------------------------------------------------------
 
 # Bank b of both columns sits at the same height, bank 0 to the north, and
-# the columns hang from the top of the slices.
+# the columns hang from the top of the slices. Each macro drops onto the M4
+# tracks of its pins, and two M4 pitches separate neighbours, since the
+# router found no room for the pin wires beside the seam of abutted macros
+# in the slice.
 set column_top [expr {$slice_y + $slice_height}]
 foreach column [list $data_banks $tag_banks] x [list $data_x $tag_x] orient {MY R0} {
-  set y $column_top
+  set y [expr {$column_top + $macro_stack_gap}]
   foreach inst $column {
-    set y [on_pin_tracks [$inst getMaster] [expr {$y - [microns [[$inst getMaster] getHeight]]}]]
+    set y [on_pin_tracks [$inst getMaster] [expr {$y - $macro_stack_gap - [microns [[$inst getMaster] getHeight]]}]]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
   }

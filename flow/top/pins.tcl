@@ -28,4 +28,10 @@ if {[llength $unplaced] > 0} {
   error "[llength $unplaced] pins have no place: [lrange $unplaced 0 7]"
 }
 
+# ----------------------------------------------------------------------------
+# Repeaters of the links across the slices
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/top/links.tcl
+
 save_stage 3_pins

@@ -32,7 +32,16 @@ set block_gap           4.320
 set data_master         fakeram_256x64
 set tag_master          fakeram7_256x32
 set macro_halo          {1.080 0.540}
+set macro_stack_gap     0.096
 set hold_strip_width    2.160
+
+# ----------------------------------------------------------------------------
+# Mode links: repeaters in the channels, a few to a row near the slice pins
+# ----------------------------------------------------------------------------
+
+set link_pins           {md_ cfg_ mrst_n}
+set link_buffer         BUFx8_ASAP7_75t_L
+set link_row_places     4
 
 # ----------------------------------------------------------------------------
 # Crossbar tracks on M7
@@ -84,6 +93,7 @@ set tap_cell            TAPCELL_ASAP7_75t_R
 set min_routing_layer   M1
 set max_routing_layer   M7
 set min_signal_layer    M2
+set min_clock_layer     M4
 
 # ----------------------------------------------------------------------------
 # Scan: the top's own chains behind the slices' 64
@@ -100,3 +110,28 @@ set scan_exclude        {(^|[^a])sync}
 
 set place_density       0.55
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DHL* DLL* ICG* *_SL}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_wire_layer    M5
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set sram_clock_buffer   BUFx8_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Hold keeps 10 ps in hand at both corners, as in the slice. SLVT stays near
+# a tenth of the cells, for the ECO's room up to the specification's 32%.
+set setup_margin        0
+set hold_margin         10
+set slvt_share          0.10
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+set fill_cells          {FILLER*_ASAP7_75t_*}

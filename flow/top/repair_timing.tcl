@@ -1,0 +1,84 @@
+# ============================================================================
+# repair_timing.tcl
+# Setup and hold repair of the top behind the clock tree
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top/common.tcl
+
+load_stage 8_clock_tree {SS FF}
+
+# The port budgets count from the mean arrival of the built tree, and
+# scan_en stays free, so shift paths get hold repair too.
+set ::env(SCAN_EN_FREE) 1
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Electrical repair on the tree
+# ----------------------------------------------------------------------------
+
+repair_design
+
+# ----------------------------------------------------------------------------
+# Setup at the repair period
+# ----------------------------------------------------------------------------
+
+# RVT and LVT first, then SLVT for the paths that these leave short, so
+# that SLVT stays near its share of the base and the rest is kept for the
+# ECO. The repair keeps the synthesized logic and its pin order: cones that
+# it rebuilt in the RS encoder's XOR trees were left undecided by the
+# equivalence check, for no slack gained.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+report_worst_slack -max -digits 1
+
+unset_dont_use [get_lib_cells *_SL]
+set_dont_use [lsearch -all -inline -not -exact $dont_use_cells *_SL]
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+check_slvt "after setup repair"
+
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Hold at both corners
+# ----------------------------------------------------------------------------
+
+# The strips along the SRAM pins were kept free for hold buffers: the
+# legalizer takes soft blockages for hard ones, so they go only now.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+estimate_parasitics -placement
+repair_hold $hold_margin
+
+# A hold buffer may end up driving the SRAM pins of both banks, which lie
+# a macro height apart, beyond its slew limit. The electrical repair splits
+# such nets, and hold is repaired again behind it. Hold comes last, since
+# the few slews that two rounds leave are repaired on the global routes.
+foreach round {1 2} {
+  repair_design
+  repair_hold $hold_margin
+}
+check_slvt "after hold repair"
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage_timing 9_repair_timing {SS FF}
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
+  >> $reports/9_repair_timing.timing.rpt
+
+save_stage 9_repair_timing
