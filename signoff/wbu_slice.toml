@@ -9,6 +9,8 @@ patience = 3
 
 [files]
 synth = "build/synth/wbu_slice/synth.v"
+def   = "build/wbu_slice/final.def"
+gds   = "build/wbu_slice/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
