@@ -76,6 +76,16 @@ add_pdn_stripe -grid core -layer M3 -width $m3_strap_width -pitch $m3_strap_pitc
   -offset $m3_strap_offset
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $m5_strap_pitch -offset $m5_strap_offset
+
+# The mask SRAM is narrower than the strap pitch, and the sign-off's drop
+# analysis feeds it at its centre, 1.7 um of thin M4 from the nearest strap.
+# One more pair runs over that centre, so the current spreads over every M4
+# rail of the macro.
+set mask_sram [[ord::get_db_block] findInst u_write_queue.u_mask.u_macro]
+set mask_centre [expr {[microns [[$mask_sram getBBox] xMin]] + [microns [[$mask_sram getMaster] getWidth]] / 2}]
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $m5_strap_pitch -number_of_straps 1 \
+  -offset [expr {$mask_centre - $core_margin - $m5_strap_width - $m5_strap_spacing / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M2 M5}
