@@ -250,6 +250,17 @@ from   = ["mrst_n", "frst_n"]
 reason = "asynchronous reset of each clock domain, asserted at once and released by a two-flop synchronizer on its own clock"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_fclk_reset_sync.sync_second"]
+reason = "the fclk side's synchronized reset, which the mclk side takes as an asynchronous reset of its own two-flop synchronizer, so that the fabric port sees frst_n on mclk"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+reason = "scan inputs move only while shifting; in functional mode scan_en is low and every flip-flop behind them in the slices takes its functional input"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_fabric_port.u_out_fifo.write_gray*", "u_fabric_port.u_out_fifo.free_gray*",
           "u_fabric_port.u_in_fifo.write_gray*", "u_fabric_port.u_in_fifo.free_gray*"]
