@@ -219,36 +219,62 @@ $(EQUIV_DIR)/%/passed: $(EQUIV_DIR)/%/inputs.sha256 $(BUILD)/netlist/%/placed.v 
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_ONLY ?= lock,design,bench,mutants,goals
+SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants,goals
 SIGNOFF_JOBS ?= 4
+EARLY_JOBS   ?= 2
 
+# Partial runs write beside the whole runs, whose reports the top's level
+# check reads, and apart from each other, so that CI can run them together.
 .PHONY: lock signoff-design signoff-design-slice signoff-design-top early early-slice early-top signoff
 lock:
 	signoff lock
 
 signoff-design: signoff-design-slice signoff-design-top
 signoff-design-slice:
-	signoff run signoff/$(SLICE).toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(SLICE).toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/design-$(SLICE)
 signoff-design-top:
-	signoff run signoff/$(TOP).toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/design-$(TOP)
 
 # Constraints and taps before routing: the placed slice where the flow has
 # placed it, and the top's synthesized netlist, timed into the slices by
 # the slice's views where the flow has written them.
 early: early-slice early-top
 early-slice: $(or $(SLICE_PLACED),$(SYNTH_DIR)/$(SLICE)/synth.v)
-	signoff run signoff/$(SLICE).toml --early $<
+	signoff run signoff/$(SLICE).toml --early $< -j $(EARLY_JOBS) --out $(BUILD)/signoff/early-$(SLICE)
 early-top: $(SYNTH_DIR)/$(TOP)/synth.v
-	signoff run signoff/$(TOP).toml --early $<
+	signoff run signoff/$(TOP).toml --early $< -j $(EARLY_JOBS) --out $(BUILD)/signoff/early-$(TOP)
 
-# Each stage in order, from a clean checkout; one that fails or is missing
-# is counted and the rest still run.
+# Steps run in the order given, and one that fails or is missing is counted
+# while the rest still run. Steps joined by '+' run side by side, each lane
+# holding steps joined by ',' in order; a lane's output is shown once it ends.
+STEP_LOGS := $(BUILD)/steps
+
 define run_steps
-	@passed=0; failed=0; \
-	for step in $(1); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "$$step: passed"; \
-	  else failed=$$((failed + 1)); echo "$$step: FAILED"; fi; \
+	@mkdir -p $(STEP_LOGS); passed=0; failed=0; \
+	for group in $(1); do \
+	  lanes=($${group//+/ }); steps=($${group//[+,]/ }); \
+	  if (($${#lanes[@]} > 1)); then echo "=== side by side: $${steps[*]}"; fi; \
+	  for step in "$${steps[@]}"; do rm -f $(STEP_LOGS)/$$step.status; done; \
+	  for lane in "$${lanes[@]}"; do \
+	    ( for step in $${lane//,/ }; do \
+	        start=$$(date +%s); status=0; \
+	        if (($${#lanes[@]} > 1)); then \
+	          $(MAKE) --no-print-directory $$step > $(STEP_LOGS)/$$step.log 2>&1 || status=$$?; \
+	        else \
+	          echo "=== $$step"; \
+	          $(MAKE) --no-print-directory $$step || status=$$?; \
+	        fi; \
+	        echo "$$status $$(($$(date +%s) - start))" > $(STEP_LOGS)/$$step.status; \
+	      done ) & \
+	  done; \
+	  wait; \
+	  for step in "$${steps[@]}"; do \
+	    if (($${#lanes[@]} > 1)); then echo "=== $$step"; cat $(STEP_LOGS)/$$step.log; fi; \
+	    status=1; seconds=0; \
+	    if [[ -s $(STEP_LOGS)/$$step.status ]]; then read -r status seconds < $(STEP_LOGS)/$$step.status; fi; \
+	    if ((status == 0)); then passed=$$((passed + 1)); echo "$$step: passed, $$seconds s"; \
+	    else failed=$$((failed + 1)); echo "$$step: FAILED, $$seconds s"; fi; \
+	  done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -260,12 +286,20 @@ endef
 route-slice: $(or $(SLICE_FINAL),missing-flow)
 route-top: $(or $(TOP_FINAL),missing-flow)
 signoff-slice:
-	signoff run signoff/$(SLICE).toml
+	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS)
 signoff-top:
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
 
-SIGNOFF_STEPS := synth-slice synth-top bench place-slice equiv-slice route-slice signoff-slice \
-                 place-top equiv-top route-top signoff-top
+# Every level from synthesis to GDS and its whole sign-off, one at a time,
+# then the own checks on the placed and routed results, each followed by
+# its test on a bad input.
+SIGNOFF_STEPS := synth-slice synth-top bench \
+                 place-slice equiv-slice route-slice signoff-slice \
+                 place-top equiv-top route-top handoff signoff-top \
+                 flat-timing flat-timing-bad clock-tree clock-tree-bad \
+                 utilization utilization-bad slvt-share slvt-share-bad \
+                 scan-shift scan-shift-final scan-shift-bad scan-shift-final-bad \
+                 reset-x-placed reset-x-final reset-x-bad reset-x-final-bad
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
@@ -274,7 +308,11 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := check-tools signoff-design-slice signoff-design-top place-slice equiv-slice early flow-checks
+# The two levels' partial sign-offs, the slice's flow and its checks, and
+# the top's early run go side by side: at most 4 + 4 + 4 + 2 threads of the
+# machine's 15 (SIGNOFF_JOBS, THREADS, EARLY_JOBS).
+CI_STEPS := check-tools utilization-bad \
+            signoff-design-slice+signoff-design-top+place-slice,equiv-slice,early-slice,flow-checks+early-top
 
 .PHONY: ci flow-checks
 flow-checks: $(or $(FLOW_CHECKS),missing-flow)

@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Four-state reset check and scan shift simulation
+# Scan, reset, timing, clock, utilization and SLVT checks
 # ============================================================================
 
 CHECKS_BUILD    := $(or $(BUILD),build)
@@ -11,12 +11,18 @@ SIM4_RUN        ?= tools/sim4.sh
 # Placed netlists in Verilog
 # ----------------------------------------------------------------------------
 
-# Stage whose DEF is simulated; a later stage of the flow can take its place.
+# Stage whose DEF is simulated; a later stage of the flow can take its place,
+# and final takes the routed netlists that the flow writes.
 SCAN_STAGE ?= 7_detail_place
 
 CHECKS_NETLISTS := $(CHECKS_BUILD)/checks/netlists
+ifeq ($(SCAN_STAGE),final)
+SLICE_SCAN_NETLIST := $(CHECKS_BUILD)/wbu_slice/final.v
+TOP_SCAN_NETLIST   := $(CHECKS_BUILD)/swamphen_wbu/final.v
+else
 SLICE_SCAN_NETLIST := $(CHECKS_NETLISTS)/wbu_slice/$(SCAN_STAGE).v
 TOP_SCAN_NETLIST   := $(CHECKS_NETLISTS)/swamphen_wbu/$(SCAN_STAGE).v
+endif
 
 $(CHECKS_NETLISTS)/%/$(SCAN_STAGE).v: $(CHECKS_BUILD)/%/$(SCAN_STAGE).def checks/scan_shift/netlist.tcl
 	@mkdir -p $(@D)
@@ -29,12 +35,16 @@ $(CHECKS_NETLISTS)/%/$(SCAN_STAGE).v: $(CHECKS_BUILD)/%/$(SCAN_STAGE).def checks
 # Four-state reset check
 # ----------------------------------------------------------------------------
 
-# Netlists that run besides the RTL: synth, or placed (the stage above)
+# Netlists that run besides the RTL: synth, placed (the stage above) or
+# final (routed)
 RESET_X_NETLIST ?= synth
 
 ifeq ($(RESET_X_NETLIST),placed)
 RESET_X_SLICE := $(SLICE_SCAN_NETLIST)
 RESET_X_TOP   := $(TOP_SCAN_NETLIST)
+else ifeq ($(RESET_X_NETLIST),final)
+RESET_X_SLICE := $(CHECKS_BUILD)/wbu_slice/final.v
+RESET_X_TOP   := $(CHECKS_BUILD)/swamphen_wbu/final.v
 else
 RESET_X_SLICE := $(CHECKS_BUILD)/synth/wbu_slice/synth.v
 RESET_X_TOP   := $(CHECKS_BUILD)/synth/swamphen_wbu/synth.v
@@ -64,8 +74,8 @@ SLICE_CHAIN_RECORD := wbu_slice=$(CHECKS_BUILD)/wbu_slice/scan_chains.txt
 TOP_CHAIN_RECORD   := swamphen_wbu=$(CHECKS_BUILD)/swamphen_wbu/scan_chains.txt
 
 .PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-bad
-scan_shift_slice = bash checks/scan_shift/run.sh wbu_slice $(SLICE_SCAN_NETLIST) --record $(SLICE_CHAIN_RECORD)
-scan_shift_top   = bash checks/scan_shift/run.sh swamphen_wbu $(TOP_SCAN_NETLIST) $(SLICE_SCAN_NETLIST) \
+scan_shift_slice = SCAN_STAGE=$(SCAN_STAGE) bash checks/scan_shift/run.sh wbu_slice $(SLICE_SCAN_NETLIST) --record $(SLICE_CHAIN_RECORD)
+scan_shift_top   = SCAN_STAGE=$(SCAN_STAGE) bash checks/scan_shift/run.sh swamphen_wbu $(TOP_SCAN_NETLIST) $(SLICE_SCAN_NETLIST) \
                      --record $(SLICE_CHAIN_RECORD) --record $(TOP_CHAIN_RECORD)
 
 scan-shift: $(SLICE_SCAN_NETLIST) $(TOP_SCAN_NETLIST)
@@ -82,4 +92,139 @@ scan-shift-top: $(SLICE_SCAN_NETLIST) $(TOP_SCAN_NETLIST)
 
 # A copy of the slice with one chain link cut must fail on that chain.
 scan-shift-bad: $(SLICE_SCAN_NETLIST)
-	@SIM4=$(SIM4_RUN) bash checks/scan_shift/run.sh wbu_slice $< --record $(SLICE_CHAIN_RECORD) --bad
+	@SIM4=$(SIM4_RUN) SCAN_STAGE=$(SCAN_STAGE) bash checks/scan_shift/run.sh wbu_slice $< --record $(SLICE_CHAIN_RECORD) --bad
+
+# ----------------------------------------------------------------------------
+# Scan and reset on the placed and routed netlists
+# ----------------------------------------------------------------------------
+
+.PHONY: scan-shift-final scan-shift-final-bad reset-x-placed reset-x-final reset-x-final-bad
+scan-shift-final:
+	@$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final
+scan-shift-final-bad:
+	@$(MAKE) --no-print-directory scan-shift-bad SCAN_STAGE=final
+reset-x-placed:
+	@$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=placed
+reset-x-final:
+	@$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=final
+reset-x-final-bad:
+	@$(MAKE) --no-print-directory reset-x-bad RESET_X_NETLIST=final
+
+# ----------------------------------------------------------------------------
+# Routed results of both levels
+# ----------------------------------------------------------------------------
+
+# The timer takes OpenROAD's Tcl; the router's own command serves, and
+# reads its databases.
+CHECKS_TIMER ?= $(PNR_RUN)
+CHECKS_JOBS  ?= 2
+
+SLICE_ROUTED_DB      := $(CHECKS_BUILD)/wbu_slice/final.odb
+SLICE_ROUTED_NETLIST := $(CHECKS_BUILD)/wbu_slice/final.v
+SLICE_ROUTED_SPEF    := $(CHECKS_BUILD)/wbu_slice/final.spef
+TOP_ROUTED_DB        := $(CHECKS_BUILD)/swamphen_wbu/final.odb
+TOP_ROUTED_NETLIST   := $(CHECKS_BUILD)/swamphen_wbu/final.v
+TOP_ROUTED_SPEF      := $(CHECKS_BUILD)/swamphen_wbu/final.spef
+
+flat_env = PLATFORM_DIR=$(CHECKS_PLATFORM) FLAT_RUN='$(CHECKS_TIMER)' FLAT_JOBS=$(CHECKS_JOBS) \
+  TOP_NETLIST=$(TOP_ROUTED_NETLIST) TOP_SPEF=$(TOP_ROUTED_SPEF) \
+  SLICE_NETLIST=$(SLICE_ROUTED_NETLIST) SLICE_SPEF=$(SLICE_ROUTED_SPEF)
+clock_env = PLATFORM_DIR=$(CHECKS_PLATFORM) CLOCK_RUN='$(CHECKS_TIMER)' CLOCK_JOBS=$(CHECKS_JOBS) \
+  SLICE_DB=$(SLICE_ROUTED_DB) SLICE_SPEF=$(SLICE_ROUTED_SPEF) SLICE_NETLIST=$(SLICE_ROUTED_NETLIST) \
+  TOP_DB=$(TOP_ROUTED_DB) TOP_SPEF=$(TOP_ROUTED_SPEF) TOP_NETLIST=$(TOP_ROUTED_NETLIST) \
+  SLICE_LIB_SLOW=$(CHECKS_BUILD)/wbu_slice/wbu_slice.slow.lib SLICE_LIB_FAST=$(CHECKS_BUILD)/wbu_slice/wbu_slice.fast.lib
+
+# ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing: $(TOP_ROUTED_NETLIST) $(TOP_ROUTED_SPEF) $(SLICE_ROUTED_NETLIST) $(SLICE_ROUTED_SPEF)
+	@$(flat_env) bash checks/flat_timing/run.sh $(CHECKS_BUILD)/checks/flat_timing
+
+# A functional clock of 600 ps must end in negative setup slack, which the
+# check prints and fails on.
+flat-timing-bad: $(TOP_ROUTED_NETLIST) $(TOP_ROUTED_SPEF) $(SLICE_ROUTED_NETLIST) $(SLICE_ROUTED_SPEF)
+	@if $(flat_env) FLAT_PERIOD=600 bash checks/flat_timing/run.sh $(CHECKS_BUILD)/checks/flat_timing_bad func:SS \
+	    > $(CHECKS_BUILD)/checks/flat_timing_bad.log 2>&1; then \
+	  echo "flat-timing passed at 600 ps, so the check is blind"; exit 1; fi
+	@grep -E '^FLAT func SS FAIL: setup WNS -[0-9]' $(CHECKS_BUILD)/checks/flat_timing_bad.log || \
+	  { tail -n 5 $(CHECKS_BUILD)/checks/flat_timing_bad.log; echo "flat-timing failed at 600 ps without the setup figure"; exit 1; }
+	@echo "flat-timing caught the 600 ps clock"
+
+# ----------------------------------------------------------------------------
+# Clock insertion and skew, each level and flat
+# ----------------------------------------------------------------------------
+
+.PHONY: clock-tree clock-tree-bad
+clock-tree: $(SLICE_ROUTED_DB) $(SLICE_ROUTED_SPEF) $(SLICE_ROUTED_NETLIST) \
+  $(TOP_ROUTED_DB) $(TOP_ROUTED_SPEF) $(TOP_ROUTED_NETLIST)
+	@$(clock_env) bash checks/clock_tree/run.sh $(CHECKS_BUILD)/checks/clock_tree
+
+# The routed slice with its clock nets taken out of the SPEF must not be
+# measured, since its figures would be those of bare pins.
+clock-tree-bad: $(SLICE_ROUTED_DB) $(SLICE_ROUTED_SPEF)
+	@mkdir -p $(CHECKS_BUILD)/checks
+	@python3 checks/clock_tree/strip_nets.py $(SLICE_ROUTED_SPEF) $(CHECKS_BUILD)/checks/no_clock_nets.spef '^clknet_'
+	@if $(clock_env) SLICE_SPEF=$(CHECKS_BUILD)/checks/no_clock_nets.spef CLOCK_JOBS=1 \
+	    bash checks/clock_tree/run.sh $(CHECKS_BUILD)/checks/clock_tree_bad wbu_slice:SS \
+	    > $(CHECKS_BUILD)/checks/clock_tree_bad.log 2>&1; then \
+	  echo "clock-tree measured a slice without clock parasitics, so the check is blind"; exit 1; fi
+	@grep -E '^CLOCK wbu_slice SS cannot run: [0-9]+ loaded drivers have no parasitics' \
+	    $(CHECKS_BUILD)/checks/clock_tree_bad/wbu_slice.SS.log || \
+	  { tail -n 5 $(CHECKS_BUILD)/checks/clock_tree_bad.log; echo "clock-tree failed for another reason"; exit 1; }
+	@echo "clock-tree refused the slice without clock parasitics"
+
+# ----------------------------------------------------------------------------
+# Utilization of each partition
+# ----------------------------------------------------------------------------
+
+utilization_run = UTIL_LEVEL=$(1) UTIL_DB=$(2) PLATFORM_DIR=$(CHECKS_PLATFORM) $(CHECKS_TIMER) checks/utilization/utilization.tcl
+
+# The figure is printed against the target; only a database that cannot be
+# measured fails.
+.PHONY: utilization utilization-bad
+utilization: $(SLICE_ROUTED_DB) $(TOP_ROUTED_DB)
+	@mkdir -p $(CHECKS_BUILD)/checks; failed=0; \
+	for pair in wbu_slice=$(SLICE_ROUTED_DB) swamphen_wbu=$(TOP_ROUTED_DB); do \
+	  level=$${pair%%=*}; log=$(CHECKS_BUILD)/checks/utilization.$$level.log; \
+	  $(call utilization_run,$$level,$${pair#*=}) > $$log 2>&1 || true; \
+	  grep -E "^UTILIZATION $$level" $$log || { tail -n 3 $$log; echo "UTILIZATION $$level did not run"; }; \
+	  grep -qE "^UTILIZATION $$level: .*(MET|MISSED)$$" $$log || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+# A floorplan without rows has no core to measure and must fail; the bad
+# floorplan of the floorplan check must be measured and missed.
+utilization-bad:
+	@mkdir -p $(CHECKS_BUILD)/checks
+	@grep -v '^ROW' tests/cases/floorplan_bad.def > $(CHECKS_BUILD)/checks/no_rows.def
+	@if $(call utilization_run,wbu_slice,$(CHECKS_BUILD)/checks/no_rows.def) > $(CHECKS_BUILD)/checks/utilization_bad.log 2>&1; then \
+	  echo "utilization measured a floorplan without rows"; exit 1; fi
+	@grep -E '^UTILIZATION wbu_slice cannot measure: .*no core area' $(CHECKS_BUILD)/checks/utilization_bad.log
+	@$(call utilization_run,wbu_slice,tests/cases/floorplan_bad.def) > $(CHECKS_BUILD)/checks/utilization_missed.log 2>&1
+	@grep -E '^UTILIZATION wbu_slice: .* MISSED$$' $(CHECKS_BUILD)/checks/utilization_missed.log || \
+	  { tail -n 3 $(CHECKS_BUILD)/checks/utilization_missed.log; echo "utilization did not miss the bad floorplan"; exit 1; }
+	@echo "utilization refused the floorplan without rows and missed the bad one"
+
+# ----------------------------------------------------------------------------
+# SLVT share of each level
+# ----------------------------------------------------------------------------
+
+.PHONY: slvt-share slvt-share-bad
+slvt-share: $(SLICE_ROUTED_NETLIST) $(TOP_ROUTED_NETLIST)
+	@failed=0; \
+	python3 checks/slvt_share/slvt_share.py --level wbu_slice $(SLICE_ROUTED_NETLIST) || failed=$$((failed + 1)); \
+	python3 checks/slvt_share/slvt_share.py --level swamphen_wbu $(TOP_ROUTED_NETLIST) || failed=$$((failed + 1)); \
+	test $$failed -eq 0
+
+# The routed slice with every RVT cell turned SLVT must miss.
+slvt-share-bad: $(SLICE_ROUTED_NETLIST)
+	@mkdir -p $(CHECKS_BUILD)/checks
+	@sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $(CHECKS_BUILD)/checks/all_slvt.v
+	@if python3 checks/slvt_share/slvt_share.py --level wbu_slice $(CHECKS_BUILD)/checks/all_slvt.v \
+	    > $(CHECKS_BUILD)/checks/slvt_share_bad.log; then \
+	  cat $(CHECKS_BUILD)/checks/slvt_share_bad.log; echo "slvt-share passed an all-SLVT slice"; exit 1; fi
+	@grep -E '^SLVT wbu_slice: .* MISSED$$' $(CHECKS_BUILD)/checks/slvt_share_bad.log || \
+	  { cat $(CHECKS_BUILD)/checks/slvt_share_bad.log; echo "slvt-share failed without the figure"; exit 1; }
+	@echo "slvt-share caught the all-SLVT slice"

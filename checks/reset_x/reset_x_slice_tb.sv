@@ -150,6 +150,9 @@ module reset_x_slice_tb;
     window = 1'b1;
   end
 
+  // scan_out is left out: once the chains are stitched it shows a chain's
+  // last flip-flop, which may hold data that no reset clears, and it is read
+  // only while shifting.
   always @(negedge mclk) begin
     if (window) begin
       sample("l2_ready", l2_ready);
@@ -160,7 +163,6 @@ module reset_x_slice_tb;
       sample("md_flushed", md_flushed);
       if (md_valid === 1'b1)
         sample("md_data", md_data);
-      sample("scan_out", scan_out);
     end
   end
 

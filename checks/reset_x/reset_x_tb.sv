@@ -181,13 +181,15 @@ module reset_x_tb;
     fclk_window = 1'b1;
   end
 
+  // scan_out is left out: once the chains are stitched it shows a chain's
+  // last flip-flop, which may hold data that no reset clears, and it is read
+  // only while shifting.
   always @(negedge mclk) begin
     if (mclk_window) begin
       sample("l2_ready", l2_ready);
       sample("ch_wr_valid", ch_wr_valid);
       sample("ch_tr_valid", ch_tr_valid);
       sample("ch_tret_ready", ch_tret_ready);
-      sample("scan_out", scan_out);
     end
   end
 

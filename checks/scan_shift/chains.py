@@ -383,7 +383,10 @@ def compare(label, chain, record):
     if record is None:
         return [f"{label}: not in the chain record"]
     traced = [name.split("/", 1)[-1] for name in chain["stages"]]
-    if len(traced) != record["length"] or chain["inversions"] != record["inversions"]:
+    # Repair after stitching puts inverter pairs into some links, so a routed
+    # chain holds the recorded inversions plus an even number.
+    if len(traced) != record["length"] or chain["inversions"] < record["inversions"] \
+            or (chain["inversions"] - record["inversions"]) % 2:
         return [f"{label}: {len(traced)} stages and {chain['inversions']} inversions traced, "
                 f"the record has {record['length']} and {record['inversions']}"]
     for position, (name, recorded) in enumerate(zip(traced, record["stages"])):

@@ -22,7 +22,9 @@ done
 sim=${SIM4:-tools/sim4.sh}
 kit=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/verilog/stdcell
 here=$(cd "$(dirname "$0")" && pwd)
-work=build/checks/scan_shift/$level$( ((bad)) && echo -bad || true)
+# Each stage simulated keeps its own folder.
+stage=${SCAN_STAGE:-7_detail_place}
+work=build/checks/scan_shift/$stage/$level$( ((bad)) && echo -bad || true)
 rm -rf "$work"
 mkdir -p "$work"
 
