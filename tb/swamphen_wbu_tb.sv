@@ -28,6 +28,7 @@ module swamphen_wbu_tb;
   real  mclk_period_ns;
   real  mclk_half_ns;
   logic mclk = 1'b0;
+  bit   mclk_stopped = 1'b0;
   logic fclk = 1'b0;
   logic mrst_n = 1'b1;
   logic frst_n = 1'b1;
@@ -38,9 +39,11 @@ module swamphen_wbu_tb;
     if (!$value$plusargs("period_ns=%f", mclk_period_ns))
       mclk_period_ns = 0.952;
     mclk_half_ns = mclk_period_ns / 2.0;
+    // a stopped mclk rests low
     forever begin
       #(mclk_half_ns);
-      mclk = ~mclk;
+      if (mclk || !mclk_stopped)
+        mclk = ~mclk;
     end
   end
 
@@ -191,7 +194,8 @@ module swamphen_wbu_tb;
       if (ch_wr_valid[s] && ch_wr_ready[s])
         bench::check_write(s, ch_wr_addr[26*s +: 26], ch_wr_data[512*s +: 512], ch_wr_mask[64*s +: 64],
                            mrst_n);
-      ch_wr_ready[s] <= chance(bench::write_ready_percent);
+      ch_wr_ready[s] <= bench::write_ready_next(s, ch_wr_valid[s] && ch_wr_ready[s], ch_wr_valid[s],
+                                                ch_wr_addr[26*s +: 26]);
 
       if (ch_tr_valid[s] && ch_tr_ready[s])
         bench::tag_read(s, ch_tr_addr[26*s +: 26], mrst_n);
@@ -240,6 +244,8 @@ module swamphen_wbu_tb;
         bench::fabric_receive(fab_out_data);
       fab_out_ready <= !bench::fabric_hold_ready && !bench::stalled_on_eviction
                        && chance(bench::fabric_ready_percent);
+      if (bench::measure_inbound)
+        bench::count_refused(fab_in_valid, fab_in_ready);
       if (fab_in_valid && fab_in_ready)
         bench::inbound_taken();
       bench::release_fills();
@@ -929,6 +935,95 @@ module swamphen_wbu_tb;
     final_checks("flush");
   endtask
 
+  // the inbound FIFO filled: fills and configuration writes arrive while
+  // mclk stands still, and then drain at one packet every 8 ns
+  localparam logic [25:0] FILL_PAGE = PAGE0 + 26'(64 << 7);
+  localparam logic [25:0] FILL_BASE = 26'h2_0000;
+  localparam int          FILL_BASES = 10;
+
+  task automatic run_inbound_fill();
+    logic [25:0] line [SLICES][2];
+    longint started;
+    longint held;
+    longint target;
+    int waited;
+
+    // lines X on both miss buffers of every bank reach the fabric, and full
+    // lines Y on the same indexes displace them, so that one raw block in
+    // each X misses and waits for its fill
+    for (int s = 0; s < SLICES; s++)
+      for (int b = 0; b < 2; b++) begin
+        line[s][b] = FILL_PAGE + 26'(s << 7) + 26'(b << 5);
+        bench::queue_sequential(s, line[s][b], 32, 1'b1);
+      end
+    settle(20000);
+    flush(40000);
+    for (int s = 0; s < SLICES; s++)
+      for (int b = 0; b < 2; b++)
+        bench::queue_sequential(s, line[s][b] + 26'h8000, 32, 1'b1);
+    settle(20000);
+    bench::hold_fills = 1'b1;
+    for (int s = 0; s < SLICES; s++)
+      for (int b = 0; b < 2; b++)
+        bench::queue_kind(s, line[s][b] + 26'(5 + 9 * b + s), 7);
+    waited = 0;
+    while (bench::pending_fills.size() < 2 * SLICES) begin
+      @(posedge fclk);
+      waited++;
+      if (waited == 4000)
+        stop("fill requests of the displaced lines did not arrive");
+    end
+    wait_fclk(50);
+
+    // fills, then tag-region bases, a slice disabled and enabled again, and
+    // one-beat packets of unknown types, all offered while mclk stands still
+    bench::tag_base_known = 1'b0;
+    mclk_stopped = 1'b1;
+    wait_fclk(4);
+    started = bench::inbound_started();
+    bench::inbound_refused_run = 0;
+    bench::inbound_refused_longest = 0;
+    bench::inbound_refused_cycles = 0;
+    bench::measure_inbound = 1'b1;
+    bench::release_all_fills();
+    for (int i = 1; i <= FILL_BASES; i++)
+      bench::queue_inbound(bench::config_header(REGISTER_TAG_BASE), 64'(FILL_BASE + 26'(i << 12)), 2);
+    bench::queue_inbound(bench::config_header(REGISTER_ENABLES), 64'hE, 2);
+    bench::queue_inbound(bench::config_header(REGISTER_ENABLES), 64'hF, 2);
+    for (int i = 0; i < 12; i++)
+      bench::queue_inbound(64'(3 + i % 13), 64'd0, 1);
+    target = bench::inbound_queued;
+    wait_fclk(80);
+
+    // nothing leaves the FIFO without mclk, and the output register was empty
+    held = bench::inbound_started() - started;
+    bench::note($sformatf("inbound FIFO: %0d packets taken while mclk stood still, %0d still to send",
+                          held, target - bench::inbound_sent));
+    if (held > 8)
+      bench::fail($sformatf("fab_in_ took %0d packets while mclk stood still, with room for 8", held));
+    if (fab_in_ready !== 1'b0 || !fab_in_valid)
+      bench::fail("fab_in_ready was not low with beats left to send while mclk stood still");
+
+    mclk_half_ns = 4.0;
+    mclk_stopped = 1'b0;
+    wait_inbound(target, 4000);
+    mclk_half_ns = mclk_period_ns / 2.0;
+    bench::measure_inbound = 1'b0;
+    bench::note($sformatf("inbound FIFO: fab_in_ready low with a beat offered for %0d fclk cycles, %0d at most in a row",
+                          bench::inbound_refused_cycles, bench::inbound_refused_longest));
+    if (bench::inbound_refused_longest < 20)
+      bench::fail("fab_in_ready never stayed low for long with beats offered");
+
+    // the last base and the enables in force show that the writes applied in
+    // order and none came back; the fills complete lines X
+    wait_mclk(CONFIG_CYCLES);
+    bench::tag_base = FILL_BASE + 26'(FILL_BASES << 12);
+    bench::tag_base_known = 1'b1;
+    bench::hold_fills = 1'b0;
+    bench::queue_traffic_everywhere(100, 2, 5);
+    final_checks("inbound FIFO filled");
+  endtask
+
   // mrst_n alone
   task automatic run_mreset();
     longint mark;
@@ -1318,6 +1413,87 @@ module swamphen_wbu_tb;
     final_checks("entries");
   endtask
 
+  // A line rewritten while it closes takes entry 0 in the very cycle that a
+  // write-back is accepted, and its read must still wait for the older
+  // write-back. Entry 0 then compares its wait with the acceptance count of
+  // its previous line, so line Q holds entry 0 for exactly 32 write-backs;
+  // the acceptance is swept over a few cycles to meet the allocation.
+  localparam logic [25:0] WRAP_PAGE = ENTRY_PAGE + 26'h3_8000;
+
+  task automatic run_entry_wrap();
+    logic [25:0] line_q;
+    logic [25:0] line_a;
+    logic [25:0] line_l;
+    logic [25:0] filler;
+    logic [25:0] hold_a;
+    longint start;
+    longint accepted;
+    int waited;
+
+    bench::return_latency_min = 64;
+    bench::return_latency_max = 100;
+    for (int round = 0; round < 6; round++) begin
+      line_q = WRAP_PAGE + 26'(round << 12);
+      line_a = line_q + 26'd1024;
+      line_l = line_q + 26'd1056;
+      settle(40000);
+      start = bench::writebacks[0];
+
+      // Q on entry 0, joined after each of 30 full lines
+      bench::queue_block(0, line_q, rand512(), FULL_MASK, 16'(rand64()), 0);
+      for (int f = 0; f < 30; f++) begin
+        filler = line_q + 26'(64 + 32 * f);
+        bench::queue_sequential(0, filler, 32, 1'b0);
+        bench::queue_block(0, line_q + 26'(f % 4), rand512(), FULL_MASK, 16'(rand64()), 0);
+      end
+      waited = 0;
+      while (bench::writebacks[0] < start + 30) begin
+        @(posedge mclk);
+        waited++;
+        if (waited == 8000)
+          stop("filler lines were not written back");
+      end
+
+      // lines A and L open while Q holds entry 0, Q closes idle while A
+      // fills slowly beside half of L, and A's write-back waits at the
+      // channel while the rest of L fills
+      hold_a = line_address(bench::tag_base, line_a);
+      bench::write_hold[0] = hold_a;
+      bench::write_step[0] = 1'b1;
+      for (int i = 0; i < 32; i++) begin
+        bench::queue_block(0, line_a + 26'(i), rand512(), FULL_MASK, 16'(rand64()), 3);
+        bench::queue_kind(0, line_l + 26'(i % 16), 7);
+      end
+      waited = 0;
+      while (!(ch_wr_valid[0] && ch_wr_addr[25:0] == hold_a)) begin
+        @(posedge mclk);
+        waited++;
+        if (waited == 4000)
+          stop("the write-back of line A did not reach the channel");
+      end
+      if (bench::writebacks[0] != start + 31)
+        bench::fail($sformatf("bench: %0d write-backs ahead of line A, expected 31",
+                              bench::writebacks[0] - start));
+      bench::queue_sequential(0, line_l + 26'd16, 16, 1'b0);
+      wait_l2_idle(4000);
+      wait_mclk(40);
+
+      // L again, with A's write-back taken a few cycles after the block and
+      // L's held a while longer
+      accepted = bench::accepted_count[0];
+      bench::queue_block(0, line_l + 26'(7 + round), rand512(), FULL_MASK, 16'(rand64()), 0);
+      while (bench::accepted_count[0] == accepted)
+        @(posedge mclk);
+      wait_mclk(round);
+      bench::write_hold[0] = line_address(bench::tag_base, line_l);
+      bench::write_pulse[0] = 1'b1;
+      wait_mclk(60);
+      bench::write_step[0] = 1'b0;
+    end
+    settle(40000);
+    bench::check_tags("entry 0 at the wrap");
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1344,6 +1520,7 @@ module swamphen_wbu_tb;
       "config": begin
         run_config();
         run_flush();
+        run_inbound_fill();
       end
       "resets": begin
         run_mreset();
@@ -1351,7 +1528,10 @@ module swamphen_wbu_tb;
       end
       "partial":   run_partial();
       "unaligned": run_unaligned();
-      "entries":   run_entries();
+      "entries": begin
+        run_entries();
+        run_entry_wrap();
+      end
       default:        bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::report();

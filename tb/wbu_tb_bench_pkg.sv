@@ -96,6 +96,9 @@ package wbu_tb_bench_pkg;
     static longint       last_return_due [SLICES];
     static longint       last_channel_activity = 0;
     static int           write_ready_percent = 100;
+    static bit           write_step [SLICES];
+    static logic [25:0]  write_hold [SLICES];
+    static bit           write_pulse [SLICES];
     static int           read_ready_percent = 100;
     static int           return_latency_min = 64;
     static int           return_latency_max = 200;
@@ -130,6 +133,13 @@ package wbu_tb_bench_pkg;
     static longint      fill_requests = 0;
     static longint      evictions = 0;
     static longint      fills_sent = 0;
+    static bit          hold_fills = 1'b0;
+
+    // inbound beats offered while fab_in_ready is low
+    static bit          measure_inbound = 1'b0;
+    static int          inbound_refused_run = 0;
+    static int          inbound_refused_longest = 0;
+    static longint      inbound_refused_cycles = 0;
 
     // ========================================================================
     // Utilities
@@ -164,6 +174,8 @@ package wbu_tb_bench_pkg;
         slice_disabled[s] = 1'b0;
         last_return_due[s] = 0;
         writebacks[s] = 0;
+        write_step[s] = 1'b0;
+        write_pulse[s] = 1'b0;
         blocks_written[s] = 0;
         tag_reads[s] = 0;
       end
@@ -399,6 +411,19 @@ package wbu_tb_bench_pkg;
         most_reads_owed[slice] = tag_returns[slice].size();
     endfunction
 
+    // Stepped, the channel takes one write every other cycle so that it can
+    // see each head before taking it, and keeps a tag-line write to
+    // write_hold waiting until a pulse takes it.
+    static function bit write_ready_next(int slice, bit transfer, bit valid, logic [25:0] addr);
+      if (!write_step[slice])
+        return chance(write_ready_percent);
+      if (write_pulse[slice]) begin
+        write_pulse[slice] = 1'b0;
+        return 1'b1;
+      end
+      return !transfer && valid && addr != write_hold[slice];
+    endfunction
+
     static function bit tag_return_due(int slice);
       return tag_returns[slice].size() != 0 && longint'(tag_returns[slice][0].due) <= mclk_cycle;
     endfunction
@@ -498,12 +523,37 @@ package wbu_tb_bench_pkg;
     endfunction
 
     static function void release_fills();
+      if (hold_fills)
+        return;
       for (int i = 0; i < pending_fills.size(); i++) begin
         if (longint'(pending_fills[i].due) <= fclk_cycle) begin
           queue_inbound(pending_fills[i].header, pending_fills[i].data, 2);
           pending_fills.delete(i);
           return;
         end
+      end
+    endfunction
+
+    // every fill owed goes out at once, due or not
+    static function void release_all_fills();
+      foreach (pending_fills[i])
+        queue_inbound(pending_fills[i].header, pending_fills[i].data, 2);
+      pending_fills.delete();
+    endfunction
+
+    // packets whose first beat fab_in_ has taken
+    static function longint inbound_started();
+      return inbound_sent + longint'(inbound_beat != 0);
+    endfunction
+
+    static function void count_refused(logic valid, logic ready);
+      if (valid && !ready) begin
+        inbound_refused_run++;
+        inbound_refused_cycles++;
+        if (inbound_refused_run > inbound_refused_longest)
+          inbound_refused_longest = inbound_refused_run;
+      end else begin
+        inbound_refused_run = 0;
       end
     endfunction
 
