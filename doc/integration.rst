@@ -49,8 +49,10 @@ expects. The fabric's end of the fabric port shares ``frst_n``, so a packet cut
 by frst_n is dropped at both ends. Both resets are asynchronous and active low
 and may be asserted at any time. Each is synchronized inside the unit.
 
-``mclk`` and ``fclk`` are asynchronous to each other. Both run at the shift
-frequency of the Datasheet, section 2, in scan shift. The pins are placed as
+``mclk`` and ``fclk`` are asynchronous to each other, and their ratio is
+free: either clock may run slower than the other or stop for a time, and the
+fabric port then holds ``fab_in_ready`` low once its inbound FIFO is full.
+Both run at the shift frequency of the Datasheet, section 2, in scan shift. The pins are placed as
 below.
 
 =============================  ==========================================
