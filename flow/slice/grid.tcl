@@ -82,10 +82,18 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_sp
 # One more pair runs over that centre, so the current spreads over every M4
 # rail of the macro.
 set mask_sram [[ord::get_db_block] findInst u_write_queue.u_mask.u_macro]
-set mask_centre [expr {[microns [[$mask_sram getBBox] xMin]] + [microns [[$mask_sram getMaster] getWidth]] / 2}]
+set mask_west [microns [[$mask_sram getBBox] xMin]]
+set mask_centre [expr {$mask_west + [microns [[$mask_sram getMaster] getWidth]] / 2}]
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $m5_strap_pitch -number_of_straps 1 \
   -offset [expr {$mask_centre - $core_margin - $m5_strap_width - $m5_strap_spacing / 2}]
+
+# Its clock leaf buffer stands against the halo, 3 um of M1 and M2 rail from
+# the last M5 pair. An M3 strap there ties the rails together, so the
+# current is shared by many rails. A pair of M5 straps would need via stacks
+# beside the SRAM's pins, where the router has no room.
+add_pdn_stripe -grid core -layer M3 -width $m3_strap_width -pitch $m3_strap_pitch -number_of_straps 1 \
+  -offset [expr {$mask_west - $halo_x - 2 * $m3_strap_width - $core_margin}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M2 M5}
