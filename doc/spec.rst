@@ -1027,3 +1027,37 @@ own logic (run R04: 38,135 and 28,468 cells), both under the ceilings of the
 limits. The top's 6,373 mclk flip-flops take seven chains and its fclk
 flip-flops one. The slice's utilization at placement is 50.7% in a
 124.848 x 193.32 um outline.
+
+22. RTL freeze and outline
+--------------------------
+
+The RTL was frozen at commit 165cbf6 of the repository, after the fabric
+port's inbound register stage and the md queue's head bits (run R12) and
+the import of the package at file scope. The synthesized top then has
+27,484 cells of its own and the slice 38,129. A later change to rtl/ needs
+a reason from a report, a review finding or a failing test, and is recorded
+in the run records with that reason.
+
+The outline at freeze is given below. The slice's origins sit on a
+0.432 um step in x and 2.16 um in y, where its tracks and rows meet the
+top's.
+
+============================  ======================  ==============
+Item                          Size                    Area
+============================  ======================  ==============
+die (``swamphen_wbu``)        608.688 x 206.28 um     125,560 um2
+slice (``wbu_slice``)         124.848 x 193.32 um     24,136 um2
+channels between slices       10.368 um               -
+north and south strips        5.4 um                  -
+aspect ratio                  2.95 : 1                -
+============================  ======================  ==============
+
+Routed, the slice's standard cells with taps take 8,633 um2 of the
+15,732 um2 of core left by its macros, or 54.9% (run R09), against the 52%
+target. Repair, hold buffers and the clock tree added 4.2 points to the
+50.7% of placement. Meeting 52% at that cell area needs 16,602 um2, which
+a logic column 4.5 um wider gives (a slice of 129.35 x 193.32 um and a
+die about 627 um wide, 3.04 : 1). That outline change needs a new pass of
+both levels and has not been made, so the slice's utilization stays on the
+pending list. The top's own cells take 29.4% of its free core, most of
+which is the channels and strips that the plan fixes.
