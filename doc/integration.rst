@@ -97,9 +97,14 @@ each period.
 --------------------------------
 
 The unit assumes power bumps on a 40 um pitch for each rail over its whole
-area. Each bump is modelled as feed points over a 20 um pad on M9. The static
-IR drop of the unit, 3% for each rail, is counted from those feed points. A
-chip that places bumps more sparsely must check the unit's IR drop again.
+area, the VSS bumps offset from the VDD bumps by 20 um in both directions. The
+two lattices together are centred on the die, with a VDD bump 10 um west and
+10 um south of its centre. Each bump is modelled as feed points along the M9
+straps of its rail under a 20 um pad, and only pads that lie whole over the die
+are counted. The static IR drop of the unit, 3% for each rail, is counted from
+those feed points. The M9 straps are placed so that two straps of each rail run
+under every pad of that rail. A chip that places bumps more sparsely, or on
+another alignment, must check the unit's IR drop again.
 
 The chip's crossbar passes over the unit on M7. The unit keeps a third of the
 M7 tracks free for it as contiguous vertical bands at a regular pitch of at

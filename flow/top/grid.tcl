@@ -32,9 +32,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid: rails, M5 in the top's own rows, M6 to M9 over everything
 # ----------------------------------------------------------------------------
 
-# M7 straps sit in pairs in the gap between two crossbar bands, at a quarter
-# and three quarters of it, on the pitch of the bands that the floorplan
-# laid down.
+# M7 straps sit in the gap between two crossbar bands, spread evenly across
+# it in pairs, on the pitch of the bands that the floorplan laid down.
 set layer [[[ord::get_db] getTech] findLayer $reserved_layer]
 set bands {}
 foreach obstruction [[ord::get_db_block] getObstructions] {
@@ -47,8 +46,19 @@ set bands      [lsort -real -index 0 $bands]
 set band_pitch [expr {([lindex $bands end 0] - [lindex $bands 0 0]) / ([llength $bands] - 1)}]
 set band_width [expr {[lindex $bands 0 1] - [lindex $bands 0 0]}]
 set gap        [expr {$band_pitch - $band_width}]
-set m7_offset  [expr {[lindex $bands 0 1] + $gap / 4 - $m7_strap_width / 2 - $core_margin}]
-set m7_spacing [expr {$gap / 2 - $m7_strap_width}]
+set m7_step    [expr {$gap / (2 * $m7_strap_pairs)}]
+set m7_spacing [expr {$m7_step - $m7_strap_width}]
+
+# Two M9 straps of each rail run under every bump pad of that rail, half the
+# strap pitch either side of the pad centre, which holds for both rails only
+# where the bump pitch is an odd multiple of the strap pitch. The bump lattice
+# is centred on the die with VDD a quarter of the bump pitch west and south of
+# the centre, the rule by which flow/top/bumps.py places the feed points.
+set die        [[ord::get_db_block] getDieArea]
+set core       [[ord::get_db_block] getCoreArea]
+set vdd_bump_x [expr {([microns [$die xMin]] + [microns [$die xMax]]) / 2 - $bump_pitch / 4}]
+set m9_offset  [expr {$vdd_bump_x + $m9_strap_pitch / 2 - [microns [$core xMin]]}]
+set m9_offset  [expr {$m9_offset - $m9_strap_pitch * floor($m9_offset / $m9_strap_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -57,12 +67,15 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_sp
   -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
   -pitch $m6_strap_pitch -offset $m6_strap_offset
-add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_spacing \
-  -pitch [format %.3f $band_pitch] -offset [format %.3f $m7_offset]
+for {set pair 0} {$pair < $m7_strap_pairs} {incr pair} {
+  set m7_offset [expr {[lindex $bands 0 1] + (4 * $pair + 1) * $m7_step / 2 - $m7_strap_width / 2 - $core_margin}]
+  add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing [format %.3f $m7_spacing] \
+    -pitch [format %.3f $band_pitch] -offset [format %.3f $m7_offset]
+}
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch \
   -offset [expr {$m8_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch \
-  -offset [expr {$m9_strap_pitch / 4}]
+  -offset [format %.3f $m9_offset]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -66,25 +66,35 @@ set pin_corner_keepout  2.160
 # Power grid
 # ----------------------------------------------------------------------------
 
+# The straps from M5 up are sized for the west region, where the eight SRAMs
+# and the bank logic draw about 4 W/mm2.
 set rail_width          0.018
 set rail_pitch          0.540
-set m5_strap_width      0.120
-set m5_strap_spacing    0.072
-set m5_strap_pitch      10.800
-set m5_strap_offset     5.400
-set m6_strap_width      0.288
+set m5_strap_width      0.312
+set m5_strap_spacing    0.096
+set m5_strap_pitch      5.400
+set m5_strap_offset     2.700
+set m6_strap_width      0.544
 set m6_strap_spacing    0.096
-set m6_strap_pitch      10.800
-set m6_strap_offset     2.700
+set m6_strap_pitch      5.400
+set m6_strap_offset     1.350
 set m7_strap_width      0.544
-set m8_strap_width      1.600
-set m8_strap_pitch      20.000
-set m9_strap_width      1.600
-set m9_strap_pitch      20.000
+set m7_strap_pairs      2
+set m8_strap_width      1.800
+set m8_strap_pitch      10.000
+set m9_strap_width      1.800
+set m9_strap_pitch      8.000
 set m6_m7_cut_pitch     {0.078 0.078}
 set m8_m9_cut_pitch     0.114
 set tap_distance        25
 set tap_cell            TAPCELL_ASAP7_75t_R
+
+# Bump lattice of each rail and the feed points along its M9 straps
+# (flow/top/bumps.py)
+set bump_pitch          40.0
+set bump_pad            20.0
+set bump_layer          M9
+set bump_point_step     4.0
 
 # ----------------------------------------------------------------------------
 # Routing
