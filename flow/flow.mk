@@ -150,10 +150,12 @@ run_pnr = \
 # Stage rules
 # ----------------------------------------------------------------------------
 
+# Every stage reads the block's abstract, so a change of it alone, which
+# leaves the floorplan's DEF as it was, still reaches the router.
 # $(1) level, $(2) stage
 define stage_rules
 $(BUILD)/$(1)/$(2).inputs: FORCE $(if $(before_$(2)),$(BUILD)/$(1)/$(before_$(2)).def) \
-  $(call script_$(2),$(1)) flow/common.tcl $($(1)_FLOW)/settings.tcl $(call inputs_$(2),$(1))
+  $(call script_$(2),$(1)) flow/common.tcl $($(1)_FLOW)/settings.tcl $(call inputs_$(2),$(1)) $($(1)_BLOCK_LEF)
 	$$(call digest,$$@,$$(filter-out FORCE,$$^),$(options_$(2)))
 
 $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def $(addprefix $(BUILD)/$(1)/,$(outputs_$(2))) &: \
@@ -200,7 +202,7 @@ $(BUILD)/wbu_slice/final.gds: $(BUILD)/wbu_slice/final.gds.inputs
 # cells left empty; the slice's GDS then fills them, sharing the kit's
 # cells by name.
 TOP_LEF_FILES := $(KIT_LEF_FILES) $(foreach macro,fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef) \
-                 $(swamphen_wbu_BLOCK_LEF)
+                 $(abspath $(swamphen_wbu_BLOCK_LEF))
 
 $(BUILD)/swamphen_wbu/final.gds.inputs: FORCE $(BUILD)/swamphen_wbu/final.def $(swamphen_wbu_BLOCK_GDS) \
   flow/merge_gds.py flow/top/add_blocks.py
@@ -237,9 +239,11 @@ $(BUILD)/wbu_slice/wbu_slice.lef $(BUILD)/wbu_slice/wbu_slice.lib &: $(BUILD)/wb
 VIEW_CORNERS := slow:SS typical:TT fast:FF
 
 $(BUILD)/wbu_slice/routed_views.inputs: FORCE $(BUILD)/wbu_slice/final.def $(BUILD)/wbu_slice/final.spef \
-  flow/views.tcl flow/common.tcl flow/slice/settings.tcl $(wbu_slice_SDC)
+  flow/views.tcl flow/edge_abstract.py flow/common.tcl flow/slice/settings.tcl $(wbu_slice_SDC)
 	$(call digest,$@,$(filter-out FORCE,$^))
 
+# The slow view's session also writes the routed abstract, with the slice's
+# wiring near its edges drawn in.
 # $(1) role, $(2) corner
 define view_rules
 $(BUILD)/wbu_slice/wbu_slice.$(1).lib $(if $(filter slow,$(1)),$(BUILD)/wbu_slice/wbu_slice.routed.lef) &: \
@@ -247,7 +251,11 @@ $(BUILD)/wbu_slice/wbu_slice.$(1).lib $(if $(filter slow,$(1)),$(BUILD)/wbu_slic
 	@echo "wbu_slice $(1) view"
 	@$$(call run_pnr,wbu_slice,flow/views.tcl,views_$(1),VIEW_STAGE=final VIEW_CORNER=$(2) \
 	  VIEW_LIB=$(BUILD)/wbu_slice/wbu_slice.$(1).lib \
-	  VIEW_LEF=$(if $(filter slow,$(1)),$(BUILD)/wbu_slice/wbu_slice.routed.lef))
+	  VIEW_LEF=$(if $(filter slow,$(1)),$(BUILD)/wbu_slice/wbu_slice.routed.lef) \
+	  $(if $(filter slow,$(1)),VIEW_SHAPES=$(BUILD)/wbu_slice/edge_shapes.txt))
+	$(if $(filter slow,$(1)),@$(PYTHON) flow/edge_abstract.py --lef $(BUILD)/wbu_slice/wbu_slice.routed.lef \
+	  --shapes $(BUILD)/wbu_slice/edge_shapes.txt > $(BUILD)/wbu_slice/logs/edge_abstract.log 2>&1 || \
+	  { rm -f $(BUILD)/wbu_slice/wbu_slice.routed.lef; tail -20 $(BUILD)/wbu_slice/logs/edge_abstract.log; exit 1; })
 endef
 
 $(foreach view,$(VIEW_CORNERS),$(eval $(call view_rules,$(word 1,$(subst :, ,$(view))),$(word 2,$(subst :, ,$(view))))))

@@ -44,6 +44,12 @@ write_timing_model -library_name ${design}_$corner $::env(VIEW_LIB)
 # Abstract
 # ----------------------------------------------------------------------------
 
+# A box as "layer xMin yMin xMax yMax" in database units, moved by x and y
+proc shape_line {layer box x y} {
+  return [format "%s %d %d %d %d" [expr {$layer eq "NULL" ? "-" : [$layer getName]}] \
+    [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+}
+
 if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
   # The slice owns M1 to M5 over its core, so the abstract blocks every
   # layer that it uses and keeps only the pins open.
@@ -59,7 +65,74 @@ if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
   set file [open $::env(VIEW_LEF)]
   set text [read $file]
   close $file
+  set text [string map [list $whole $inset] $text]
+
+  # The slice also routes in the strip between its core and die edges,
+  # which the blockages leave open to the top. Every wire and via of the
+  # slice is listed for flow/edge_abstract.py, which draws them into the
+  # abstract near the edges: without them the top's wires met the slice's
+  # there. A shape of a net with one pin is listed under that pin.
+  if {[info exists ::env(VIEW_SHAPES)]} {
+    set block [ord::get_db_block]
+    set file [open $::env(VIEW_SHAPES) w]
+    puts $file [format "core %d %d %d %d" [expr {[$die xMin] + [dbu $core_margin]}] \
+      [expr {[$die yMin] + [dbu $core_margin]}] [expr {[$die xMax] - [dbu $core_margin]}] \
+      [expr {[$die yMax] - [dbu $core_margin]}]]
+    puts $file "units [dbu 1]"
+    puts $file [format "die %d %d %d %d" [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        puts $file [format "macro %d %d %d %d" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set shape [odb::dbShape]
+    set wire_shapes [odb::dbWireShapeItr]
+    foreach net [$block getNets] {
+      set owner -
+      if {![$net isSpecial] && [llength [$net getBTerms]] == 1} {
+        set owner [[lindex [$net getBTerms] 0] getName]
+        foreach pin_shape [[lindex [$net getBTerms] 0] getBPins] {
+          foreach box [$pin_shape getBoxes] {
+            puts $file "pin $owner [shape_line [$box getTechLayer] $box 0 0]"
+          }
+        }
+      }
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia]} {
+            foreach cut [$box getViaBoxes] {
+              puts $file "wire - [shape_line [$cut getTechLayer] [$cut getBox] 0 0]"
+            }
+          } else {
+            puts $file "wire - [shape_line [$box getTechLayer] [$box getBox] 0 0]"
+          }
+        }
+      }
+      set wire [$net getWire]
+      if {$wire eq "NULL"} {
+        continue
+      }
+      $wire_shapes begin $wire
+      while {[$wire_shapes next $shape]} {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          foreach box [$via getBoxes] {
+            puts $file "wire $owner [shape_line [$box getTechLayer] [$box getBox] $x $y]"
+          }
+        } else {
+          puts $file "wire $owner [shape_line [$shape getTechLayer] [$shape getBox] 0 0]"
+        }
+      }
+    }
+    close $file
+  }
+
   set file [open $::env(VIEW_LEF) w]
-  puts -nonewline $file [string map [list $whole $inset] $text]
+  puts -nonewline $file $text
   close $file
 }
