@@ -26,4 +26,11 @@ R06   wbu_slice     routed, GDS     909 ps   +17.7 ps  0            +10.1 ps  0 
 R06   wbu_slice     routed, GDS     952 ps   +43.7 ps  0            +10.1 ps  0     0     -         r06-slice-routing.rst
 R07   both          mutants, gates  -        -         -            -         -     -     -         r07-survivors-and-gate-runs.rst
 R08   both          CI trial        -        -         -            -         -     -     -         r08-ci-rehearsal.rst
+R09   wbu_slice     routed, GDS     909 ps   +5.3 ps   0            +10.0 ps  0     0     8,633     r09-slice-supply.rst
+R09   wbu_slice     routed, GDS     952 ps   +29.4 ps  0            +10.0 ps  0     0     8,633     r09-slice-supply.rst
+R10   swamphen_wbu  placement       952 ps   +74.7 ps  0            -         -     -     -         r10-top-routing.rst
+R10   swamphen_wbu  routed, GDS     909 ps   -10.3 ps  -70.7 ps     +10.1 ps  0     0     6,777     r10-top-routing.rst
+R10   swamphen_wbu  routed, GDS     952 ps   +14.6 ps  0            +10.1 ps  0     0     6,777     r10-top-routing.rst
+R11   swamphen_wbu  RTL bench       -        -         -            -         -     -     -         r11-four-miss-buffers.rst
+R12   both          bench, mutants  -        -         -            -         -     -     -         r12-inbound-fill-and-survivors.rst
 ====  ============  ==============  =======  ========  ===========  ========  ====  ====  ========  =========================
