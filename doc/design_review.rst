@@ -157,8 +157,9 @@ The findings of the first review are listed below.
        south band of at least 15 um holding the tag engine beside its pins,
        and the tag-line macro at the south end of the west column (section
        16.2).
-     - *Open.* Global route of the slice with no overflow, with its
-       congestion map in the run record
+     - Global route of the slice with no overflow and detailed routing with
+       no violations (runs R06 and R09); congestion map in the run record of
+       R04. The slice's sign-off routing check passes (R09)
    * - DR-13
      - medium
      - The plan's storage at 16 entries is about 12,000 flip-flops and 36,000
@@ -177,7 +178,10 @@ The findings of the first review are listed below.
      - IR drop shared as 0.5% in the slice and 2.5% in the top, with bumps on
        a 40 um pitch for each rail modelled over their 20 um pads (section
        16.5).
-     - *Open.* Static IR drop in the sign-off of both levels
+     - Slice 0.38% and 0.51% in the sign-off (R09, with two straps added at
+       the mask SRAM); top 0.77% and 0.84% with the slices drawing nothing,
+       after the grid from M5 to M9 was widened (R10). *Open* for the top
+       with the slices' power, which the sign-off puts at one node a slice
    * - DR-15
      - medium
      - Reserving every third M7 track leaves 192 nm between reserved tracks,
@@ -185,7 +189,9 @@ The findings of the first review are listed below.
        power.
      - The reserved third is contiguous vertical bands at a pitch of at most
        25 um, with M7 straps between them (section 16.4).
-     - Floorplan check in CI of the reserved M7 share and band pitch
+     - Floorplan check in CI of the reserved M7 share and band pitch; the
+       top's grid keeps two pairs of M7 straps between the bands and no
+       power inside them (33.4% reserved, R10)
    * - DR-16
      - medium
      - The slice's ``mclk`` pin at the middle of its west edge sits behind a
@@ -194,7 +200,9 @@ The findings of the first review are listed below.
      - Slice west pins in the north band's part of the edge, and the top's
        data and tag macros in two columns facing a shared logic channel
        (sections 16.2, 16.3).
-     - Floorplan check in CI of pin sides, pin access and macro orientation
+     - Floorplan check in CI of pin sides, pin access and macro orientation;
+       both levels route with no violations, with the macros on their pins'
+       M4 tracks and two M4 pitches between stacked top macros (R06, R10)
    * - DR-17
      - low
      - With ``TAG_ENTRIES`` = 8 the incompressible figure holds only while
