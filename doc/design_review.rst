@@ -395,7 +395,11 @@ who took no part in it, as the plan had. DR-30 is not yet fixed.
      - No fix yet. The fill packet's one-bit buffer field allows two fills in
        flight for each bank, so a fix needs more line storage in each bank,
        with fills matched by key, or messages that can pass one that waits.
-     - ``test=unaligned`` at offset 40, which fails
+       Four buffers with a two-bit field cut the stall to 2 cycles but put
+       the top at 36,059 cells, over its ceiling of 33,000, and were not
+       taken. Passing does not help, because victims need buffers too.
+     - ``test=unaligned`` at offset 40, which fails; trial of four buffers in
+       run R11
    * - DR-31
      - high
      - The top's message queues used the slice's ``md_valid`` and ``md_data``
