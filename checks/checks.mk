@@ -228,3 +228,55 @@ slvt-share-bad: $(SLICE_ROUTED_NETLIST)
 	@grep -E '^SLVT wbu_slice: .* MISSED$$' $(CHECKS_BUILD)/checks/slvt_share_bad.log || \
 	  { cat $(CHECKS_BUILD)/checks/slvt_share_bad.log; echo "slvt-share failed without the figure"; exit 1; }
 	@echo "slvt-share caught the all-SLVT slice"
+
+# ----------------------------------------------------------------------------
+# Static drop of the top with the slices' power
+# ----------------------------------------------------------------------------
+
+# The power tables are those of the sign-off's last runs of each level. A
+# slice's figure is its report's power_mw, or the stand-in until that run has
+# ended; IR_TOP_SLICE_MW overrides both.
+IR_TOP_RUN           ?= $(PNR_RUN)
+IR_TOP_DEF           ?= $(CHECKS_BUILD)/swamphen_wbu/final.def
+IR_TOP_BLOCK_LEF     ?= $(CHECKS_BUILD)/wbu_slice/wbu_slice.routed.lef
+IR_TOP_BUMPS         ?= signoff/swamphen_wbu.bumps.toml
+IR_TOP_POWER         ?= $(CHECKS_BUILD)/signoff/swamphen_wbu/power/instances.tsv
+IR_TOP_SLICE_REPORT  ?= $(CHECKS_BUILD)/signoff/wbu_slice/report.json
+IR_TOP_SLICE_POWER   ?= $(CHECKS_BUILD)/signoff/wbu_slice/power/instances.tsv
+IR_TOP_SLICE_DEF     ?= $(CHECKS_BUILD)/wbu_slice/final.def
+IR_TOP_SLICE_STANDIN ?= 62.4
+IR_TOP_SLICE_MW      ?=
+
+ir_top_run = PLATFORM_DIR=$(CHECKS_PLATFORM) python3 checks/ir_top/ir_top.py \
+  --def $(1) --bumps $(2) --work $(3) $(4) \
+  --block-lef $(IR_TOP_BLOCK_LEF) --limits signoff/swamphen_wbu.limits.toml --power $(IR_TOP_POWER) \
+  --slice-report $(IR_TOP_SLICE_REPORT) --slice-standin $(IR_TOP_SLICE_STANDIN) \
+  --slice-power $(IR_TOP_SLICE_POWER) --slice-def $(IR_TOP_SLICE_DEF) --slice-limits signoff/wbu_slice.limits.toml \
+  --router '$(IR_TOP_RUN)'
+
+.PHONY: ir-top ir-top-bad
+ir-top:
+	@$(call ir_top_run,$(IR_TOP_DEF),$(IR_TOP_BUMPS),$(CHECKS_BUILD)/checks/ir_top,$(if $(IR_TOP_SLICE_MW),--slice-mw $(IR_TOP_SLICE_MW)))
+
+# Each broken input must fail: the M6 straps cut over slice 2, the bumps
+# moved off the die, and slices drawing ten times the stand-in.
+IR_TOP_BAD := $(CHECKS_BUILD)/checks/ir_top_bad
+ir-top-bad:
+	@mkdir -p $(IR_TOP_BAD)
+	@python3 checks/ir_top/bad_inputs.py cut --def $(IR_TOP_DEF) --lef $(IR_TOP_BLOCK_LEF) --instance u_slice2 \
+	  --out $(IR_TOP_BAD)/no_m6.def
+	@if $(call ir_top_run,$(IR_TOP_BAD)/no_m6.def,$(IR_TOP_BUMPS),$(IR_TOP_BAD)/no_m6) > $(IR_TOP_BAD)/no_m6.log; then \
+	  cat $(IR_TOP_BAD)/no_m6.log; echo "ir-top passed a grid without M6 over u_slice2"; exit 1; fi
+	@grep -E '^IR_TOP cannot run: no M6 strap of VDD reaches the pins of u_slice2$$' $(IR_TOP_BAD)/no_m6.log || \
+	  { cat $(IR_TOP_BAD)/no_m6.log; echo "ir-top failed the cut grid for another reason"; exit 1; }
+	@rm -f $(IR_TOP_BAD)/no_m6.def
+	@python3 checks/ir_top/bad_inputs.py shift --bumps $(IR_TOP_BUMPS) --dx 700 --out $(IR_TOP_BAD)/off_die.bumps.toml
+	@if $(call ir_top_run,$(IR_TOP_DEF),$(IR_TOP_BAD)/off_die.bumps.toml,$(IR_TOP_BAD)/off_die) > $(IR_TOP_BAD)/off_die.log; then \
+	  cat $(IR_TOP_BAD)/off_die.log; echo "ir-top passed bumps off the die"; exit 1; fi
+	@grep -E '^IR_TOP cannot run: the feed point of VDD at .* lies on no M9 wire of the net$$' $(IR_TOP_BAD)/off_die.log || \
+	  { cat $(IR_TOP_BAD)/off_die.log; echo "ir-top failed the bumps off the die for another reason"; exit 1; }
+	@if $(call ir_top_run,$(IR_TOP_DEF),$(IR_TOP_BUMPS),$(IR_TOP_BAD)/overload,--slice-mw 624) > $(IR_TOP_BAD)/overload.log; then \
+	  cat $(IR_TOP_BAD)/overload.log; echo "ir-top passed slices of 624 mW"; exit 1; fi
+	@grep -E '^IR_TOP VDD: .* MISSED$$' $(IR_TOP_BAD)/overload.log || \
+	  { cat $(IR_TOP_BAD)/overload.log; echo "ir-top failed the 624 mW slices without the figure"; exit 1; }
+	@echo "ir-top refused the cut grid and the bumps off the die, and missed the 624 mW slices"
