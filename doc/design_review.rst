@@ -178,10 +178,12 @@ The findings of the first review are listed below.
      - IR drop shared as 0.5% in the slice and 2.5% in the top, with bumps on
        a 40 um pitch for each rail modelled over their 20 um pads (section
        16.5).
-     - Slice 0.38% and 0.51% in the sign-off (R09, with two straps added at
+     - Slice 0.42% and 0.35% in the sign-off (R09, with two straps added at
        the mask SRAM); top 0.77% and 0.84% with the slices drawing nothing,
-       after the grid from M5 to M9 was widened (R10). *Open* for the top
-       with the slices' power, which the sign-off puts at one node a slice
+       after the grid from M5 to M9 was widened (1.11% and 0.88% on the
+       final layout, R10). With the slices' power spread over their pins,
+       the project's own check reads 1.69% and 1.19% (R10); the sign-off
+       puts each slice's power at one node
    * - DR-15
      - medium
      - Reserving every third M7 track leaves 192 nm between reserved tracks,

@@ -25,7 +25,8 @@ b    eb55361   909 ps +6.2 ps, 952 ps +16.0 ps, hold +5.7 ps,    an M3 strap bes
                0 violations. VDD 0.38%, VSS 0.512% at the        clock leaf
                mask SRAM's clock leaf buffer
 c    2018f13   909 ps +5.3 ps, 952 ps +29.4 ps, hold +10.0 ps,   -
-               0 violations, overflow 0
+               0 violations, overflow 0. Sign-off: ir 0.42%
+               (VDD) and 0.35% (VSS)
 ===  ========  ================================================  ==============================
 
 The drop analysis feeds a macro at its centre. The mask SRAM

@@ -61,7 +61,8 @@ step from the bumps to M5 was thin. The grid now has M5 at 0.312 um on a
 5.4 um pitch, M6 at 0.544 um on 5.4 um, two pairs of M7 straps in each gap
 between the reserved bands, and M8 and M9 at 1.8 um on 10 and 8 um, with two
 M9 straps of each rail under every bump pad. With the slices at 0 W the
-drop is 0.77% (VDD) and 0.84% (VSS). The new grid cost about 7 to 9 ps of
+drop was 0.77% (VDD) and 0.84% (VSS) on the grid's first build, and the
+sign-off reads 1.11% and 0.88% on the layout of 8f142fa. The new grid cost about 7 to 9 ps of
 setup and 2 to 4 ps of hold in a like-for-like build, which with the new
 abstract leaves 909 ps short by 10.3 ps at ``ch_wr_mask`` outputs.
 
@@ -73,6 +74,12 @@ stock list. Those two sit at the same x in every window, at the window's
 edge, and a clip of the same place run through the kit's deck was clean.
 Whether the sign-off counts them is not known until a whole drc run ends.
 
-Not yet judged: the slices' own power in the top's drop (the solver puts a
-block's whole current at one node at its centre, about 7.6% in a scratch
-model), and the 909 ps ECO.
+The sign-off's drop solver puts a hardened slice's whole current at one
+node at the slice's centre, which the top reaches only over the slice's
+0.12 um M5 pin straps: a reproduction of that model read 7.26% (VDD) and
+7.62% (VSS) with each slice at 62.4 mW. The project's own check (``make
+ir-top``, commit of this record) draws each slice's power at the 468
+crossings a rail of the top's M6 straps with the slice's pins, shared by
+the slice's own power map, and reads 1.69% and 1.19% against 2.5%, worst at
+the east pins of ``u_slice3``. With the slices at 0 W it reads 1.14% and
+1.02%, against the sign-off's 1.11% and 0.88%. Not started: the 909 ps ECO.
