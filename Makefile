@@ -326,7 +326,7 @@ ci:
 
 .PHONY: help versions
 help:
-	@echo "targets: synth-slice synth-top bench model place-slice place-top equiv early ci signoff"
+	@echo "targets: synth-slice synth-top bench model place-slice place-top route-slice route-top handoff equiv early ci signoff"
 
 versions:
 	$(TOOL_VERSIONS)
