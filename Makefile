@@ -336,8 +336,10 @@ versions:
 # ----------------------------------------------------------------------------
 
 .PHONY: doc-pictures
-doc-pictures: pictures
+doc-pictures: pictures routed-pictures
 	mkdir -p doc/images
 	convert $(BUILD)/$(TOP)/pictures/placed.png -resize 900x doc/images/$(TOP)_placed.png
 	convert $(BUILD)/$(SLICE)/pictures/placed.png -resize 500x doc/images/$(SLICE)_placed.png
 	convert $(BUILD)/$(SLICE)/pictures/congestion.png -resize 500x doc/images/$(SLICE)_congestion.png
+	convert $(BUILD)/$(TOP)/pictures/routed.png -resize 900x doc/images/$(TOP)_routed.png
+	convert $(BUILD)/$(SLICE)/pictures/routed.png -resize 500x doc/images/$(SLICE)_routed.png

@@ -354,6 +354,18 @@ endef
 $(eval $(call picture_rules,wbu_slice,$(BUILD)/wbu_slice/pictures/placed.png $(BUILD)/wbu_slice/pictures/congestion.png))
 $(eval $(call picture_rules,swamphen_wbu,$(BUILD)/swamphen_wbu/pictures/placed.png))
 
+# $(1) level: the routed picture, without fill and supply straps
+define routed_picture_rules
+$(BUILD)/$(1)/pictures/routed.png: $(BUILD)/$(1)/final.def $(if $($(1)_BLOCK_LEF),$(BUILD)/wbu_slice/wbu_slice.routed.lef) flow/pictures_routed.tcl
+	@echo "$(1) routed picture"
+	@mkdir -p $(BUILD)/$(1)/logs
+	@$(call stage_env,$(1)) BLOCK_LEF=$(if $($(1)_BLOCK_LEF),$(BUILD)/wbu_slice/wbu_slice.routed.lef) \
+	  PICTURE_DEF=$(BUILD)/$(1)/final.def QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_splash -exit flow/pictures_routed.tcl > $(BUILD)/$(1)/logs/routed_picture.log 2>&1
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call routed_picture_rules,$(level))))
+
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
@@ -387,8 +399,9 @@ place: slice-place top-place
 placed-timing: $(foreach level,$(LEVELS),$(foreach period,$(PERIODS),$(BUILD)/$(level)/reports/placed.$(period).timing.rpt))
 congestion: $(foreach level,$(LEVELS),$(BUILD)/$(level)/logs/congestion.log)
 pictures: $(BUILD)/wbu_slice/pictures/placed.png $(BUILD)/swamphen_wbu/pictures/placed.png
+routed-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/pictures/routed.png)
 floorplan-check: $(foreach level,$(LEVELS),floorplan-check-$(level))
 
 FORCE:
 
-.PHONY: FORCE slice-place slice-route top-place top-route handoff place placed-timing congestion pictures floorplan-check floorplan-check-test
+.PHONY: FORCE slice-place slice-route top-place top-route handoff place placed-timing congestion pictures routed-pictures floorplan-check floorplan-check-test
