@@ -34,4 +34,5 @@ R10   swamphen_wbu  routed, GDS     952 ps   +14.6 ps  0            +10.1 ps  0 
 R11   swamphen_wbu  RTL bench       -        -         -            -         -     -     -         r11-four-miss-buffers.rst
 R12   both          bench, mutants  -        -         -            -         -     -     -         r12-inbound-fill-and-survivors.rst
 R13   both          own checks      952 ps   +23.6 ps  0            +10.0 ps  -     -     -         r13-own-checks.rst
+R14   both          CI trial        -        -         -            -         -     -     -         r14-ci-lanes.rst
 ====  ============  ==============  =======  ========  ===========  ========  ====  ====  ========  =========================

@@ -47,6 +47,25 @@ after 14 minutes (against 0 in under 3 minutes otherwise), so that run was
 stopped. A single M3 strap there, which needs only one via to each rail,
 ties the rails together instead.
 
+The whole sign-off run of run c (folder build/signoff/wbu_slice, started
+with --record) gave these lines for the checks that had ended when this
+record was written::
+
+    PASS  lock, size, placement, structure, design, grid, lvs, equiv
+    PASS  parasitics, electrical, corners, crossings, routing, macros
+    PASS  slack        42 of 42 items passed, 921 s
+    PASS  bench        12 of 12 items passed, 1914 s
+    PASS  rtl          7 of 7 items passed, 1970 s
+    PASS  coverage     3 of 3 items passed, 2029 s
+    PASS  power        3 of 3 items passed, 2703 s
+    PASS  ir           2 of 2 items passed, 3106 s
+    PASS  drc          3 of 3 items passed, 3549 s
+    PASS  gatesim      18 of 18 items passed, 3590 s
+    PASS  mutants      2 of 2 items passed, 3859 s
+    N/A   frozen, rebuilt, antenna (the kit has no antenna rules)
+
+SLICE_AUDIT_STATE
+
 The sign-off's record check fails until a run has written
 runs/signoff.csv, which the whole run on run c does. The sign-off of run a
 also reported five mutants surviving at the slice (28 of 30 and 17 of 20

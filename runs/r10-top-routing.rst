@@ -74,6 +74,21 @@ stock list. Those two sit at the same x in every window, at the window's
 edge, and a clip of the same place run through the kit's deck was clean.
 Whether the sign-off counts them is not known until a whole drc run ends.
 
+The sign-off ran on run c's layout with every group but drc (folder
+build/lead/so_top2). The checks that had ended when this record was
+written all passed::
+
+    PASS  size, structure, design, placement, grid, equiv, rtl, crossings
+    PASS  lvs          7 of 7 items passed, 1279 s
+    PASS  coverage, bench, parasitics, electrical, corners, power, routing
+    PASS  slack        42 of 42 items passed, 1605 s
+    PASS  macros       15 of 15 items passed, 1883 s
+    PASS  gatesim      18 of 18 items passed, 1969 s
+    PASS  ir           2 of 2 items passed, 2150 s
+    PASS  mutants      2 of 2 items passed, 2688 s
+
+TOP_AUDIT_STATE
+
 The sign-off's drop solver puts a hardened slice's whole current at one
 node at the slice's centre, which the top reaches only over the slice's
 0.12 um M5 pin straps: a reproduction of that model read 7.26% (VDD) and
