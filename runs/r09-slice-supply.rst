@@ -64,7 +64,12 @@ record was written::
     PASS  mutants      2 of 2 items passed, 3859 s
     N/A   frozen, rebuilt, antenna (the kit has no antenna rules)
 
-SLICE_AUDIT_STATE
+Its clocks, sdc, constrained and exceptions checks, and with them the
+verdict and the record, had not ended after two hours: the sign-off's
+constraint audit times each of the slice's 1,946 ports in turn, before and
+after the project's SDC, at about 13 ports a minute in each mode. The same
+three constraint checks pass in the early run on the placed slice, which CI
+runs (R14).
 
 The sign-off's record check fails until a run has written
 runs/signoff.csv, which the whole run on run c does. The sign-off of run a

@@ -87,7 +87,12 @@ written all passed::
     PASS  ir           2 of 2 items passed, 2150 s
     PASS  mutants      2 of 2 items passed, 2688 s
 
-TOP_AUDIT_STATE
+Its clocks, sdc, constrained and exceptions checks had not ended: the
+constraint audit times the top's ports in turn (1,110 of them in about two
+hours), so at that rate it needs most of a day. The same constraint checks
+pass in the early run on the synthesized top, which CI runs (R14). The
+levels, goals and record checks were not run, because the slice's whole
+run has not ended.
 
 The sign-off's drop solver puts a hardened slice's whole current at one
 node at the slice's centre, which the top reaches only over the slice's
