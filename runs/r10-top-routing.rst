@@ -88,8 +88,9 @@ written all passed::
     PASS  mutants      2 of 2 items passed, 2688 s
 
 Its clocks, sdc, constrained and exceptions checks had not ended: the
-constraint audit times the top's ports in turn (1,110 of them in about two
-hours), so at that rate it needs most of a day. The same constraint checks
+constraint audit times each of the top's 7,345 ports in turn, before and
+after the project's SDC, at about 40 ports a minute, so it needs about six
+hours. The same constraint checks
 pass in the early run on the synthesized top, which CI runs (R14). The
 levels, goals and record checks were not run, because the slice's whole
 run has not ended.
