@@ -87,7 +87,13 @@ quote() {
   local IFS=,
   echo "${items[*]}"
 }
-libs=$(quote "${opt[libs]}")
+# Liberty paths are taken from the real folder, since the proof runs in the
+# work folder.
+real_libs=""
+for lib in ${opt[libs]}; do
+  real_libs+=" $(readlink -f "$lib")"
+done
+libs=$(quote "$real_libs")
 clocks=$(quote "${opt[clocks]//,/ }")
 constants=$(echo "${opt[constants]}" | sed "s/\([^,:]*\):\([01]\)/'\1': \2/g; s/,/, /g")
 
@@ -102,7 +108,7 @@ sed -e "s|@TOP@|${opt[top]}|g" \
     "$here/tools/eqcheck/$template" > "$work/job.yaml"
 
 # several clocks: pulses and crossings are left to the crossing check
-if [[ ${opt[clocks]} == *,* ]]; then
+if [[ ${opt[clocks]} == *,* ]] && ! grep -q '^control_rule:' "$work/job.yaml"; then
   echo "control_rule: off" >> "$work/job.yaml"
 fi
 if [[ -n ${opt[ignore]} ]]; then

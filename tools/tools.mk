@@ -26,6 +26,11 @@ PNR_EXE       := $(shell command -v $(PNR))
 PNR_RUN        = $(PNR) -exit -no_splash -threads $(THREADS)
 PNR_VERSION    = $(PNR) --version
 
+# The router's tree builder trades skew for slack unless bounded, and its
+# own wiring check runs after detailed routing.
+PNR_CTS_ARGS   := -max_skew 30
+PNR_ROUTE_CHECK := tools/route_check.tcl
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
