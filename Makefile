@@ -165,7 +165,7 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 $(BUILD)/netlist/%/placed.v: $(BUILD)/%/7_detail_place.def
 	@mkdir -p $(@D)
-	{ for lef in $(KIT_LEFS) $(if $(filter $(TOP),$*),$(BUILD)/$(SLICE)/$(SLICE).lef); do echo "read_lef $$lef"; done; \
+	{ for lef in $(KIT_LEFS) $(if $(filter $(TOP),$*),$(BUILD)/$(SLICE)/$(SLICE).routed.lef); do echo "read_lef $$lef"; done; \
 	  echo "read_def $<"; echo "write_verilog $@"; } > $(@D)/placed.tcl
 	openroad -no_splash -exit $(@D)/placed.tcl > $(@D)/placed.log 2>&1 || { tail -n 20 $(@D)/placed.log; exit 1; }
 

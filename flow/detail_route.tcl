@@ -22,6 +22,10 @@ detailed_route \
 set file [open $reports/11_detail_route.drc.rpt]
 puts "detail route: [regexp -all {violation type} [read $file]] violations left"
 close $file
-check_wiring
+
+# The router's own wiring check, where the tool settings give one
+if {[info exists ::env(ROUTE_CHECK)] && $::env(ROUTE_CHECK) ne ""} {
+  source $::env(ROUTE_CHECK)
+}
 
 save_stage 11_detail_route

@@ -3,10 +3,9 @@
 # Physical stages of wbu_slice and swamphen_wbu
 # ============================================================================
 
-# The router's command comes from tools/tools.mk as $(PNR_RUN), and options
-# of its own for the clock tree as $(PNR_CTS_ARGS). Until the tool settings
-# give the latter, the bound on skew is set here.
-PNR_CTS_ARGS   ?= -max_skew 30
+# The router's command comes from tools/tools.mk as $(PNR_RUN), with its
+# own options for the clock tree as $(PNR_CTS_ARGS) and its own check after
+# detailed routing as $(PNR_ROUTE_CHECK).
 
 BUILD          ?= build
 PLATFORM_DIR   ?= /opt/orfs/flow/platforms/asap7
@@ -88,7 +87,7 @@ inputs_7_detail_place  = $($(1)_SDC) $($(1)_BLOCK_LIB)
 inputs_8_clock_tree    = $($(1)_SDC) $($(1)_BLOCK_LIB) $(call top_inputs,$(1))
 inputs_9_repair_timing = $($(1)_SDC) $($(1)_BLOCK_LIB) $(call top_inputs,$(1))
 inputs_10_global_route = $($(1)_SDC) $($(1)_BLOCK_LIB) $(call top_inputs,$(1))
-inputs_11_detail_route = $($(1)_SDC) $($(1)_BLOCK_LIB)
+inputs_11_detail_route = $($(1)_SDC) $($(1)_BLOCK_LIB) $(PNR_ROUTE_CHECK)
 inputs_12_antenna      = $($(1)_SDC) $($(1)_BLOCK_LIB)
 inputs_final           = $($(1)_SDC) $($(1)_BLOCK_LIB) $(call top_inputs,$(1))
 
@@ -138,7 +137,8 @@ stage_env = \
 	BLOCK_LEF=$($(1)_BLOCK_LEF) \
 	BLOCK_LIB=$($(1)_BLOCK_LIB) \
 	$(if $($(1)_BLOCK_VIEWS),BLOCK_VIEWS='$(strip $($(1)_BLOCK_VIEWS))') \
-	PNR_CTS_ARGS='$(PNR_CTS_ARGS)'
+	PNR_CTS_ARGS='$(PNR_CTS_ARGS)' \
+	ROUTE_CHECK=$(PNR_ROUTE_CHECK)
 
 # $(1) level, $(2) script, $(3) log name, $(4) further environment
 run_pnr = \
