@@ -204,21 +204,26 @@ $(BUILD)/wbu_slice/final.gds: $(BUILD)/wbu_slice/final.gds.inputs
 TOP_LEF_FILES := $(KIT_LEF_FILES) $(foreach macro,fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef) \
                  $(abspath $(swamphen_wbu_BLOCK_LEF))
 
-$(BUILD)/swamphen_wbu/final.gds.inputs: FORCE $(BUILD)/swamphen_wbu/final.def $(swamphen_wbu_BLOCK_GDS) \
+# $(1) stage, $(2) the top's own GDS, $(3) log
+define top_gds_rules
+$(BUILD)/swamphen_wbu/$(1).gds.inputs: FORCE $(BUILD)/swamphen_wbu/$(1).def $(swamphen_wbu_BLOCK_GDS) \
   flow/merge_gds.py flow/top/add_blocks.py
-	$(call digest,$@,$(filter-out FORCE,$^) $(TOP_LEF_FILES) $(KIT_GDS_FILES),$(GDS_EMPTY_CELLS))
+	$$(call digest,$$@,$$(filter-out FORCE,$$^) $(TOP_LEF_FILES) $(KIT_GDS_FILES),$(GDS_EMPTY_CELLS))
 
-$(BUILD)/swamphen_wbu/final.gds: $(BUILD)/swamphen_wbu/final.gds.inputs
-	@echo "swamphen_wbu gds"
+$(BUILD)/swamphen_wbu/$(1).gds: $(BUILD)/swamphen_wbu/$(1).gds.inputs
+	@echo "swamphen_wbu $(1) gds"
 	@klayout -zz -r flow/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=swamphen_wbu \
-	  -rd def=$(BUILD)/swamphen_wbu/final.def -rd lefs="$(TOP_LEF_FILES)" -rd cells="$(KIT_GDS_FILES)" \
-	  -rd empty='$(GDS_EMPTY_CELLS)|wbu_slice' -rd out=$(BUILD)/swamphen_wbu/top_only.gds \
-	  > $(BUILD)/swamphen_wbu/logs/gds.log 2>&1 || \
-	  { tail -20 $(BUILD)/swamphen_wbu/logs/gds.log; exit 1; }
-	@klayout -zz -r flow/top/add_blocks.py -rd top_gds=$(BUILD)/swamphen_wbu/top_only.gds \
-	  -rd blocks=$(swamphen_wbu_BLOCK_GDS) -rd cells="$(KIT_GDS_FILES)" -rd out=$@ \
-	  >> $(BUILD)/swamphen_wbu/logs/gds.log 2>&1 || \
-	  { rm -f $@; tail -20 $(BUILD)/swamphen_wbu/logs/gds.log; exit 1; }
+	  -rd def=$(BUILD)/swamphen_wbu/$(1).def -rd lefs="$(TOP_LEF_FILES)" -rd cells="$(KIT_GDS_FILES)" \
+	  -rd empty='$(GDS_EMPTY_CELLS)|wbu_slice' -rd out=$(BUILD)/swamphen_wbu/$(2) \
+	  > $(BUILD)/swamphen_wbu/logs/$(3) 2>&1 || \
+	  { tail -20 $(BUILD)/swamphen_wbu/logs/$(3); exit 1; }
+	@klayout -zz -r flow/top/add_blocks.py -rd top_gds=$(BUILD)/swamphen_wbu/$(2) \
+	  -rd blocks=$(swamphen_wbu_BLOCK_GDS) -rd cells="$(KIT_GDS_FILES)" -rd out=$$@ \
+	  >> $(BUILD)/swamphen_wbu/logs/$(3) 2>&1 || \
+	  { rm -f $$@; tail -20 $(BUILD)/swamphen_wbu/logs/$(3); exit 1; }
+endef
+
+$(eval $(call top_gds_rules,final,top_only.gds,gds.log))
 
 # ----------------------------------------------------------------------------
 # Slice views for the top
@@ -288,6 +293,31 @@ $(foreach view,$(VIEW_CORNERS),$(eval $(call top_view_rules,$(word 1,$(subst :, 
 TOP_VIEWS := $(BUILD)/swamphen_wbu/swamphen_wbu.lef \
              $(foreach view,$(VIEW_CORNERS),$(BUILD)/swamphen_wbu/swamphen_wbu.$(word 1,$(subst :, ,$(view))).lib)
 TOP_FINAL := $(addprefix $(BUILD)/swamphen_wbu/,final.odb final.def final.v final.spef final.gds) $(TOP_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Timing ECO of the routed top
+# ----------------------------------------------------------------------------
+
+# The ECO takes the routed top to the final period by resizing and repair,
+# then routes, fills and extracts it again. It reads only the routed top's
+# database and parasitics, and always starts again from them.
+script_eco     = flow/top/eco.tcl
+before_eco    := final
+inputs_eco     = $($(1)_SDC) $($(1)_BLOCK_LIB) $(call top_inputs,$(1)) $(BUILD)/$(1)/final.spef
+outputs_eco    = eco.v eco.spef
+
+# The ECO runs on a thread count of its own, so that it is redone alike
+# whatever count the rest of the flow is given. Its prerequisites keep the
+# flow's count.
+ECO_THREADS   := 4
+options_eco    = threads=$(ECO_THREADS)
+
+$(eval $(call stage_rules,swamphen_wbu,eco))
+$(addprefix $(BUILD)/swamphen_wbu/,eco.odb eco.def $(outputs_eco)): private override THREADS := $(ECO_THREADS)
+
+$(eval $(call top_gds_rules,eco,eco_top_only.gds,eco_gds.log))
+
+TOP_ECO := $(addprefix $(BUILD)/swamphen_wbu/,eco.odb eco.def eco.v eco.spef eco.gds)
 
 # ----------------------------------------------------------------------------
 # Hand-off views of both levels
@@ -394,6 +424,7 @@ floorplan-check-test:
 slice-place: $(BUILD)/wbu_slice/7_detail_place.odb $(BUILD)/wbu_slice/wbu_slice.lef
 slice-route: $(SLICE_FINAL)
 top-route: $(TOP_FINAL)
+top-eco: $(TOP_ECO)
 top-place: $(BUILD)/swamphen_wbu/7_detail_place.odb
 place: slice-place top-place
 placed-timing: $(foreach level,$(LEVELS),$(foreach period,$(PERIODS),$(BUILD)/$(level)/reports/placed.$(period).timing.rpt))
@@ -404,4 +435,4 @@ floorplan-check: $(foreach level,$(LEVELS),floorplan-check-$(level))
 
 FORCE:
 
-.PHONY: FORCE slice-place slice-route top-place top-route handoff place placed-timing congestion pictures routed-pictures floorplan-check floorplan-check-test
+.PHONY: FORCE slice-place slice-route top-place top-route top-eco handoff place placed-timing congestion pictures routed-pictures floorplan-check floorplan-check-test

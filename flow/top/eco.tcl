@@ -1,0 +1,279 @@
+# ============================================================================
+# eco.tcl
+# Timing ECO of the routed top at the final period
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top/common.tcl
+
+# The round starts from the routed top every time, never from an earlier
+# ECO database.
+load_stage final {SS FF}
+set corners {SS FF}
+
+# Parasitics are read ahead of the constraints, because the port budgets
+# count from the register nearest the mean clock arrival, which is chosen
+# as the constraints are read. They are read again behind them, since the
+# port loads that the constraints set are timed wrongly until then.
+proc read_timing {spef period} {
+  global corners
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_constraints $period
+  set_propagated_clock [all_clocks]
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+read_timing $results/final.spef $::env(BASE_PERIOD)
+report_stage_timing eco.before.$::env(BASE_PERIOD) {SS FF}
+read_timing $results/final.spef $::env(FLOW_PERIOD)
+report_stage_timing eco.before {SS FF}
+
+# Shift paths keep their hold in the same session, as in the repairs.
+set ::env(SCAN_EN_FREE) 1
+read_timing $results/final.spef $::env(FLOW_PERIOD)
+
+# ----------------------------------------------------------------------------
+# The routed top's cells, for counting what the ECO touches
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} {
+    continue
+  }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  dict set before [$inst getName] [list [$master getName] [$inst getLocation] $nets]
+}
+
+remove_fillers
+
+# The nets of changed cells get new guides when the session of edits ends.
+set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Delay cells on late paths
+# ----------------------------------------------------------------------------
+
+# Hold repair on the global routes found about 6 ps of hold at FF on the
+# slices' paths to the channel ports and padded them with three or four
+# delay cells each. Extracted, those paths keep about 120 ps of hold at FF
+# and miss the final period by up to 10 ps at SS. On each late path the
+# largest delay cell is cut to the smallest one of the same Vt, one cell a
+# round, as long as every end behind it keeps the hold margin at both
+# corners.
+set setup_target 15
+set delay_cell_pattern {^HB([1-4])xp67_ASAP7_75t_(R|L|SL)$}
+
+proc late_paths {target} {
+  find_timing_paths -path_delay max -corner SS -slack_max $target \
+    -group_path_count 100000 -endpoint_path_count 1
+}
+
+proc delay_cells {path} {
+  global delay_cell_pattern
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[regexp $delay_cell_pattern [get_property $cell ref_name] -> size vt] && $size > 1} {
+      lappend cells [list $size [get_full_name $cell] $vt]
+    }
+  }
+  return [lsort -integer -decreasing -index 0 $cells]
+}
+
+proc hold_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set kept {}
+foreach round {1 2 3} {
+  set cut 0
+  foreach path [late_paths $setup_target] {
+    foreach candidate [delay_cells $path] {
+      lassign $candidate size cell vt
+      if {$cell in $kept} {
+        continue
+      }
+      set master [get_property [get_cells $cell] ref_name]
+      replace_cell $cell HB1xp67_ASAP7_75t_$vt
+      if {[hold_slack $cell] < $hold_margin} {
+        replace_cell $cell $master
+        lappend kept $cell
+        continue
+      }
+      incr cut
+      break
+    }
+  }
+  puts "eco: round $round cut $cut delay cells"
+  if {$cut == 0} {
+    break
+  }
+}
+puts "eco: [llength $kept] delay cells kept for hold"
+
+# ----------------------------------------------------------------------------
+# Repair of what the cuts leave
+# ----------------------------------------------------------------------------
+
+# Each repair runs only where ends still miss, since the hold repair also
+# pads ends that meet its margin. Neither may rebuild logic or change the
+# clock tree, which are frozen, and a cell that either moves counts as
+# touched. SLVT is free up to the specification's share.
+set_dont_use [lsearch -all -inline -not -exact $dont_use_cells *_SL]
+set slvt_share 0.32
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_last_gasp
+}
+if {[worst_slack -min] < $hold_margin} {
+  repair_hold $hold_margin
+}
+check_slvt "after the ECO"
+
+# ----------------------------------------------------------------------------
+# Touched cells
+# ----------------------------------------------------------------------------
+
+set touched {}
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 1] ne
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend touched $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+set removed 0
+dict for {name record} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+    foreach net [lindex $record 2] {
+      dict set nets $net 1
+    }
+  }
+}
+set changed [expr {[llength $touched] + $removed}]
+puts [format "eco: %d of %d instances touched (%.2f%%): %d changed or new, %d removed" \
+  $changed [dict size $before] [expr {100.0 * $changed / [dict size $before]}] [llength $touched] $removed]
+
+# ----------------------------------------------------------------------------
+# Legal placement with the unchanged cells locked
+# ----------------------------------------------------------------------------
+
+# Taps and other cells that are locked already keep their own status.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && $inst ni $touched && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+# Every net of a changed cell is routed anew, since its pins changed shape.
+set destroyed 0
+dict for {name unused} $nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed nets taken up"
+global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
+
+# M1 stays within the cells, as in the routed top.
+detailed_route \
+  -bottom_routing_layer $min_signal_layer \
+  -top_routing_layer    $max_routing_layer \
+  -output_drc           $reports/eco.drc.rpt \
+  -verbose              1
+
+set file [open $reports/eco.drc.rpt]
+puts "eco: detail route left [regexp -all {violation type} [read $file]] violations"
+close $file
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+
+filler_placement $fill_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+save_stage eco
+
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach pattern $fill_cells {
+      if {[string match $pattern [$master getName]]} {
+        lappend fillers [$master getName]
+      }
+    }
+  }
+}
+write_verilog -remove_cells $fillers $results/eco.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/eco.spef
+
+# ----------------------------------------------------------------------------
+# Reports: functional mode at the final and the base period
+# ----------------------------------------------------------------------------
+
+unset ::env(SCAN_EN_FREE)
+read_timing $results/eco.spef $::env(FLOW_PERIOD)
+report_stage_timing eco {SS FF}
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
+  >> $reports/eco.timing.rpt
+report_clock_skew -include_internal_latency -digits 1 >> $reports/eco.timing.rpt
+report_clock_latency -include_internal_latency -digits 1 >> $reports/eco.timing.rpt
+report_cell_usage >> $reports/eco.timing.rpt
+
+read_timing $results/eco.spef $::env(BASE_PERIOD)
+report_stage_timing eco.$::env(BASE_PERIOD) {SS FF}
