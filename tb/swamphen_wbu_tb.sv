@@ -818,6 +818,137 @@ module swamphen_wbu_tb;
     final_checks("metadata");
   endtask
 
+  task automatic wait_pending_fills(int count, string what);
+    int waited;
+    waited = 0;
+    while (bench::pending_fills.size() < count) begin
+      @(posedge fclk);
+      waited++;
+      if (waited == 4000)
+        stop($sformatf("%s did not reach the fabric", what));
+    end
+  endtask
+
+  // lines of the held-fill steps
+  localparam logic [25:0] HELD_PAGE = 26'h340_0000;
+
+  // Line K is filled, evicted by line X on its index and missed again while
+  // the last packet on fab_in_ is still K's earlier fill, which no buffer
+  // waits for. The new fill must bring back K's evicted modes. A partial X
+  // holds the first miss buffer, so that K misses on the second one, and a
+  // whole X installs with no fill, so that K misses on the first again.
+  task automatic refill(int bank, bit second_buffer);
+    logic [25:0] k;
+    logic [25:0] x;
+    longint target;
+    int waited;
+
+    k = HELD_PAGE + 26'(((40 + 2 * bank + int'(second_buffer)) << 7) | (bank << 5));
+    x = k + 26'h8000;
+
+    // K filled once
+    target = bench::fills_sent + 1;
+    bench::queue_kind(0, k, 0);
+    waited = 0;
+    while (bench::fills_sent < target) begin
+      @(posedge fclk);
+      waited++;
+      if (waited == 4000)
+        stop("the first fill of line K did not arrive");
+    end
+    wait_mclk(40);
+
+    // X evicts K
+    if (second_buffer) begin
+      bench::hold_fills = 1'b1;
+      bench::queue_kind(0, x, 1);
+      wait_pending_fills(1, "the fill request of line X");
+    end else begin
+      target = bench::evictions + 1;
+      bench::queue_sequential(0, x, 32, 1'b1);
+      waited = 0;
+      while (bench::evictions < target) begin
+        @(posedge fclk);
+        waited++;
+        if (waited == 4000)
+          stop("line K was not evicted");
+      end
+      wait_mclk(40);
+    end
+
+    // K misses again
+    bench::queue_kind(0, k + 26'd1, 2);
+    wait_pending_fills(second_buffer ? 2 : 1, "the second fill request of line K");
+    wait_mclk(40);
+    bench::hold_fills = 1'b0;
+    wait_fabric_idle(20000);
+  endtask
+
+  task automatic run_refills();
+    wait_fabric_idle(20000);
+    for (int bank = 0; bank < 4; bank++) begin
+      refill(bank, 1'b0);
+      refill(bank, 1'b1);
+    end
+    settle(20000);
+    flush(40000);
+    bench::check_metadata_exact("lines missed again after their fills");
+  endtask
+
+  // A sequential stream keeps full rate while one of its messages waits
+  // about 50 cycles at its bank. Three partial lines of another slice hold
+  // both miss buffers of bank 2 and its input register, and their fills go
+  // out 40 cycles after the stream's second line opens, so the stream's
+  // first message and the one behind it keep two credits for that long.
+  task automatic held_stream(int slice, output longint stalls);
+    logic [25:0] page;
+    longint first;
+    int other;
+    int waited;
+
+    page = HELD_PAGE + 26'(slice << 16);
+    other = (slice + 1) % SLICES;
+    wait_fabric_idle(20000);
+    bench::hold_fills = 1'b1;
+    for (int i = 0; i < 3; i++)
+      bench::queue_kind(other, page + 26'(((52 + i) << 7) | ((2 ^ other) << 5)), 0);
+    wait_pending_fills(2, "the fill requests of the holding lines");
+    wait_mclk(60);
+
+    first = bench::accepted_count[slice];
+    bench::stall_cycles[slice] = 0;
+    bench::measure_stalls = 1'b1;
+    bench::queue_sequential(slice, page + 26'((56 << 7) | ((2 ^ slice) << 5)), 128, 1'b1);
+    waited = 0;
+    while (bench::accepted_count[slice] < first + 33) begin
+      @(posedge mclk);
+      waited++;
+      if (waited == 4000)
+        stop("the stream's second line did not open");
+    end
+    wait_mclk(40);
+    bench::hold_fills = 1'b0;
+    bench::release_all_fills();
+    wait_l2_idle(4000);
+    bench::measure_stalls = 1'b0;
+    stalls = bench::stall_cycles[slice];
+    if (stalls != 0)
+      bench::fail($sformatf("slice %0d stream stalled %0d cycles while one message waited at its bank",
+                            slice, stalls));
+  endtask
+
+  task automatic run_held_streams();
+    longint stalls;
+    longint total;
+    total = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      held_stream(s, stalls);
+      total += stalls;
+    end
+    bench::note($sformatf("streams past a held message: %0d stall cycles", total));
+    final_checks("held messages");
+  endtask
+
   // configuration writes and slice enables
   task automatic run_config();
     longint mark;
@@ -1516,7 +1647,11 @@ module swamphen_wbu_tb;
       "workload":  run_workload();
       "random":    run_random(500);
       "tagline":   run_tagline();
-      "metadata":  run_metadata();
+      "metadata": begin
+        run_metadata();
+        run_refills();
+        run_held_streams();
+      end
       "config": begin
         run_config();
         run_flush();
