@@ -29,7 +29,22 @@ write_verilog -remove_cells $fillers $results/final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
-read_spef $results/final.spef
+
+# Parasitics go in for each corner ahead of the constraints, since the port
+# budgets count from the register nearest the mean clock arrival, which is
+# chosen as the constraints are read. They go in again behind them, because
+# the port loads that the constraints set are timed wrongly until then.
+proc read_final_timing {period} {
+  foreach corner {SS FF} {
+    read_spef -corner $corner $::results/final.spef
+  }
+  read_constraints $period
+  set_propagated_clock [all_clocks]
+  foreach corner {SS FF} {
+    read_spef -corner $corner $::results/final.spef
+  }
+}
+read_final_timing $::env(FLOW_PERIOD)
 
 # ----------------------------------------------------------------------------
 # Reports: functional mode at the repair period and the base period
@@ -42,5 +57,5 @@ report_clock_skew -digits 1 >> $reports/final.timing.rpt
 report_clock_latency -digits 1 >> $reports/final.timing.rpt
 report_cell_usage >> $reports/final.timing.rpt
 
-read_constraints $::env(BASE_PERIOD)
+read_final_timing $::env(BASE_PERIOD)
 report_stage_timing final.$::env(BASE_PERIOD) {SS FF}
