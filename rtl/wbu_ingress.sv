@@ -103,30 +103,32 @@ module wbu_ingress (
   // ==========================================================================
 
   // Every block from acceptance on and every closed tag line holds a queue
-  // entry until the queue reads it out. The room for the next cycle is
-  // worked out for both outcomes of l2_valid, which arrives late.
+  // entry until the queue reads it out. The count and the room are worked
+  // out from the registers for both outcomes, and accept only selects
+  // between them, because l2_valid arrives late in the cycle.
   logic [QUEUE_COUNT_WIDTH-1:0] queue_reserved;
   logic [QUEUE_COUNT_WIDTH-1:0] queue_base;
-  logic [QUEUE_COUNT_WIDTH-1:0] queue_reserved_next;
-  logic                         queue_room_next;
+  logic [QUEUE_COUNT_WIDTH-1:0] queue_base_accepted;
+  logic                         queue_room_idle;
+  logic                         queue_room_accepted;
 
   assign queue_base = queue_reserved
                     + QUEUE_COUNT_WIDTH'(writeback_reserve)
                     - QUEUE_COUNT_WIDTH'(queue_release);
 
-  assign queue_reserved_next = queue_base + QUEUE_COUNT_WIDTH'(accept);
+  assign queue_base_accepted = queue_base + QUEUE_COUNT_WIDTH'(1);
 
   // room for one block and one tag-line write-back in the next cycle
-  assign queue_room_next = accept ? (queue_base <= QUEUE_COUNT_WIDTH'(QUEUE_ENTRIES - 3))
-                                  : (queue_base <= QUEUE_COUNT_WIDTH'(QUEUE_ENTRIES - 2));
+  assign queue_room_idle     = queue_base <= QUEUE_COUNT_WIDTH'(QUEUE_ENTRIES - 2);
+  assign queue_room_accepted = queue_base <= QUEUE_COUNT_WIDTH'(QUEUE_ENTRIES - 3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_reserved <= '0;
       queue_room     <= 1'b0;
     end else begin
-      queue_reserved <= queue_reserved_next;
-      queue_room     <= queue_room_next;
+      queue_reserved <= accept ? queue_base_accepted : queue_base;
+      queue_room     <= accept ? queue_room_accepted : queue_room_idle;
     end
   end
 
@@ -138,19 +140,20 @@ module wbu_ingress (
   // or the tag engine takes its update.
   logic [2:0] update_reserved;
   logic [2:0] update_base;
-  logic [2:0] update_reserved_next;
-  logic       update_room_next;
+  logic [2:0] update_base_accepted;
+  logic       update_room_idle;
+  logic       update_room_accepted;
 
   assign update_base          = update_reserved - 3'(update_release) - 3'(update_taken);
-  assign update_reserved_next = update_base + 3'(accept);
-  assign update_room_next     = accept ? (update_base < 3'(UPDATE_FIFO_DEPTH - 1))
-                                       : (update_base < 3'(UPDATE_FIFO_DEPTH));
+  assign update_base_accepted = update_base + 3'd1;
+  assign update_room_idle     = update_base < 3'(UPDATE_FIFO_DEPTH);
+  assign update_room_accepted = update_base < 3'(UPDATE_FIFO_DEPTH - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_reserved <= '0;
     end else begin
-      update_reserved <= update_reserved_next;
+      update_reserved <= accept ? update_base_accepted : update_base;
     end
   end
 
@@ -160,41 +163,52 @@ module wbu_ingress (
 
   // free entries must outnumber the blocks in S0 to S2 of the next cycle
   logic [1:0] early_blocks;
-  logic       entry_room_next;
+  logic       entry_room_idle;
+  logic       entry_room_accepted;
 
-  assign early_blocks    = 2'(s0_valid) + 2'(stage_valid[1]);
-  assign entry_room_next = accept ? (free_entries > $bits(free_entries)'(early_blocks) + $bits(free_entries)'(1))
-                                  : (free_entries > $bits(free_entries)'(early_blocks));
+  assign early_blocks        = 2'(s0_valid) + 2'(stage_valid[1]);
+  assign entry_room_idle     = free_entries > $bits(free_entries)'(early_blocks);
+  assign entry_room_accepted = free_entries > $bits(free_entries)'(early_blocks) + $bits(free_entries)'(1);
 
   // ==========================================================================
   // Write-back slot
   // ==========================================================================
 
-  // A closed tag line needs one cycle in which S6 writes no block. When no
-  // empty stage is on its way to S4, l2_ready drops for one cycle to make one.
-  logic bubble_ahead;
+  // A closed tag line needs one cycle in which S6 writes no block. When an
+  // accepted block would leave no empty stage on its way to S4, l2_ready
+  // drops for one cycle to make one.
+  logic stages_full;
   logic slot_hold;
 
-  assign bubble_ahead = ~accept
-                      | ~s0_valid
-                      | ~stage_valid[1]
-                      | ~stage_valid[2]
-                      | ~stage_valid[3];
+  assign stages_full = s0_valid
+                     & stage_valid[1]
+                     & stage_valid[2]
+                     & stage_valid[3];
 
-  assign slot_hold = writeback_slot_request & ~bubble_ahead;
+  assign slot_hold = writeback_slot_request & stages_full;
 
   // ==========================================================================
   // Ready register
   // ==========================================================================
 
+  logic ready_idle;
+  logic ready_accepted;
   logic ready_next;
 
-  assign ready_next = enable
-                    & queue_room_next
-                    & update_room_next
-                    & mode_credit_ok
-                    & entry_room_next
-                    & ~slot_hold;
+  assign ready_idle = enable
+                    & queue_room_idle
+                    & update_room_idle
+                    & entry_room_idle;
+
+  assign ready_accepted = enable
+                        & queue_room_accepted
+                        & update_room_accepted
+                        & entry_room_accepted
+                        & ~slot_hold;
+
+  // The credit check compares the late block address itself, so it joins
+  // after the select.
+  assign ready_next = (accept ? ready_accepted : ready_idle) & mode_credit_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
