@@ -14,9 +14,12 @@ if {![info exists block_master]} {
 # Targets of the specification
 # ----------------------------------------------------------------------------
 
+# The slice's 52% is the routed figure. The tree, timing repair and hold
+# buffers add about four points after placement (runs R09 and R17), so the
+# placed slice is held to 48%.
 set targets {
   wbu_slice {
-    utilization 52.0  utilization_tolerance 3.0
+    utilization 48.0  utilization_tolerance 3.0
     min_layer M1  max_layer M5  logic_column 57.0  south_band 15.0
     chains {mclk 16}  chain_limit 1000
   }

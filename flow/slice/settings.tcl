@@ -7,11 +7,12 @@
 # Outline (um)
 # ----------------------------------------------------------------------------
 
-# The width is the least that leaves a 57 um logic column between the two
-# 33.25 um macro columns, on the top's 0.432 um step. With the first full
-# netlist it places at 50% and leaves about two points for the tree and
-# the hold buffers.
-set die_width           124.848
+# The width is the least on the top's 0.432 um step at which the routed
+# slice meets the 52% utilization target. The tree, repair and the hold
+# buffers add about four points to placement, so the slice places near 48%.
+# The logic column between the 33.25 um macro columns is then 61.2 um, over
+# the 57 um that routing needs.
+set die_width           128.736
 set core_margin         0.540
 set north_band          31.320
 set south_band          20.520
@@ -44,10 +45,13 @@ set hold_strip_width    4.320
 set min_logic_column    57.0
 
 # Density cap (percent) on each side of a column's pin edge at its foot,
-# from the core edge to a little above the lowest macro
+# from the core edge to a little above the lowest macro. At 45% the cells
+# placed again after hold repair filled the west foot to 38%, and detailed
+# routing left violations there, so the cap holds it near the 26% of the
+# slice that routed clean.
 set foot_relief_width   10.0
 set foot_relief_height  5.0
-set foot_relief_density 45
+set foot_relief_density 30
 
 # ----------------------------------------------------------------------------
 # Pins
