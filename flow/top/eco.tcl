@@ -149,7 +149,10 @@ set slvt_share 0.32
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_last_gasp
 }
-if {[worst_slack -min] < $hold_margin} {
+# Hold is repaired only where an end misses outright. The repair pads every
+# end under the margin, and on the top of R17 two ends 0.7 ps inside it
+# drew 1,597 buffers and 1,163 resized cells, over the ECO's share.
+if {[worst_slack -min] < 0} {
   repair_hold $hold_margin
 }
 check_slvt "after the ECO"
@@ -185,8 +188,14 @@ dict for {name record} $before {
   }
 }
 set changed [expr {[llength $touched] + $removed}]
+set share [expr {100.0 * $changed / [dict size $before]}]
 puts [format "eco: %d of %d instances touched (%.2f%%): %d changed or new, %d removed" \
-  $changed [dict size $before] [expr {100.0 * $changed / [dict size $before]}] [llength $touched] $removed]
+  $changed [dict size $before] $share [llength $touched] $removed]
+
+# The plan allows the ECO to touch at most 4% of the instances.
+if {$share > 4.0} {
+  error [format "eco: %.2f%% of the instances touched, over the 4%% allowed" $share]
+}
 
 # ----------------------------------------------------------------------------
 # Legal placement with the unchanged cells locked
