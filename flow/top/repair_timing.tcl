@@ -69,6 +69,39 @@ foreach round {1 2} {
 }
 check_slvt "after hold repair"
 
+# ----------------------------------------------------------------------------
+# Input buffers
+# ----------------------------------------------------------------------------
+
+# Every input must reach its logic through a buffer, and timing repair can
+# take out the buffer of an input that drives only the clears of its reset
+# synchronizers (frst_n on the layout of R17). Such a port gets one here,
+# ahead of the last legalization. Clock ports are left to the tree.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} {
+    continue
+  }
+  set net [get_nets -of_objects $port]
+  set bare 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match BUF* $master] && $master ne $block_master} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -net $net -buffer_cell $input_buffer -buffer_name input_$name
+    puts "input buffer on $name"
+  }
+}
+
 detailed_placement
 check_placement -verbose
 

@@ -41,6 +41,7 @@ set hold_strip_width    2.160
 
 set link_pins           {md_ cfg_ mrst_n}
 set link_buffer         BUFx8_ASAP7_75t_L
+set input_buffer        BUFx4_ASAP7_75t_R
 set link_row_places     4
 
 # ----------------------------------------------------------------------------
