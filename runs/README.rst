@@ -35,9 +35,15 @@ R11   swamphen_wbu  RTL bench       -        -         -            -         - 
 R12   both          bench, mutants  -        -         -            -         -     -     -         r12-inbound-fill-and-survivors.rst
 R13   both          own checks      952 ps   +23.6 ps  0            +10.0 ps  -     -     -         r13-own-checks.rst
 R14   both          CI trial        -        -         -            -         -     -     -         r14-ci-lanes.rst
-R15   wbu_slice     sign-off        952 ps   +33.2 ps  0            +9.9 ps   -     -     8,562     r15-whole-signoff-runs.rst
+R15   wbu_slice     sign-off        952 ps   +33.2 ps  0            +9.9 ps   -     -     -         r15-whole-signoff-runs.rst
 R15   swamphen_wbu  sign-off, part  952 ps   -         -            -         -     -     -         r15-whole-signoff-runs.rst
 R16   both          bench, mutants  -        -         -            -         -     -     -         r16-top-survivors.rst
+R17   wbu_slice     placement       952 ps   -17.3 ps  -17.3 ps     -         -     -     7,970     r17-ingress-and-outline.rst
+R17   wbu_slice     routed, GDS     909 ps   +7.8 ps   0            +10.2 ps  0     0     8,628     r17-ingress-and-outline.rst
+R17   wbu_slice     routed, GDS     952 ps   +28.0 ps  0            +10.2 ps  0     0     8,628     r17-ingress-and-outline.rst
+R17   swamphen_wbu  placement       952 ps   +70.2 ps  0            -         -     -     -         r17-ingress-and-outline.rst
+R17   swamphen_wbu  routed, GDS     909 ps   +29.8 ps  0            +9.4 ps   1     0     -         r17-ingress-and-outline.rst
+R17   swamphen_wbu  routed, GDS     952 ps   +52.1 ps  0            +9.4 ps   1     0     -         r17-ingress-and-outline.rst
 R18   swamphen_wbu  ECO, GDS        909 ps   +15.0 ps  0            +10.1 ps  0     0     -         r18-top-eco.rst
 R18   swamphen_wbu  ECO, GDS        952 ps   +39.5 ps  0            +10.1 ps  0     0     -         r18-top-eco.rst
 ====  ============  ==============  =======  ========  ===========  ========  ====  ====  ========  =========================
