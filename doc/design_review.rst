@@ -137,8 +137,10 @@ The findings of the first review are listed below.
        the 4% of instances that the ECO may touch.
      - The base flow places and repairs against 909 ps with SLVT held to
        about 10%, and is signed off at 952 ps (section 18).
-     - Placed timing at 909 ps in the run record of the trial netlist, and
-       instances touched in each ECO round
+     - Placed timing at 909 ps in the run record of the trial netlist and of
+       R17 (slice -37.5 ps, top +42.1 ps), and instances touched in each ECO
+       round (212, 0.38%, on the top of R10 in R18; none on the top of R17),
+       which the ECO stage holds to 4%
    * - DR-11
      - medium
      - A sequential raw line has all 128 granules pending after 32 cycles,
@@ -182,8 +184,10 @@ The findings of the first review are listed below.
        the mask SRAM); top 0.77% and 0.84% with the slices drawing nothing,
        after the grid from M5 to M9 was widened (1.11% and 0.88% on the
        final layout, R10). With the slices' power spread over their pins,
-       the project's own check reads 1.69% and 1.19% (R10); the sign-off
-       puts each slice's power at one node
+       the project's own check reads 1.69% and 1.19% (R10), and 2.04% and
+       1.34% on the wider slices (R17). The sign-off puts each slice's power
+       at one node and reads 7.28% and 7.60% there (R15), which stands as a
+       'tool:' row with the own check in its place
    * - DR-15
      - medium
      - Reserving every third M7 track leaves 192 nm between reserved tracks,
