@@ -170,6 +170,11 @@ Its global route ended with one track of overflow on one gcell edge, which
 detailed routing resolved. The ECO stage, run on it, touched no instance.
 Flat timing on it passes in both modes at both corners (func SS setup
 +34.1 ps, func FF hold +9.4 ps), and the flat mclk skew is 58.4 ps at SS.
+The sign-off's electrical and slack checks, run on that top, gave::
+
+    PASS  electrical   13 of 13 items passed, 532 s
+    PASS  slack        42 of 42 items passed, 532 s
+    figures: period_ns=0.952 setup_slack_ns=0.051156 hold_slack_ns=0.009039
 
 The floorplan check that CI runs on the placed slice held placement to
 52% within 3 points, which no width that meets 52% after routing can
