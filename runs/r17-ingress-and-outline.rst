@@ -181,7 +181,15 @@ The floorplan check that CI runs on the placed slice held placement to
 reach, since routing adds about four points. It failed on the new outline
 at 48.4%, and now holds the placed slice to 48% within 3 points.
 
-The slice's drop, the whole sign-off of either level and the top's drc
-were not run on these layouts. The slice's M5 grid places its straps from
-the west edge of the logic column, so the last pair now stands 4.4 um
-inside the east edge (0.5 um before).
+The sign-off's drop check on the new slice misses on VDD::
+
+    FAIL  ir           1 of 2 items passed, 962 s
+            fail drop/VDD: 0.66129 % (at most 0.5), 4.63 mV at u_write_queue.u_mask.u_macro_clock_leaf (118.152, 159.57)
+
+The slice's M5 grid places its straps from the west edge of the logic
+column, so the last pair now stands 4.4 um inside the east edge (0.5 um
+before), and the pairs no longer fall where the two straps of R09 had put
+them for the mask SRAM and its clock leaf. The grid must place those pairs
+against the east column, which needs a new pass of both levels. The miss
+stands in signoff/pending. The whole sign-off of either level and the
+top's drc were not run on these layouts.
