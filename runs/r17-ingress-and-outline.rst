@@ -186,10 +186,11 @@ The sign-off's drop check on the new slice misses on VDD::
     FAIL  ir           1 of 2 items passed, 962 s
             fail drop/VDD: 0.66129 % (at most 0.5), 4.63 mV at u_write_queue.u_mask.u_macro_clock_leaf (118.152, 159.57)
 
-The slice's M5 grid places its straps from the west edge of the logic
-column, so the last pair now stands 4.4 um inside the east edge (0.5 um
-before), and the pairs no longer fall where the two straps of R09 had put
-them for the mask SRAM and its clock leaf. The grid must place those pairs
-against the east column, which needs a new pass of both levels. The miss
+The slice's M5 grid places its regular pairs from the west edge of the
+logic column, so the last pair now stands 4.4 um inside the east edge (0.5
+um before), farther from the clock leaf, which the extra pair over the mask
+SRAM's centre and the M3 strap beside the leaf, both placed by query, do
+not make up for. That is the likely cause, and it was not analysed
+further. A grid change needs a new pass of both levels. The miss
 stands in signoff/pending. The whole sign-off of either level and the
 top's drc were not run on these layouts.
