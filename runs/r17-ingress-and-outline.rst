@@ -190,7 +190,13 @@ The slice's M5 grid places its regular pairs from the west edge of the
 logic column, so the last pair now stands 4.4 um inside the east edge (0.5
 um before), farther from the clock leaf, which the extra pair over the mask
 SRAM's centre and the M3 strap beside the leaf, both placed by query, do
-not make up for. That is the likely cause, and it was not analysed
-further. A grid change needs a new pass of both levels. The miss
+not make up for. That is the likely cause. In a trial outside the
+repository, an inset of the regular pairs of 4.488 um in place of 0.600 um
+(``m5_edge_inset``) put them back where they stood against the mask SRAM in
+R09. The drop then read 0.442% (VDD, worst point now at the west edge) and
+0.343% (VSS), and the slice routed clean (909 ps +17.5 ps, 952 ps
++37.7 ps, hold +10.6 ps), but its utilization rose to 52.50%, which the
+check takes as 52% by 0.004 points. That change needs a new pass of both
+levels and was not taken. The miss
 stands in signoff/pending. The whole sign-off of either level and the
 top's drc were not run on these layouts.
