@@ -36,10 +36,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Hold buffers and the SRAMs' clock leaves crowd against both pin edges of
 # the logic column. At a plain offset they hung on 8 um of thin rail from
-# the nearest M5 strap, and drew the largest drop of the slice there, so a
-# pair of straps (ground first) is set just inside the column's west edge.
-# The column is five pitches and a little wide, so a pair also stands just
-# inside its east edge, and one crosses the narrow mask SRAM.
+# the nearest M5 strap, and drew the largest drop of the slice there, so the
+# pairs of straps (ground first) are set from the column's west edge such
+# that one pair stands near each pin edge, and one crosses the narrow mask
+# SRAM. The column is five pitches and 4.9 um wide: with the first pair
+# 0.6 um inside the west edge, the last stood 4.4 um inside the east edge,
+# and the mask SRAM's clock leaf there read 0.661% of drop on VDD. The
+# inset (m5_edge_inset) moves the pairs east, so that the last stands about
+# 0.5 um inside the east edge and the first 4.488 um inside the west.
 set west_edge $core_margin
 set east_edge [expr {$die_width - $core_margin}]
 foreach inst [[ord::get_db_block] getInsts] {

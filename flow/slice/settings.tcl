@@ -76,7 +76,7 @@ set m3_strap_pitch      10.800
 set m5_strap_width      0.120
 set m5_strap_spacing    0.072
 set m5_strap_pitch      10.800
-set m5_edge_inset       0.600
+set m5_edge_inset       4.488
 set tap_distance        25
 set tap_cell            TAPCELL_ASAP7_75t_R
 
