@@ -24,10 +24,15 @@ SLICE_SCAN_NETLIST := $(CHECKS_NETLISTS)/wbu_slice/$(SCAN_STAGE).v
 TOP_SCAN_NETLIST   := $(CHECKS_NETLISTS)/swamphen_wbu/$(SCAN_STAGE).v
 endif
 
+# The top is placed with the routed slice's abstract, so its netlist is
+# read with that abstract too.
+CHECKS_SLICE_LEF := $(CHECKS_BUILD)/wbu_slice/wbu_slice.routed.lef
+$(CHECKS_NETLISTS)/swamphen_wbu/$(SCAN_STAGE).v: $(CHECKS_SLICE_LEF)
+
 $(CHECKS_NETLISTS)/%/$(SCAN_STAGE).v: $(CHECKS_BUILD)/%/$(SCAN_STAGE).def checks/scan_shift/netlist.tcl
 	@mkdir -p $(@D)
 	@PLATFORM_DIR=$(CHECKS_PLATFORM) PLACED_DEF=$< NETLIST_OUT=$@ \
-	  BLOCK_LEF=$(if $(filter swamphen_wbu,$*),$(CHECKS_BUILD)/wbu_slice/wbu_slice.lef) \
+	  BLOCK_LEF=$(if $(filter swamphen_wbu,$*),$(CHECKS_SLICE_LEF)) \
 	  openroad -no_splash -exit checks/scan_shift/netlist.tcl > $(@D)/netlist.log 2>&1 || \
 	  { tail -n 20 $(@D)/netlist.log; rm -f $@; exit 1; }
 
