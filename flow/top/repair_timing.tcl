@@ -97,7 +97,11 @@ foreach port [get_ports -filter "direction == input"] {
     }
   }
   if {$bare} {
-    insert_buffer -net $net -buffer_cell $input_buffer -buffer_name input_$name
+    # A bus bit's brackets stay out of the instance name, since the DEF
+    # writes them bare and the parasitics escaped, and a reader that takes
+    # both then finds the buffer in only one of them.
+    insert_buffer -net $net -buffer_cell $input_buffer \
+      -buffer_name input_[string map {[ _ ] _} $name]
     puts "input buffer on $name"
   }
 }
