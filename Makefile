@@ -295,7 +295,8 @@ signoff-top:
 # its test on a bad input.
 SIGNOFF_STEPS := synth-slice synth-top bench \
                  place-slice equiv-slice route-slice signoff-slice \
-                 place-top equiv-top route-top top-eco handoff signoff-top ir-top ir-top-bad \
+                 place-top equiv-top route-top bumps-check bumps-check-bad top-eco handoff \
+                 signoff-top ir-top ir-top-bad \
                  flat-timing flat-timing-bad clock-tree clock-tree-bad \
                  utilization utilization-bad slvt-share slvt-share-bad \
                  scan-shift scan-shift-final scan-shift-bad scan-shift-final-bad \
