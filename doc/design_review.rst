@@ -137,10 +137,11 @@ The findings of the first review are listed below.
        the 4% of instances that the ECO may touch.
      - The base flow places and repairs against 909 ps with SLVT held to
        about 10%, and is signed off at 952 ps (section 18).
-     - Placed timing at 909 ps in the run record of the trial netlist and of
-       R17 (slice -37.5 ps, top +42.1 ps), and instances touched in each ECO
-       round (212, 0.38%, on the top of R10 in R18; none on the top of R17),
-       which the ECO stage holds to 4%
+     - Placed timing at 909 ps in the run records of the trial netlist, of
+       R17 (slice -37.5 ps, top +42.1 ps) and of R19 (slice -36.7 ps, top
+       -13.4 ps), and instances touched in each ECO round (212, 0.38%, on
+       the top of R10 in R18; none on the tops of R17 and R19), which the
+       ECO stage holds to 4%
    * - DR-11
      - medium
      - A sequential raw line has all 128 granules pending after 32 cycles,
@@ -181,7 +182,9 @@ The findings of the first review are listed below.
        a 40 um pitch for each rail modelled over their 20 um pads (section
        16.5).
      - Slice 0.42% and 0.35% in the sign-off (R09, with two straps added at
-       the mask SRAM); top 0.77% and 0.84% with the slices drawing nothing,
+       the mask SRAM); 0.66% on VDD on the wider slice of R17, and 0.44% and
+       0.34% with its M5 pairs set 4.488 um inside the logic column (R19,
+       commit 300b00f); top 0.77% and 0.84% with the slices drawing nothing,
        after the grid from M5 to M9 was widened (1.11% and 0.88% on the
        final layout, R10). With the slices' power spread over their pins,
        the project's own check reads 1.69% and 1.19% (R10), and 2.04% and

@@ -711,7 +711,8 @@ assembler, registers)                                            2,400
 
 The sizes that follow from these counts are compared with the requirements'
 estimates below. Logic cells other than flip-flops are the plan's estimate, and
-the ceiling in the limits is twice the requirements' estimate.
+the limits give twice the requirements' estimate as the planned cells, of
+which the sign-off's size check allows 1.5 times.
 
 ===========================  ============  ============  =============
 Item                         Slice         Top (own)     Whole
@@ -719,7 +720,8 @@ Item                         Slice         Top (own)     Whole
 requirements' cell estimate  26,000        11,000        115,000
 flip-flops counted here      13,140        8,460
 cells from this count        about 36,000  about 14,000  about 165,000
-cell ceiling in the limits   52,000        22,000
+cells in the limits          52,000        22,000
+size check's ceiling (1.5x)  78,000        33,000
 macros                       6             8             32
 ===========================  ============  ============  =============
 
@@ -1066,11 +1068,12 @@ north and south strips        5.4 um                  -
 aspect ratio                  3.03 : 1                -
 ============================  ======================  ==============
 
-Routed, the slice's standard cells with taps take 8,628 um2 of the
-16,479 um2 of core left by its macros, or 52.4% (run R17), against the 52%
-target, which the utilization check takes as met when the figure rounds to
-it. Repair, hold buffers and the clock tree add 4.0 points to the 48.4% of
-placement. The slice's width is the least on the 0.432 um step that meets
+Routed, the slice's standard cells with taps take 8,650.9 um2 of the
+16,479 um2 of core left by its macros, or 52.50% (run R19, commit 300b00f,
+after its M5 pairs were set back for the drop; 52.4% in run R17), against
+the 52% target, which the utilization check takes as met when the figure
+rounds to it. Repair, hold buffers and the clock tree add about 4 points
+to the 48.4% of placement. The slice's width is the least on the 0.432 um step that meets
 the target: one step narrower, the same cells would take 52.6%. The top's
 own cells take 28.7% of its free core, most of which is the channels and
 strips that the plan fixes.
