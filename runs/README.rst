@@ -46,4 +46,10 @@ R17   swamphen_wbu  routed, GDS     909 ps   +29.8 ps  0            +9.4 ps   1 
 R17   swamphen_wbu  routed, GDS     952 ps   +52.1 ps  0            +9.4 ps   1     0     -         r17-ingress-and-outline.rst
 R18   swamphen_wbu  ECO, GDS        909 ps   +15.0 ps  0            +10.1 ps  0     0     -         r18-top-eco.rst
 R18   swamphen_wbu  ECO, GDS        952 ps   +39.5 ps  0            +10.1 ps  0     0     -         r18-top-eco.rst
+R19   wbu_slice     placement       952 ps   -16.5 ps  -16.5 ps     -         -     -     -         r19-strap-inset-and-whole-runs.rst
+R19   wbu_slice     routed, GDS     909 ps   +17.5 ps  0            +10.6 ps  0     0     8,651     r19-strap-inset-and-whole-runs.rst
+R19   wbu_slice     routed, GDS     952 ps   +37.7 ps  0            +10.6 ps  0     0     8,651     r19-strap-inset-and-whole-runs.rst
+R19   swamphen_wbu  placement       952 ps   +36.8 ps  0            -         -     -     -         r19-strap-inset-and-whole-runs.rst
+R19   swamphen_wbu  routed, GDS     909 ps   +22.5 ps  0            +4.6 ps   0     0     -         r19-strap-inset-and-whole-runs.rst
+R19   swamphen_wbu  routed, GDS     952 ps   +44.9 ps  0            +4.6 ps   0     0     -         r19-strap-inset-and-whole-runs.rst
 ====  ============  ==============  =======  ========  ===========  ========  ====  ====  ========  =========================
