@@ -46,4 +46,5 @@ R17   swamphen_wbu  routed, GDS     909 ps   +29.8 ps  0            +9.4 ps   1 
 R17   swamphen_wbu  routed, GDS     952 ps   +52.1 ps  0            +9.4 ps   1     0     -         r17-ingress-and-outline.rst
 R18   swamphen_wbu  ECO, GDS        909 ps   +15.0 ps  0            +10.1 ps  0     0     -         r18-top-eco.rst
 R18   swamphen_wbu  ECO, GDS        952 ps   +39.5 ps  0            +10.1 ps  0     0     -         r18-top-eco.rst
+R20   both          bench, mutants  -        -         -            -         -     -     -         r20-new-survivors.rst
 ====  ============  ==============  =======  ========  ===========  ========  ====  ====  ========  =========================
