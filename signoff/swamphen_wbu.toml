@@ -7,12 +7,18 @@ include = ["signoff/swamphen_wbu.limits.toml", "signoff/swamphen_wbu.bumps.toml"
 design  = "designs/swamphen_wbu.json"
 patience = 4
 
+# The base is signed off at 952 ps. -D layout=eco -D period=909 times the
+# ECO's database at its own period.
+[vars]
+layout = "final"
+period = "952"
+
 # The layout is given as DEF: the router's database is of a newer schema
 # than the OpenROAD that the checks run.
 [files]
 synth = "build/synth/swamphen_wbu/synth.v"
-def   = "build/swamphen_wbu/final.def"
-gds   = "build/swamphen_wbu/final.gds"
+def   = "build/swamphen_wbu/$layout.def"
+gds   = "build/swamphen_wbu/$layout.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -21,7 +27,7 @@ gds   = "build/swamphen_wbu/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/swamphen_wbu.func.sdc"]
-vars = { PERIOD = "952" }
+vars = { PERIOD = "$period" }
 
 [[mode]]
 name = "shift"

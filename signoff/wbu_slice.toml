@@ -7,6 +7,11 @@ include = "signoff/wbu_slice.limits.toml"
 design  = "designs/wbu_slice.json"
 patience = 3
 
+# The base is signed off at 952 ps; -D period=909 times the same layout at
+# the ECO's period.
+[vars]
+period = "952"
+
 [files]
 synth = "build/synth/wbu_slice/synth.v"
 def   = "build/wbu_slice/final.def"
@@ -19,7 +24,7 @@ gds   = "build/wbu_slice/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/wbu_slice.func.sdc"]
-vars = { PERIOD = "952" }
+vars = { PERIOD = "$period" }
 
 [[mode]]
 name = "shift"
