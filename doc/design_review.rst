@@ -161,8 +161,8 @@ The findings of the first review are listed below.
        and the tag-line macro at the south end of the west column (section
        16.2).
      - Global route of the slice with no overflow and detailed routing with
-       no violations (runs R06 and R09); congestion map in the run record of
-       R04. The slice's sign-off routing check passes (R09)
+       no violations (runs R06, R09 and R19); congestion map in the run
+       record of R04. The slice's sign-off routing check passes (R09, R19)
    * - DR-13
      - medium
      - The plan's storage at 16 entries is about 12,000 flip-flops and 36,000
@@ -187,10 +187,11 @@ The findings of the first review are listed below.
        commit 300b00f); top 0.77% and 0.84% with the slices drawing nothing,
        after the grid from M5 to M9 was widened (1.11% and 0.88% on the
        final layout, R10). With the slices' power spread over their pins,
-       the project's own check reads 1.69% and 1.19% (R10), and 2.04% and
-       1.34% on the wider slices (R17). The sign-off puts each slice's power
-       at one node and reads 7.28% and 7.60% there (R15), which stands as a
-       'tool:' row with the own check in its place
+       the project's own check reads 1.69% and 1.19% (R10), 2.04% and 1.34%
+       on the wider slices (R17), and 2.01% and 1.24% on the layout of R19.
+       The sign-off puts each slice's power at one node and reads 7.28% and
+       7.60% there (R15), and 7.37% and 7.54% on the layout of R19, which
+       stands as a 'tool:' row with the own check in its place
    * - DR-15
      - medium
      - Reserving every third M7 track leaves 192 nm between reserved tracks,
@@ -211,7 +212,8 @@ The findings of the first review are listed below.
        (sections 16.2, 16.3).
      - Floorplan check in CI of pin sides, pin access and macro orientation;
        both levels route with no violations, with the macros on their pins'
-       M4 tracks and two M4 pitches between stacked top macros (R06, R10)
+       M4 tracks and two M4 pitches between stacked top macros (R06, R10,
+       R19)
    * - DR-17
      - low
      - With ``TAG_ENTRIES`` = 8 the incompressible figure holds only while

@@ -52,5 +52,9 @@ R19   wbu_slice     routed, GDS     952 ps   +37.7 ps  0            +10.6 ps  0 
 R19   swamphen_wbu  placement       952 ps   +36.8 ps  0            -         -     -     -         r19-strap-inset-and-whole-runs.rst
 R19   swamphen_wbu  routed, GDS     909 ps   +22.5 ps  0            +4.6 ps   0     0     -         r19-strap-inset-and-whole-runs.rst
 R19   swamphen_wbu  routed, GDS     952 ps   +44.9 ps  0            +4.6 ps   0     0     -         r19-strap-inset-and-whole-runs.rst
+R19   wbu_slice     sign-off        952 ps   +42.9 ps  0            +10.5 ps  -     -     -         r19-strap-inset-and-whole-runs.rst
+R19   wbu_slice     sign-off slack  909 ps   +22.7 ps  0            +10.5 ps  -     -     -         r19-strap-inset-and-whole-runs.rst
+R19   swamphen_wbu  sign-off        952 ps   +48.0 ps  0            +4.3 ps   -     -     -         r19-strap-inset-and-whole-runs.rst
+R19   swamphen_wbu  sign-off slack  909 ps   +25.6 ps  0            +4.3 ps   -     -     -         r19-strap-inset-and-whole-runs.rst
 R20   both          bench, mutants  -        -         -            -         -     -     -         r20-new-survivors.rst
 ====  ============  ==============  =======  ========  ===========  ========  ====  ====  ========  =========================

@@ -123,3 +123,77 @@ at SS, scan shift and four-state reset passing, and each check's test on a
 bad input failing as it should. Placed (``make placed-timing``), the slice
 reads -16.5 ps at 952 ps and -36.7 ps at 909 ps, and the top +36.8 ps and
 -13.4 ps, inside the 5% (47.6 ps) that placement is allowed.
+
+Sign-off runs
+-------------
+
+The slice's whole run (five cores, ``--record``) ended in 129 minutes::
+
+    PASS  ir           2 of 2 items passed, 1846 s
+    PASS  mutants      2 of 2 items passed, 2623 s
+    PASS  sdc          20 of 20 items passed, 7747 s
+    SIGNOFF PASS wbu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures went to runs/signoff.csv: setup +42.9 ps at 952 ps (``l2_valid``
+to the ingress's data register), hold +10.5 ps at FF, 61.93 mW on the
+workload at TT, drop 0.442% on VDD and 0.343% on VSS, 28 of 30 mutants and
+18 of 20 control mutants caught, and 99.7% of lines and 99.3% of branches
+covered. The drc deck ran on 52 of the slice's 260 windows.
+
+The top's whole run beside it (eight cores) passed 27 checks and failed one::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail wbu_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    OPEN  goals        2 of 4 items passed, 0 s
+    SIGNOFF FAIL swamphen_wbu (not signed off): 27 passed; failed: levels; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The slice's run had not ended when the top's started, so the top's power
+and drop checks counted each slice by its Liberty alone (60.6 mW for the
+whole die, drop 0.84% and 1.14%), and the levels check found no passing
+run of the slice. With the slice's run ended, the top's levels, power and
+drop checks were run on their own (``--only levels,power,ir``, own output
+folder)::
+
+    PASS  power        4 of 4 items passed, 244 s
+            note: each wbu_slice counts with the 61.93 mW of its own run
+    OPEN  ir           0 of 2 items passed, 499 s
+            fail drop/VDD: 7.3716 % (at most 2.5), 51.6 mV at u_slice3 (559.908, 103.14) [open: tool: ...]
+            fail drop/VSS: 7.5441 % (at most 2.5), 52.8 mV at u_slice1 (281.508, 103.14) [open: tool: ...]
+    PASS  levels       1 of 1 items passed, 0 s
+
+The die draws 308.3 mW. The drop is read at the centres of slices 3 and 1,
+where the sign-off puts each slice's whole current, as in R15, and stays
+under the 'tool:' row of signoff/pending. The project's own check
+(``make ir-top``), which spreads each slice's current from its own run over
+its supply pins, reads 2.01% on VDD and 1.24% on VSS against 2.5%, and its
+test on a bad input fails as it should. In the top's run setup is +48.0 ps
+at 952 ps (``l2_addr[8]`` into slice 0, timed by the slice's Liberty),
+hold +4.3 ps at FF (``l2_valid`` into slice 0), 29 of 30 mutants and 19 of
+20 control mutants are caught, and the drc deck ran on 265 of the die's
+1,323 windows.
+
+The constraint audit behind clocks, sdc, constrained and exceptions, which
+times every port in two passes in each mode, took most of both runs. The
+slice's other checks had ended after 44 minutes and the top's after 51, and
+the audit's tables grew by 16 to 320 ports a minute during the runs, against
+27 to 37 for the top in R15.
+
+Timing at 909 ps
+----------------
+
+The sign-off configurations now take the mclk period and the top's database
+as variables, with 952 ps and the routed top unless set (commit ea0e29f),
+and ``make signoff-909`` runs the slack check alone at 909 ps on the slice
+and on the top's ECO database::
+
+    PASS  slack        42 of 42 items passed, 490 s
+    figures: period_ns=0.909 setup_slack_ns=0.022729 hold_slack_ns=0.010526
+    PASS  slack        42 of 42 items passed, 408 s
+    figures: period_ns=0.909 setup_slack_ns=0.025637 hold_slack_ns=0.004274
+
+The first pair is the slice's, the second the top's. The setup uncertainty
+there is 3% of 909 ps (27.3 ps), as the requirements give it, which is under
+the 28.6 ps that the limits fix for 952 ps, so the sdc check was not run at
+this period. These are partial runs and sign nothing off. The whole runs
+above read the configurations before that commit, which only adds the two
+variables with defaults equal to the values they replace.
