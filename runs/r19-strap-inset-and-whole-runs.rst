@@ -172,11 +172,32 @@ hold +4.3 ps at FF (``l2_valid`` into slice 0), 29 of 30 mutants and 19 of
 20 control mutants are caught, and the drc deck ran on 265 of the die's
 1,323 windows.
 
+A second whole run of the top (eight cores, ``--record``), started after
+the slice's had passed, ended in 129 minutes with every check passed except
+the two on the pending list::
+
+    PASS  power        4 of 4 items passed, 645 s
+            note: each wbu_slice counts with the 61.93 mW of its own run
+    OPEN  ir           0 of 2 items passed, 932 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        2 of 4 items passed, 0 s
+    SIGNOFF OPEN swamphen_wbu (not signed off): 27 passed; open: ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures, in runs/signoff.csv, equal those of the first run and of the
+separate power run (308.3 mW, drop 7.37% and 7.54%). The goals are the
+unaligned streams of DR-30 (906 stall cycles, 75 cycles per 32 blocks).
+
 The constraint audit behind clocks, sdc, constrained and exceptions, which
 times every port in two passes in each mode, took most of both runs. The
 slice's other checks had ended after 44 minutes and the top's after 51, and
 the audit's tables grew by 16 to 320 ports a minute during the runs, against
 27 to 37 for the top in R15.
+
+The sign-off's drc deck runs on a draw of windows. Two more draws of the
+slice (``--only drc --seed 11`` and ``--seed 12``, 52 of 260 windows each)
+and one of the top (``--seed 11``, 265 of 1,323 windows) passed, as the
+whole runs' draws did. The overlap between the draws was not counted, so
+the share of the layouts that the deck has run on is not known.
 
 Timing at 909 ps
 ----------------
@@ -197,3 +218,6 @@ the 28.6 ps that the limits fix for 952 ps, so the sdc check was not run at
 this period. These are partial runs and sign nothing off. The whole runs
 above read the configurations before that commit, which only adds the two
 variables with defaults equal to the values they replace.
+
+A CI trial from a fresh clone of commit b5368db with an empty HOME passed
+9 of 9 steps in 792 s.

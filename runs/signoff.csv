@@ -1,4 +1,24 @@
 name,figure,value
+swamphen_wbu,bench_compressible_latency_cycles,9
+swamphen_wbu,bench_compressible_stall_cycles,0
+swamphen_wbu,bench_incompressible_cycles_per_32,33
+swamphen_wbu,bench_unaligned_cycles_per_32,75
+swamphen_wbu,bench_unaligned_stall_cycles,906
+swamphen_wbu,bench_workload_end_ns,2441
+swamphen_wbu,bench_workload_start_ns,261
+swamphen_wbu,cell_area_um2,6549.8
+swamphen_wbu,core_area_um2,126979
+swamphen_wbu,die_area_um2,128768
+swamphen_wbu,excepted_endpoints,1156
+swamphen_wbu,exceptions,24
+swamphen_wbu,hold_slack_ns,0.004274
+swamphen_wbu,max_delays_ns,11.952
+swamphen_wbu,period_ns,0.952
+swamphen_wbu,power_mw,308.307
+swamphen_wbu,setup_slack_ns,0.047987
+swamphen_wbu,synth_cells,27472
+swamphen_wbu,timed_endpoints,47314
+swamphen_wbu,wire_length_um,559396
 wbu_slice,bench_compressible_latency_cycles,9
 wbu_slice,bench_compressible_stall_cycles,0
 wbu_slice,bench_incompressible_cycles_per_32,33
@@ -6,16 +26,16 @@ wbu_slice,bench_unaligned_cycles_per_32,75
 wbu_slice,bench_unaligned_stall_cycles,906
 wbu_slice,bench_workload_end_ns,2441
 wbu_slice,bench_workload_start_ns,261
-wbu_slice,cell_area_um2,8562.38
-wbu_slice,core_area_um2,23793.2
-wbu_slice,die_area_um2,24135.6
+wbu_slice,cell_area_um2,8577.52
+wbu_slice,core_area_um2,24540.6
+wbu_slice,die_area_um2,24887.2
 wbu_slice,excepted_endpoints,8
 wbu_slice,exceptions,6
-wbu_slice,hold_slack_ns,0.00986
+wbu_slice,hold_slack_ns,0.010526
 wbu_slice,max_delays_ns,10.952
 wbu_slice,period_ns,0.952
-wbu_slice,power_mw,62.2063
-wbu_slice,setup_slack_ns,0.033154
-wbu_slice,synth_cells,38129
+wbu_slice,power_mw,61.9256
+wbu_slice,setup_slack_ns,0.042929
+wbu_slice,synth_cells,38027
 wbu_slice,timed_endpoints,56680
-wbu_slice,wire_length_um,543657
+wbu_slice,wire_length_um,540137
