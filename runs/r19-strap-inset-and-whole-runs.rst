@@ -219,5 +219,5 @@ this period. These are partial runs and sign nothing off. The whole runs
 above read the configurations before that commit, which only adds the two
 variables with defaults equal to the values they replace.
 
-A CI trial from a fresh clone of commit b5368db with an empty HOME passed
-9 of 9 steps in 792 s.
+CI trials from fresh clones with an empty HOME passed 9 of 9 steps on
+commit b5368db (792 s) and on commit ee141e7 (739 s).
