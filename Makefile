@@ -299,17 +299,17 @@ signoff-909:
 	signoff run signoff/$(SLICE).toml --only slack -D period=909 -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(SLICE)-909
 	signoff run signoff/$(TOP).toml --only slack -D layout=eco -D period=909 -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)-909
 
-# Every level from synthesis to GDS and its whole sign-off, one at a time,
-# then the own checks on the placed and routed results, each followed by
-# its test on a bad input.
+# Every level from synthesis to GDS and its whole sign-off, then the own
+# checks on the placed and routed results, each followed by its test on a
+# bad input. The top's layout is built beside the slice's sign-off, which
+# reads only the slice's files, and the own checks run beside the top's
+# sign-off; the top's drop check reads that sign-off's power report and so
+# comes after it. At most 4 + 4 threads run at once (SIGNOFF_JOBS, THREADS).
 SIGNOFF_STEPS := synth-slice synth-top bench \
-                 place-slice equiv-slice route-slice signoff-slice \
-                 place-top equiv-top route-top bumps-check bumps-check-bad top-eco handoff \
-                 signoff-top ir-top ir-top-bad \
-                 flat-timing flat-timing-bad clock-tree clock-tree-bad \
-                 utilization utilization-bad slvt-share slvt-share-bad \
-                 scan-shift scan-shift-final scan-shift-bad scan-shift-final-bad \
-                 reset-x-placed reset-x-final reset-x-bad reset-x-final-bad
+                 place-slice equiv-slice route-slice \
+                 signoff-slice+place-top,equiv-top,route-top,bumps-check,bumps-check-bad,top-eco,handoff \
+                 signoff-top+flat-timing,flat-timing-bad,clock-tree,clock-tree-bad,utilization,utilization-bad,slvt-share,slvt-share-bad,scan-shift,scan-shift-final,scan-shift-bad,scan-shift-final-bad,reset-x-placed,reset-x-final,reset-x-bad,reset-x-final-bad \
+                 ir-top ir-top-bad
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
