@@ -290,25 +290,25 @@ signoff-slice:
 signoff-top:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
 
-# The ECO's period: the slice's layout and the top's ECO database timed by
-# the sign-off at 909 ps, slack alone, each in a folder of its own. The
-# setup uncertainty there is 3% of 909 ps (27.3 ps), under the 28.6 ps that
-# the limits give for 952 ps, so the sdc check is not run at this period.
-.PHONY: signoff-909
-signoff-909:
-	signoff run signoff/$(SLICE).toml --only slack -D period=909 -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(SLICE)-909
-	signoff run signoff/$(TOP).toml --only slack -D layout=eco -D period=909 -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)-909
+# The 1.10 GHz revision of each level, with its own configuration. The
+# top's needs the slice's revision to have passed whole first.
+.PHONY: signoff-slice-eco signoff-top-eco
+signoff-slice-eco:
+	signoff run signoff/$(SLICE)_eco.toml -j $(SIGNOFF_JOBS)
+signoff-top-eco:
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS)
 
 # Every level from synthesis to GDS and its whole sign-off, then the own
 # checks on the placed and routed results, each followed by its test on a
 # bad input. The top's layout is built beside the slice's sign-off, which
 # reads only the slice's files, and the own checks run beside the top's
 # sign-off; the top's drop check reads that sign-off's power report and so
-# comes after it. At most 4 + 4 threads run at once (SIGNOFF_JOBS, THREADS).
+# comes after it. At most 4 + 4 + 4 threads run at once (SIGNOFF_JOBS,
+# THREADS).
 SIGNOFF_STEPS := synth-slice synth-top bench \
                  place-slice equiv-slice route-slice \
-                 signoff-slice+place-top,equiv-top,route-top,bumps-check,bumps-check-bad,top-eco,handoff \
-                 signoff-top+flat-timing,flat-timing-bad,clock-tree,clock-tree-bad,utilization,utilization-bad,slvt-share,slvt-share-bad,scan-shift,scan-shift-final,scan-shift-bad,scan-shift-final-bad,reset-x-placed,reset-x-final,reset-x-bad,reset-x-final-bad \
+                 signoff-slice+signoff-slice-eco+place-top,equiv-top,route-top,bumps-check,bumps-check-bad,top-eco,handoff \
+                 signoff-top+signoff-top-eco+flat-timing,flat-timing-bad,clock-tree,clock-tree-bad,utilization,utilization-bad,slvt-share,slvt-share-bad,scan-shift,scan-shift-final,scan-shift-bad,scan-shift-final-bad,reset-x-placed,reset-x-final,reset-x-bad,reset-x-final-bad \
                  ir-top ir-top-bad
 
 signoff:

@@ -1,0 +1,61 @@
+# ============================================================================
+# swamphen_wbu_eco.toml
+# Sign-off of the top's 1.10 GHz ECO revision
+# ============================================================================
+
+include = ["signoff/swamphen_wbu.limits.toml", "signoff/swamphen_wbu.bumps.toml",
+           "signoff/swamphen_wbu.common.toml"]
+design  = "designs/swamphen_wbu.json"
+patience = 4
+
+# The layout is given as DEF: the router's database is of a newer schema
+# than the OpenROAD that the checks run.
+[files]
+synth = "build/synth/swamphen_wbu/synth.v"
+def   = "build/swamphen_wbu/eco.def"
+gds   = "build/swamphen_wbu/eco.gds"
+
+# The frozen netlist is the base's routed one. Pins and outline are fixed
+# by the flow's scripts, which the ECO stage does not run.
+[frozen]
+start = "build/swamphen_wbu/final.v"
+keep  = ["ports", "logic", "clock_tree"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/swamphen_wbu.func.sdc", "constraints/mclk_eco.sdc"]
+vars = { PERIOD = "909" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/swamphen_wbu.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Hardened slice, signed off at the same period
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name   = "wbu_slice"
+lef    = "build/wbu_slice/wbu_slice.routed.lef"
+gds    = "build/wbu_slice/final.gds"
+lib    = { slow = "build/wbu_slice/wbu_slice.slow.lib", typical = "build/wbu_slice/wbu_slice.typical.lib", fast = "build/wbu_slice/wbu_slice.fast.lib" }
+report = "build/signoff/wbu_slice_eco/report.json"
+
+# ----------------------------------------------------------------------------
+# Targets of the revision
+# ----------------------------------------------------------------------------
+
+[[timing.clock]]
+name      = ["mclk"]
+modes     = ["func"]
+period_ns = 0.909
+
+# ECO rounds touch at most 4% of the level's instances
+[[goal]]
+figure = "eco_touched_share"
+value  = "(cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
+max    = 0.04
