@@ -270,29 +270,38 @@ SLICE_VIEWS := $(BUILD)/wbu_slice/wbu_slice.routed.lef \
 SLICE_FINAL := $(addprefix $(BUILD)/wbu_slice/,final.odb final.def final.v final.spef final.gds) $(SLICE_VIEWS)
 
 # ----------------------------------------------------------------------------
-# Views of the routed top, one corner a session
+# Views of the routed top and of its ECO, one corner a session
 # ----------------------------------------------------------------------------
 
-$(BUILD)/swamphen_wbu/routed_views.inputs: FORCE $(BUILD)/swamphen_wbu/final.def $(BUILD)/swamphen_wbu/final.spef \
+# $(1) views, $(2) database
+define top_view_inputs
+$(BUILD)/swamphen_wbu/$(1)_views.inputs: FORCE $(BUILD)/swamphen_wbu/$(2).def $(BUILD)/swamphen_wbu/$(2).spef \
   flow/top/views.tcl flow/common.tcl flow/top/common.tcl flow/top/settings.tcl $(swamphen_wbu_SDC) \
   $(call top_inputs,swamphen_wbu)
-	$(call digest,$@,$(filter-out FORCE,$^))
-
-# $(1) role, $(2) corner
-define top_view_rules
-$(BUILD)/swamphen_wbu/swamphen_wbu.$(1).lib $(if $(filter slow,$(1)),$(BUILD)/swamphen_wbu/swamphen_wbu.lef) &: \
-  $(BUILD)/swamphen_wbu/routed_views.inputs
-	@echo "swamphen_wbu $(1) view"
-	@$$(call run_pnr,swamphen_wbu,flow/top/views.tcl,views_$(1),VIEW_STAGE=final VIEW_CORNER=$(2) \
-	  VIEW_LIB=$(BUILD)/swamphen_wbu/swamphen_wbu.$(1).lib \
-	  VIEW_LEF=$(if $(filter slow,$(1)),$(BUILD)/swamphen_wbu/swamphen_wbu.lef))
+	$$(call digest,$$@,$$(filter-out FORCE,$$^))
 endef
 
-$(foreach view,$(VIEW_CORNERS),$(eval $(call top_view_rules,$(word 1,$(subst :, ,$(view))),$(word 2,$(subst :, ,$(view))))))
+$(eval $(call top_view_inputs,routed,final))
+$(eval $(call top_view_inputs,eco,eco))
+
+# $(1) role, $(2) corner, $(3) database, $(4) name of the views
+define top_view_rules
+$(BUILD)/swamphen_wbu/$(4).$(1).lib $(if $(filter slow,$(1)),$(BUILD)/swamphen_wbu/$(4).lef) &: \
+  $(BUILD)/swamphen_wbu/$(3)_views.inputs
+	@echo "swamphen_wbu $(3) $(1) view"
+	@$$(call run_pnr,swamphen_wbu,flow/top/views.tcl,views_$(3)_$(1),VIEW_STAGE=$(if $(filter eco,$(3)),eco,final) \
+	  VIEW_CORNER=$(2) VIEW_LIB=$(BUILD)/swamphen_wbu/$(4).$(1).lib \
+	  VIEW_LEF=$(if $(filter slow,$(1)),$(BUILD)/swamphen_wbu/$(4).lef))
+endef
+
+$(foreach view,$(VIEW_CORNERS),$(eval $(call top_view_rules,$(word 1,$(subst :, ,$(view))),$(word 2,$(subst :, ,$(view))),routed,swamphen_wbu)))
+$(foreach view,$(VIEW_CORNERS),$(eval $(call top_view_rules,$(word 1,$(subst :, ,$(view))),$(word 2,$(subst :, ,$(view))),eco,swamphen_wbu_eco)))
 
 TOP_VIEWS := $(BUILD)/swamphen_wbu/swamphen_wbu.lef \
              $(foreach view,$(VIEW_CORNERS),$(BUILD)/swamphen_wbu/swamphen_wbu.$(word 1,$(subst :, ,$(view))).lib)
 TOP_FINAL := $(addprefix $(BUILD)/swamphen_wbu/,final.odb final.def final.v final.spef final.gds) $(TOP_VIEWS)
+TOP_ECO_VIEWS := $(BUILD)/swamphen_wbu/swamphen_wbu_eco.lef \
+                 $(foreach view,$(VIEW_CORNERS),$(BUILD)/swamphen_wbu/swamphen_wbu_eco.$(word 1,$(subst :, ,$(view))).lib)
 
 # ----------------------------------------------------------------------------
 # Timing ECO of the routed top
@@ -323,25 +332,29 @@ TOP_ECO := $(addprefix $(BUILD)/swamphen_wbu/,eco.odb eco.def eco.v eco.spef eco
 # Hand-off views of both levels
 # ----------------------------------------------------------------------------
 
-# Each level's folder holds its GDS, abstract, Liberty at each corner,
-# netlist, slow-corner parasitics and the constraints of each mode.
+# The base and the 1.10 GHz revision each get a folder, and in it a folder
+# a level with its routed database as ODB and DEF, GDS, abstract, Liberty at
+# each corner, netlist, slow-corner parasitics and the constraints of each
+# mode. The slice's ECO revision is its base layout.
 HANDOFF_DIR := $(BUILD)/handoff
 
-# $(1) level, $(2) abstract
+# $(1) revision, $(2) level, $(3) database, $(4) name of the views, $(5) abstract, $(6) further constraints
 define handoff_level
-	@mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $(BUILD)/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp $(2) $(HANDOFF_DIR)/$(1)/$(1).lef
-	$(foreach view,$(VIEW_CORNERS),cp $(BUILD)/$(1)/$(1).$(word 1,$(subst :, ,$(view))).lib $(HANDOFF_DIR)/$(1)/;)
-	cp $(BUILD)/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	cp $(BUILD)/$(1)/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
+	@mkdir -p $(HANDOFF_DIR)/$(1)/$(2)
+	$(foreach kind,odb def gds v spef,cp $(BUILD)/$(2)/$(3).$(kind) $(HANDOFF_DIR)/$(1)/$(2)/$(2).$(kind);)
+	cp $(5) $(HANDOFF_DIR)/$(1)/$(2)/$(2).lef
+	$(foreach view,$(VIEW_CORNERS),cp $(BUILD)/$(2)/$(4).$(word 1,$(subst :, ,$(view))).lib \
+	  $(HANDOFF_DIR)/$(1)/$(2)/$(2).$(word 1,$(subst :, ,$(view))).lib;)
+	cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $(6) $(HANDOFF_DIR)/$(1)/$(2)/
 endef
 
-handoff: $(SLICE_FINAL) $(TOP_FINAL)
-	$(call handoff_level,wbu_slice,$(BUILD)/wbu_slice/wbu_slice.routed.lef)
-	$(call handoff_level,swamphen_wbu,$(BUILD)/swamphen_wbu/swamphen_wbu.lef)
-	@echo "hand-off views in $(HANDOFF_DIR)"
+handoff: $(SLICE_FINAL) $(TOP_FINAL) $(TOP_ECO) $(TOP_ECO_VIEWS)
+	rm -rf $(HANDOFF_DIR)
+	$(call handoff_level,base,wbu_slice,final,wbu_slice,$(BUILD)/wbu_slice/wbu_slice.routed.lef,)
+	$(call handoff_level,base,swamphen_wbu,final,swamphen_wbu,$(BUILD)/swamphen_wbu/swamphen_wbu.lef,)
+	$(call handoff_level,eco,wbu_slice,final,wbu_slice,$(BUILD)/wbu_slice/wbu_slice.routed.lef,constraints/mclk_eco.sdc)
+	$(call handoff_level,eco,swamphen_wbu,eco,swamphen_wbu_eco,$(BUILD)/swamphen_wbu/swamphen_wbu_eco.lef,constraints/mclk_eco.sdc)
+	@echo "hand-off views in $(HANDOFF_DIR)/base and $(HANDOFF_DIR)/eco"
 
 # ----------------------------------------------------------------------------
 # Placed timing at both periods, and a trial global route

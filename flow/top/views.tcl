@@ -29,11 +29,11 @@ close $file
 set ::env(SDC_FILE) $copy
 set ::env(SCAN_EN_FREE) 1
 
-if {$::env(VIEW_STAGE) eq "final"} {
+if {$::env(VIEW_STAGE) in {final eco}} {
   set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
-  read_spef $results/final.spef
+  read_spef $results/$::env(VIEW_STAGE).spef
 } else {
   read_constraints
   estimate_parasitics -placement
