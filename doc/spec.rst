@@ -806,7 +806,7 @@ mclk                        1.05 GHz (952 ps)   1.10 GHz (909 ps)
 repair target of the flow   909 ps              909 ps
 fclk                        1.0 GHz (1,000 ps)  1.0 GHz (1,000 ps)
 scan shift                  100 MHz             100 MHz
-setup uncertainty, mclk     28.6 ps (3%)        27.3 ps (3%)
+setup uncertainty, mclk     28.6 ps (3%)        28.6 ps (3.1%)
 setup uncertainty, fclk     30 ps (3%)          30 ps (3%)
 hold uncertainty            8 ps                8 ps
 SLVT share                  about 10%           at most 32%
@@ -816,6 +816,11 @@ A base optimized only for 952 ps would leave every endpoint with less than
 about 42 ps of slack failing at 909 ps, which in the 512-bit stages could exceed
 the 4% of instances that the ECO may touch. The base flow therefore places and
 repairs against 909 ps and is signed off at 952 ps.
+
+The ECO revision is signed off with the base's 28.6 ps of mclk setup
+uncertainty, 1.3 ps more than 3% of its own period, because the limits that
+both revisions share fix that figure. The flow repairs with 3% of the period it
+is given, 27.3 ps at 909 ps.
 
 19. Latency and throughput
 --------------------------
