@@ -49,6 +49,11 @@ report = "build/signoff/wbu_slice_eco/report.json"
 # Targets of the revision
 # ----------------------------------------------------------------------------
 
+# The workload runs mclk at the revision's period, which the testbench
+# takes as its first +period_ns.
+[power]
+workload = "test=workload +period_ns=0.909"
+
 [[timing.clock]]
 name      = ["mclk"]
 modes     = ["func"]

@@ -37,6 +37,11 @@ sdc  = ["constraints/wbu_slice.shift.sdc"]
 # Targets of the revision
 # ----------------------------------------------------------------------------
 
+# The workload runs mclk at the revision's period, which the testbench
+# takes as its first +period_ns.
+[power]
+workload = "test=workload +period_ns=0.909"
+
 [[timing.clock]]
 name      = ["mclk"]
 modes     = ["func"]
