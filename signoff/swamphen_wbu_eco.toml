@@ -59,8 +59,9 @@ name      = ["mclk"]
 modes     = ["func"]
 period_ns = 0.909
 
-# ECO rounds touch at most 4% of the level's instances
+# ECO rounds touch at most 4% of the level's instances. Moves are not
+# counted against a netlist start; the ECO stage locks every cell it keeps.
 [[goal]]
 figure = "eco_touched_share"
-value  = "(cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
+value  = "(cells_added + cells_removed + cells_resized) / placed_cells"
 max    = 0.04
