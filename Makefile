@@ -309,7 +309,7 @@ SIGNOFF_STEPS := synth-slice synth-top bench \
                  place-slice equiv-slice route-slice \
                  signoff-slice+signoff-slice-eco+place-top,equiv-top,route-top,bumps-check,bumps-check-bad,top-eco,handoff \
                  signoff-top+signoff-top-eco+flat-timing,flat-timing-bad,clock-tree,clock-tree-bad,utilization,utilization-bad,slvt-share,slvt-share-bad,scan-shift,scan-shift-final,scan-shift-bad,scan-shift-final-bad,reset-x-placed,reset-x-final,reset-x-bad,reset-x-final-bad \
-                 ir-top ir-top-bad
+                 ir-top ir-top-eco ir-top-bad
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))

@@ -259,9 +259,16 @@ ir_top_run = PLATFORM_DIR=$(CHECKS_PLATFORM) python3 checks/ir_top/ir_top.py \
   --slice-power $(IR_TOP_SLICE_POWER) --slice-def $(IR_TOP_SLICE_DEF) --slice-limits signoff/wbu_slice.limits.toml \
   --router '$(IR_TOP_RUN)'
 
-.PHONY: ir-top ir-top-bad
+.PHONY: ir-top ir-top-eco ir-top-bad
 ir-top:
 	@$(call ir_top_run,$(IR_TOP_DEF),$(IR_TOP_BUMPS),$(CHECKS_BUILD)/checks/ir_top,$(if $(IR_TOP_SLICE_MW),--slice-mw $(IR_TOP_SLICE_MW)))
+
+# The same for the 1.10 GHz revision, from its own sign-off runs
+ir-top-eco: IR_TOP_POWER = $(CHECKS_BUILD)/signoff/swamphen_wbu_eco/power/instances.tsv
+ir-top-eco: IR_TOP_SLICE_REPORT = $(CHECKS_BUILD)/signoff/wbu_slice_eco/report.json
+ir-top-eco: IR_TOP_SLICE_POWER = $(CHECKS_BUILD)/signoff/wbu_slice_eco/power/instances.tsv
+ir-top-eco:
+	@$(call ir_top_run,$(CHECKS_BUILD)/swamphen_wbu/eco.def,$(IR_TOP_BUMPS),$(CHECKS_BUILD)/checks/ir_top_eco,$(if $(IR_TOP_SLICE_MW),--slice-mw $(IR_TOP_SLICE_MW)))
 
 # Each broken input must fail: the M6 straps cut over slice 2, the bumps
 # moved off the die, and slices drawing ten times the stand-in.
