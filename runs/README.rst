@@ -57,4 +57,10 @@ R19   wbu_slice     sign-off slack  909 ps   +22.7 ps  0            +10.5 ps  - 
 R19   swamphen_wbu  sign-off        952 ps   +48.0 ps  0            +4.3 ps   -     -     -         r19-strap-inset-and-whole-runs.rst
 R19   swamphen_wbu  sign-off slack  909 ps   +25.6 ps  0            +4.3 ps   -     -     -         r19-strap-inset-and-whole-runs.rst
 R20   both          bench, mutants  -        -         -            -         -     -     -         r20-new-survivors.rst
+R21   both          make signoff    952 ps   -         -            -         -     -     -         r21-clean-signoff-and-eco-revision.rst
+R21   wbu_slice     sign-off        952 ps   +42.9 ps  0            +10.5 ps  -     -     -         r21-clean-signoff-and-eco-revision.rst
+R21   swamphen_wbu  sign-off        952 ps   +48.0 ps  0            +4.3 ps   -     -     -         r21-clean-signoff-and-eco-revision.rst
+R21   wbu_slice     sign-off, ECO   909 ps   +21.4 ps  0            +10.5 ps  -     -     -         r21-clean-signoff-and-eco-revision.rst
+R21   swamphen_wbu  sign-off, ECO   909 ps   +24.3 ps  0            +4.3 ps   -     -     -         r21-clean-signoff-and-eco-revision.rst
+R21   both          CI trial        -        -         -            -         -     -     -         r21-clean-signoff-and-eco-revision.rst
 ====  ============  ==============  =======  ========  ===========  ========  ====  ====  ========  =========================

@@ -19,6 +19,27 @@ swamphen_wbu,setup_slack_ns,0.047987
 swamphen_wbu,synth_cells,27472
 swamphen_wbu,timed_endpoints,47314
 swamphen_wbu,wire_length_um,559396
+swamphen_wbu_eco,bench_compressible_latency_cycles,9
+swamphen_wbu_eco,bench_compressible_stall_cycles,0
+swamphen_wbu_eco,bench_incompressible_cycles_per_32,33
+swamphen_wbu_eco,bench_unaligned_cycles_per_32,75
+swamphen_wbu_eco,bench_unaligned_stall_cycles,906
+swamphen_wbu_eco,bench_workload_end_ns,2441
+swamphen_wbu_eco,bench_workload_start_ns,261
+swamphen_wbu_eco,cell_area_um2,6549.8
+swamphen_wbu_eco,core_area_um2,126979
+swamphen_wbu_eco,die_area_um2,128768
+swamphen_wbu_eco,eco_touched_share,0
+swamphen_wbu_eco,excepted_endpoints,1156
+swamphen_wbu_eco,exceptions,24
+swamphen_wbu_eco,hold_slack_ns,0.004274
+swamphen_wbu_eco,max_delays_ns,11.909
+swamphen_wbu_eco,period_ns,0.909
+swamphen_wbu_eco,power_mw,316.502
+swamphen_wbu_eco,setup_slack_ns,0.024337
+swamphen_wbu_eco,synth_cells,27472
+swamphen_wbu_eco,timed_endpoints,47314
+swamphen_wbu_eco,wire_length_um,559396
 wbu_slice,bench_compressible_latency_cycles,9
 wbu_slice,bench_compressible_stall_cycles,0
 wbu_slice,bench_incompressible_cycles_per_32,33
@@ -39,3 +60,24 @@ wbu_slice,setup_slack_ns,0.042929
 wbu_slice,synth_cells,38027
 wbu_slice,timed_endpoints,56680
 wbu_slice,wire_length_um,540137
+wbu_slice_eco,bench_compressible_latency_cycles,9
+wbu_slice_eco,bench_compressible_stall_cycles,0
+wbu_slice_eco,bench_incompressible_cycles_per_32,33
+wbu_slice_eco,bench_unaligned_cycles_per_32,75
+wbu_slice_eco,bench_unaligned_stall_cycles,906
+wbu_slice_eco,bench_workload_end_ns,2441
+wbu_slice_eco,bench_workload_start_ns,261
+wbu_slice_eco,cell_area_um2,8577.52
+wbu_slice_eco,core_area_um2,24540.6
+wbu_slice_eco,die_area_um2,24887.2
+wbu_slice_eco,eco_touched_share,0
+wbu_slice_eco,excepted_endpoints,8
+wbu_slice_eco,exceptions,6
+wbu_slice_eco,hold_slack_ns,0.010526
+wbu_slice_eco,max_delays_ns,10.909
+wbu_slice_eco,period_ns,0.909
+wbu_slice_eco,power_mw,63.5891
+wbu_slice_eco,setup_slack_ns,0.021429
+wbu_slice_eco,synth_cells,38027
+wbu_slice_eco,timed_endpoints,56680
+wbu_slice_eco,wire_length_um,540137
