@@ -1060,7 +1060,9 @@ into the same register.
 
 The outline below replaces the one at freeze (run R17). The slice's origins
 sit on a 0.432 um step in x and 2.16 um in y, where its tracks and rows
-meet the top's.
+meet the top's. The sign-off limits hold it fixed as a goal on the figure
+``die_area_um2`` at each level, 128,700 to 128,800 um2 for the top and
+24,870 to 24,900 um2 for the slice, which leaves room for rounding only.
 
 ============================  ======================  ==============
 Item                          Size                    Area

@@ -1,12 +1,11 @@
 # ============================================================================
 # eco.tcl
-# Timing ECO of the routed top at the final period
+# Timing ECO of the routed slice at the final period
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/top/common.tcl
 
-# The round starts from the routed top every time, never from an earlier
+# The round starts from the routed slice every time, never from an earlier
 # ECO database.
 load_stage final {SS FF}
 set corners {SS FF}
@@ -38,7 +37,7 @@ set ::env(SCAN_EN_FREE) 1
 read_timing $results/final.spef $::env(FLOW_PERIOD)
 
 # ----------------------------------------------------------------------------
-# The routed top's cells, for counting what the ECO touches
+# The routed slice's cells, for counting what the ECO touches
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -64,94 +63,18 @@ set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_cloc
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Delay cells on late paths
+# Repair where ends miss
 # ----------------------------------------------------------------------------
 
-# Hold repair on the global routes found about 6 ps of hold at FF on the
-# slices' paths to the channel ports and padded them with three or four
-# delay cells each. Extracted, those paths keep about 120 ps of hold at FF
-# and miss the final period by up to 10 ps at SS. On each late path the
-# largest delay cell is cut to the smallest one of the same Vt, one cell a
-# round, as long as every end behind it keeps the hold margin at both
-# corners.
-set setup_target 15
-set delay_cell_pattern {^HB([1-4])xp67_ASAP7_75t_(R|L|SL)$}
-
-proc late_paths {target} {
-  find_timing_paths -path_delay max -corner SS -slack_max $target \
-    -group_path_count 100000 -endpoint_path_count 1
-}
-
-proc delay_cells {path} {
-  global delay_cell_pattern
-  set cells {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    if {[regexp $delay_cell_pattern [get_property $cell ref_name] -> size vt] && $size > 1} {
-      lappend cells [list $size [get_full_name $cell] $vt]
-    }
-  }
-  return [lsort -integer -decreasing -index 0 $cells]
-}
-
-proc hold_slack {cell} {
-  set worst 1e30
-  foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == output"] {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-set kept {}
-foreach round {1 2 3} {
-  set cut 0
-  foreach path [late_paths $setup_target] {
-    foreach candidate [delay_cells $path] {
-      lassign $candidate size cell vt
-      if {$cell in $kept} {
-        continue
-      }
-      set master [get_property [get_cells $cell] ref_name]
-      replace_cell $cell HB1xp67_ASAP7_75t_$vt
-      if {[hold_slack $cell] < $hold_margin} {
-        replace_cell $cell $master
-        lappend kept $cell
-        continue
-      }
-      incr cut
-      break
-    }
-  }
-  puts "eco: round $round cut $cut delay cells"
-  if {$cut == 0} {
-    break
-  }
-}
-puts "eco: [llength $kept] delay cells kept for hold"
-
-# ----------------------------------------------------------------------------
-# Repair of what the cuts leave
-# ----------------------------------------------------------------------------
-
-# Each repair runs only where ends still miss, since the hold repair also
-# pads ends that meet its margin. Neither may rebuild logic or change the
-# clock tree, which are frozen, and a cell that either moves counts as
-# touched. SLVT is free up to the specification's share.
+# Each repair runs only where ends miss at the final period, since the hold
+# repair also pads ends that meet its margin. Neither may rebuild logic or
+# change the clock tree, which are frozen. SLVT is free up to the
+# specification's share.
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells *_SL]
 set slvt_share 0.32
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_last_gasp
 }
-# Hold is repaired only where an end misses outright. The repair pads every
-# end under the margin, and on the top of R17 two ends 0.7 ps inside it
-# drew 1,597 buffers and 1,163 resized cells, over the ECO's share.
 if {[worst_slack -min] < 0} {
   repair_hold $hold_margin
 }
@@ -161,6 +84,8 @@ check_slvt "after the ECO"
 # Touched cells
 # ----------------------------------------------------------------------------
 
+# A cell is touched when it is new, has another master or has moved. A
+# removed cell counts too, and every net on either is routed again.
 set touched {}
 set nets {}
 foreach inst [$block getInsts] {
@@ -192,7 +117,7 @@ set share [expr {100.0 * $changed / [dict size $before]}]
 puts [format "eco: %d of %d instances touched (%.2f%%): %d changed or new, %d removed" \
   $changed [dict size $before] $share [llength $touched] $removed]
 
-# The plan allows the ECO to touch at most 4% of the instances.
+# The specification allows the ECO to touch at most 4% of the instances.
 if {$share > 4.0} {
   error [format "eco: %.2f%% of the instances touched, over the 4%% allowed" $share]
 }
@@ -201,7 +126,6 @@ if {$share > 4.0} {
 # Legal placement with the unchanged cells locked
 # ----------------------------------------------------------------------------
 
-# Taps and other cells that are locked already keep their own status.
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && $inst ni $touched && [$inst getPlacementStatus] eq "PLACED"} {
@@ -219,7 +143,6 @@ check_placement -verbose
 # Route
 # ----------------------------------------------------------------------------
 
-# Every net of a changed cell is routed anew, since its pins changed shape.
 set destroyed 0
 dict for {name unused} $nets {
   set net [$block findNet $name]
@@ -231,7 +154,6 @@ dict for {name unused} $nets {
 puts "eco: wires of $destroyed nets taken up"
 global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
 
-# M1 stays within the cells, as in the routed top.
 detailed_route \
   -bottom_routing_layer $min_signal_layer \
   -top_routing_layer    $max_routing_layer \
@@ -280,8 +202,8 @@ read_timing $results/eco.spef $::env(FLOW_PERIOD)
 report_stage_timing eco {SS FF}
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
   >> $reports/eco.timing.rpt
-report_clock_skew -include_internal_latency -digits 1 >> $reports/eco.timing.rpt
-report_clock_latency -include_internal_latency -digits 1 >> $reports/eco.timing.rpt
+report_clock_skew -digits 1 >> $reports/eco.timing.rpt
+report_clock_latency -digits 1 >> $reports/eco.timing.rpt
 report_cell_usage >> $reports/eco.timing.rpt
 
 read_timing $results/eco.spef $::env(BASE_PERIOD)
