@@ -28,6 +28,9 @@ FLOW_PERIOD ?= 909
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 KIT_LIBS    := $(foreach vt,RVT LVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
                  $(firstword $(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
+# The routed netlists also hold the SLVT cells of hold and timing repair.
+ROUTED_LIBS := $(KIT_LIBS) $(foreach group,INVBUF SIMPLE AO OA SEQ,\
+                 $(firstword $(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_nldm_*.lib*))))
 MACROS      := fakeram7_64x256 fakeregfile_128x64 fakeram_256x64 fakeram7_256x32
 MACRO_LIBS  := $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
 
@@ -215,6 +218,40 @@ $(EQUIV_DIR)/%/passed: $(EQUIV_DIR)/%/inputs.sha256 $(BUILD)/netlist/%/placed.v 
 	  constants=scan_en:0 remove=scan_out 'ignore=TAPCELL*'
 	touch $@
 
+# An ECO round's netlist against the frozen routed netlist of its level.
+# Both carry the same chains, so scan is left free and no output is left
+# out.
+.PHONY: equiv-eco equiv-eco-slice equiv-eco-top
+equiv-eco: equiv-eco-slice equiv-eco-top
+equiv-eco-slice: $(EQUIV_DIR)/eco-$(SLICE)/passed
+equiv-eco-top: $(EQUIV_DIR)/eco-$(TOP)/passed
+
+$(EQUIV_DIR)/eco-%/inputs.sha256: FORCE $(BUILD)/%/eco.v $(BUILD)/%/final.v
+	$(call stamp,$@,$(BUILD)/$*/eco.v $(BUILD)/$*/final.v $(EQUIV_TOOLS),$(ROUTED_LIBS) $(MACRO_LIBS))
+
+$(EQUIV_DIR)/eco-%/passed: $(EQUIV_DIR)/eco-%/inputs.sha256 $(BUILD)/%/eco.v $(BUILD)/%/final.v
+	rm -f $@
+	$(EQUIV_RUN) top=$* netlist=$(BUILD)/$*/eco.v golden=$(BUILD)/$*/final.v out=$(@D) \
+	  libs="$(ROUTED_LIBS) $(MACRO_LIBS) $(if $(filter $(TOP),$*),$(BUILD)/$(SLICE)/$(SLICE).slow.lib)" $(call level_clocks,$*) \
+	  'ignore=TAPCELL*'
+	touch $@
+
+# The round's proof must also be seen to fail: the slice's ECO netlist with
+# its first AND2x2 turned into an OR2x2.
+.PHONY: equiv-eco-bad
+equiv-eco-bad: $(BUILD)/$(SLICE)/eco.v $(BUILD)/$(SLICE)/final.v
+	@mkdir -p $(EQUIV_DIR)/eco-bad
+	@sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(BUILD)/$(SLICE)/eco.v > $(EQUIV_DIR)/eco-bad/eco.v
+	@! cmp -s $(BUILD)/$(SLICE)/eco.v $(EQUIV_DIR)/eco-bad/eco.v || { echo "equiv-eco-bad: the copy was not changed"; exit 1; }
+	@if $(EQUIV_RUN) top=$(SLICE) netlist=$(EQUIV_DIR)/eco-bad/eco.v golden=$(BUILD)/$(SLICE)/final.v \
+	    out=$(EQUIV_DIR)/eco-bad/proof libs="$(ROUTED_LIBS) $(MACRO_LIBS)" clocks=mclk 'ignore=TAPCELL*' \
+	    > $(EQUIV_DIR)/eco-bad/check.log 2>&1; then \
+	  cat $(EQUIV_DIR)/eco-bad/check.log; echo "equiv-eco-bad: a changed gate passed"; exit 1; fi
+	@grep -q 'differs from' $(EQUIV_DIR)/eco-bad/check.log || \
+	  { cat $(EQUIV_DIR)/eco-bad/check.log; echo "equiv-eco-bad: failed for another reason"; exit 1; }
+	@grep -m 1 Verdict $(EQUIV_DIR)/eco-bad/check.log
+	@echo "equiv-eco-bad: the changed gate failed, as it should"
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -306,8 +343,8 @@ signoff-top-eco:
 # comes after it. At most 4 + 4 + 4 threads run at once (SIGNOFF_JOBS,
 # THREADS).
 SIGNOFF_STEPS := synth-slice synth-top bench \
-                 place-slice equiv-slice route-slice \
-                 signoff-slice+signoff-slice-eco+place-top,equiv-top,route-top,bumps-check,bumps-check-bad,top-eco,handoff \
+                 place-slice equiv-slice route-slice slice-eco equiv-eco-slice equiv-eco-bad \
+                 signoff-slice+signoff-slice-eco+place-top,equiv-top,route-top,bumps-check,bumps-check-bad,top-eco,equiv-eco-top,handoff \
                  signoff-top+signoff-top-eco+flat-timing,flat-timing-bad,clock-tree,clock-tree-bad,utilization,utilization-bad,slvt-share,slvt-share-bad,scan-shift,scan-shift-final,scan-shift-bad,scan-shift-final-bad,reset-x-placed,reset-x-final,reset-x-bad,reset-x-final-bad \
                  ir-top ir-top-eco ir-top-bad
 
@@ -336,7 +373,7 @@ ci:
 
 .PHONY: help versions
 help:
-	@echo "targets: synth-slice synth-top bench model place-slice place-top route-slice route-top top-eco handoff equiv early ci signoff"
+	@echo "targets: synth-slice synth-top bench model place-slice place-top route-slice route-top slice-eco top-eco handoff equiv equiv-eco early ci signoff"
 
 versions:
 	$(TOOL_VERSIONS)

@@ -1,11 +1,15 @@
 # ============================================================================
 # eco.tcl
-# Timing ECO of the routed slice at the final period
+# Timing ECO of a routed level at the final period
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+set top_level [info exists ::env(BLOCK_VIEWS)]
+if {$top_level} {
+  source $::env(FLOW_DIR)/top/common.tcl
+}
 
-# The round starts from the routed slice every time, never from an earlier
+# The round starts from the routed level every time, never from an earlier
 # ECO database.
 load_stage final {SS FF}
 set corners {SS FF}
@@ -37,7 +41,7 @@ set ::env(SCAN_EN_FREE) 1
 read_timing $results/final.spef $::env(FLOW_PERIOD)
 
 # ----------------------------------------------------------------------------
-# The routed slice's cells, for counting what the ECO touches
+# The routed level's cells, for counting what the ECO touches
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -62,19 +66,26 @@ remove_fillers
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 global_route -start_incremental
 
+if {$top_level} {
+  source $::env(FLOW_DIR)/top/eco_delay_cells.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Repair where ends miss
 # ----------------------------------------------------------------------------
 
-# Each repair runs only where ends miss at the final period, since the hold
-# repair also pads ends that meet its margin. Neither may rebuild logic or
-# change the clock tree, which are frozen. SLVT is free up to the
-# specification's share.
+# Each repair runs only where ends still miss, since the hold repair also
+# pads ends that meet its margin. Neither may rebuild logic or change the
+# clock tree, which are frozen, and a cell that either moves counts as
+# touched. SLVT is free up to the specification's share.
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells *_SL]
 set slvt_share 0.32
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_last_gasp
 }
+# Hold is repaired only where an end misses outright. The repair pads every
+# end under the margin, and on the top of R17 two ends 0.7 ps inside it
+# drew 1,597 buffers and 1,163 resized cells, over the ECO's share.
 if {[worst_slack -min] < 0} {
   repair_hold $hold_margin
 }
@@ -126,6 +137,7 @@ if {$share > 4.0} {
 # Legal placement with the unchanged cells locked
 # ----------------------------------------------------------------------------
 
+# Taps and other cells that are locked already keep their own status.
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && $inst ni $touched && [$inst getPlacementStatus] eq "PLACED"} {
@@ -143,6 +155,7 @@ check_placement -verbose
 # Route
 # ----------------------------------------------------------------------------
 
+# Every net of a changed cell is routed anew, since its pins changed shape.
 set destroyed 0
 dict for {name unused} $nets {
   set net [$block findNet $name]
@@ -154,6 +167,7 @@ dict for {name unused} $nets {
 puts "eco: wires of $destroyed nets taken up"
 global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
 
+# M1 stays within the cells, as in the routed level.
 detailed_route \
   -bottom_routing_layer $min_signal_layer \
   -top_routing_layer    $max_routing_layer \
@@ -202,8 +216,10 @@ read_timing $results/eco.spef $::env(FLOW_PERIOD)
 report_stage_timing eco {SS FF}
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
   >> $reports/eco.timing.rpt
-report_clock_skew -digits 1 >> $reports/eco.timing.rpt
-report_clock_latency -digits 1 >> $reports/eco.timing.rpt
+# The top's tree also counts the slices' own latency.
+set internal [expr {$top_level ? "-include_internal_latency" : ""}]
+report_clock_skew {*}$internal -digits 1 >> $reports/eco.timing.rpt
+report_clock_latency {*}$internal -digits 1 >> $reports/eco.timing.rpt
 report_cell_usage >> $reports/eco.timing.rpt
 
 read_timing $results/eco.spef $::env(BASE_PERIOD)

@@ -184,15 +184,20 @@ KIT_GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 # decks take as black boxes.
 GDS_EMPTY_CELLS := fake.*
 
-$(BUILD)/wbu_slice/final.gds.inputs: FORCE $(BUILD)/wbu_slice/final.def flow/merge_gds.py
-	$(call digest,$@,$(filter-out FORCE,$^) $(KIT_LEF_FILES) $(KIT_GDS_FILES),$(GDS_EMPTY_CELLS))
+# $(1) stage, $(2) log
+define slice_gds_rules
+$(BUILD)/wbu_slice/$(1).gds.inputs: FORCE $(BUILD)/wbu_slice/$(1).def flow/merge_gds.py
+	$$(call digest,$$@,$$(filter-out FORCE,$$^) $(KIT_LEF_FILES) $(KIT_GDS_FILES),$(GDS_EMPTY_CELLS))
 
-$(BUILD)/wbu_slice/final.gds: $(BUILD)/wbu_slice/final.gds.inputs
-	@echo "wbu_slice gds"
+$(BUILD)/wbu_slice/$(1).gds: $(BUILD)/wbu_slice/$(1).gds.inputs
+	@echo "wbu_slice $(1) gds"
 	@klayout -zz -r flow/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=wbu_slice \
-	  -rd def=$(BUILD)/wbu_slice/final.def -rd lefs="$(KIT_LEF_FILES)" -rd cells="$(KIT_GDS_FILES)" \
-	  -rd empty='$(GDS_EMPTY_CELLS)' -rd out=$@ > $(BUILD)/wbu_slice/logs/gds.log 2>&1 || \
-	  { rm -f $@; tail -20 $(BUILD)/wbu_slice/logs/gds.log; exit 1; }
+	  -rd def=$(BUILD)/wbu_slice/$(1).def -rd lefs="$(KIT_LEF_FILES)" -rd cells="$(KIT_GDS_FILES)" \
+	  -rd empty='$(GDS_EMPTY_CELLS)' -rd out=$$@ > $(BUILD)/wbu_slice/logs/$(2) 2>&1 || \
+	  { rm -f $$@; tail -20 $(BUILD)/wbu_slice/logs/$(2); exit 1; }
+endef
+
+$(eval $(call slice_gds_rules,final,gds.log))
 
 # ----------------------------------------------------------------------------
 # GDS of the routed top, with the slice's layout in each slice
@@ -201,29 +206,28 @@ $(BUILD)/wbu_slice/final.gds: $(BUILD)/wbu_slice/final.gds.inputs
 # The top is merged with the kit's cells and its own SRAMs first, the slice
 # cells left empty; the slice's GDS then fills them, sharing the kit's
 # cells by name.
-TOP_LEF_FILES := $(KIT_LEF_FILES) $(foreach macro,fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef) \
-                 $(abspath $(swamphen_wbu_BLOCK_LEF))
+TOP_LEF_FILES := $(KIT_LEF_FILES) $(foreach macro,fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
 
-# $(1) stage, $(2) the top's own GDS, $(3) log
+# $(1) stage, $(2) the top's own GDS, $(3) log, $(4) slice abstract, $(5) slice GDS
 define top_gds_rules
-$(BUILD)/swamphen_wbu/$(1).gds.inputs: FORCE $(BUILD)/swamphen_wbu/$(1).def $(swamphen_wbu_BLOCK_GDS) \
+$(BUILD)/swamphen_wbu/$(1).gds.inputs: FORCE $(BUILD)/swamphen_wbu/$(1).def $(5) \
   flow/merge_gds.py flow/top/add_blocks.py
-	$$(call digest,$$@,$$(filter-out FORCE,$$^) $(TOP_LEF_FILES) $(KIT_GDS_FILES),$(GDS_EMPTY_CELLS))
+	$$(call digest,$$@,$$(filter-out FORCE,$$^) $(TOP_LEF_FILES) $(4) $(KIT_GDS_FILES),$(GDS_EMPTY_CELLS))
 
 $(BUILD)/swamphen_wbu/$(1).gds: $(BUILD)/swamphen_wbu/$(1).gds.inputs
 	@echo "swamphen_wbu $(1) gds"
 	@klayout -zz -r flow/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=swamphen_wbu \
-	  -rd def=$(BUILD)/swamphen_wbu/$(1).def -rd lefs="$(TOP_LEF_FILES)" -rd cells="$(KIT_GDS_FILES)" \
+	  -rd def=$(BUILD)/swamphen_wbu/$(1).def -rd lefs="$(TOP_LEF_FILES) $(abspath $(4))" -rd cells="$(KIT_GDS_FILES)" \
 	  -rd empty='$(GDS_EMPTY_CELLS)|wbu_slice' -rd out=$(BUILD)/swamphen_wbu/$(2) \
 	  > $(BUILD)/swamphen_wbu/logs/$(3) 2>&1 || \
 	  { tail -20 $(BUILD)/swamphen_wbu/logs/$(3); exit 1; }
 	@klayout -zz -r flow/top/add_blocks.py -rd top_gds=$(BUILD)/swamphen_wbu/$(2) \
-	  -rd blocks=$(swamphen_wbu_BLOCK_GDS) -rd cells="$(KIT_GDS_FILES)" -rd out=$$@ \
+	  -rd blocks=$(5) -rd cells="$(KIT_GDS_FILES)" -rd out=$$@ \
 	  >> $(BUILD)/swamphen_wbu/logs/$(3) 2>&1 || \
 	  { rm -f $$@; tail -20 $(BUILD)/swamphen_wbu/logs/$(3); exit 1; }
 endef
 
-$(eval $(call top_gds_rules,final,top_only.gds,gds.log))
+$(eval $(call top_gds_rules,final,top_only.gds,gds.log,$(swamphen_wbu_BLOCK_LEF),$(swamphen_wbu_BLOCK_GDS)))
 
 # ----------------------------------------------------------------------------
 # Slice views for the top
@@ -243,46 +247,59 @@ $(BUILD)/wbu_slice/wbu_slice.lef $(BUILD)/wbu_slice/wbu_slice.lib &: $(BUILD)/wb
 
 VIEW_CORNERS := slow:SS typical:TT fast:FF
 
-$(BUILD)/wbu_slice/routed_views.inputs: FORCE $(BUILD)/wbu_slice/final.def $(BUILD)/wbu_slice/final.spef \
+# $(1) views, $(2) database
+define slice_view_inputs
+$(BUILD)/wbu_slice/$(1)_views.inputs: FORCE $(BUILD)/wbu_slice/$(2).def $(BUILD)/wbu_slice/$(2).spef \
   flow/views.tcl flow/edge_abstract.py flow/common.tcl flow/slice/settings.tcl $(wbu_slice_SDC)
-	$(call digest,$@,$(filter-out FORCE,$^))
+	$$(call digest,$$@,$$(filter-out FORCE,$$^))
+endef
+
+$(eval $(call slice_view_inputs,routed,final))
+$(eval $(call slice_view_inputs,eco,eco))
 
 # The slow view's session also writes the routed abstract, with the slice's
 # wiring near its edges drawn in.
-# $(1) role, $(2) corner
+# $(1) role, $(2) corner, $(3) database, $(4) name of the views, $(5) log suffix
 define view_rules
-$(BUILD)/wbu_slice/wbu_slice.$(1).lib $(if $(filter slow,$(1)),$(BUILD)/wbu_slice/wbu_slice.routed.lef) &: \
-  $(BUILD)/wbu_slice/routed_views.inputs
-	@echo "wbu_slice $(1) view"
-	@$$(call run_pnr,wbu_slice,flow/views.tcl,views_$(1),VIEW_STAGE=final VIEW_CORNER=$(2) \
-	  VIEW_LIB=$(BUILD)/wbu_slice/wbu_slice.$(1).lib \
-	  VIEW_LEF=$(if $(filter slow,$(1)),$(BUILD)/wbu_slice/wbu_slice.routed.lef) \
-	  $(if $(filter slow,$(1)),VIEW_SHAPES=$(BUILD)/wbu_slice/edge_shapes.txt))
-	$(if $(filter slow,$(1)),@$(PYTHON) flow/edge_abstract.py --lef $(BUILD)/wbu_slice/wbu_slice.routed.lef \
-	  --shapes $(BUILD)/wbu_slice/edge_shapes.txt > $(BUILD)/wbu_slice/logs/edge_abstract.log 2>&1 || \
-	  { rm -f $(BUILD)/wbu_slice/wbu_slice.routed.lef; tail -20 $(BUILD)/wbu_slice/logs/edge_abstract.log; exit 1; })
+$(BUILD)/wbu_slice/$(4).$(1).lib $(if $(filter slow,$(1)),$(BUILD)/wbu_slice/$(4).routed.lef) &: \
+  $(BUILD)/wbu_slice/$(if $(filter eco,$(3)),eco,routed)_views.inputs
+	@echo "wbu_slice $(3) $(1) view"
+	@$$(call run_pnr,wbu_slice,flow/views.tcl,views_$(1)$(5),VIEW_STAGE=$(3) VIEW_CORNER=$(2) \
+	  VIEW_LIB=$(BUILD)/wbu_slice/$(4).$(1).lib \
+	  VIEW_LEF=$(if $(filter slow,$(1)),$(BUILD)/wbu_slice/$(4).routed.lef) \
+	  $(if $(filter slow,$(1)),VIEW_SHAPES=$(BUILD)/wbu_slice/edge_shapes$(5).txt))
+	$(if $(filter slow,$(1)),@$(PYTHON) flow/edge_abstract.py --lef $(BUILD)/wbu_slice/$(4).routed.lef \
+	  --shapes $(BUILD)/wbu_slice/edge_shapes$(5).txt > $(BUILD)/wbu_slice/logs/edge_abstract$(5).log 2>&1 || \
+	  { rm -f $(BUILD)/wbu_slice/$(4).routed.lef; tail -20 $(BUILD)/wbu_slice/logs/edge_abstract$(5).log; exit 1; })
 endef
 
-$(foreach view,$(VIEW_CORNERS),$(eval $(call view_rules,$(word 1,$(subst :, ,$(view))),$(word 2,$(subst :, ,$(view))))))
+$(foreach view,$(VIEW_CORNERS),$(eval $(call view_rules,$(word 1,$(subst :, ,$(view))),$(word 2,$(subst :, ,$(view))),final,wbu_slice,)))
+$(foreach view,$(VIEW_CORNERS),$(eval $(call view_rules,$(word 1,$(subst :, ,$(view))),$(word 2,$(subst :, ,$(view))),eco,wbu_slice_eco,_eco)))
 
 SLICE_VIEWS := $(BUILD)/wbu_slice/wbu_slice.routed.lef \
                $(foreach view,$(VIEW_CORNERS),$(BUILD)/wbu_slice/wbu_slice.$(word 1,$(subst :, ,$(view))).lib)
 SLICE_FINAL := $(addprefix $(BUILD)/wbu_slice/,final.odb final.def final.v final.spef final.gds) $(SLICE_VIEWS)
 
+SLICE_ECO_LEF   := $(BUILD)/wbu_slice/wbu_slice_eco.routed.lef
+SLICE_ECO_VIEWS := SS:$(BUILD)/wbu_slice/wbu_slice_eco.slow.lib \
+                   TT:$(BUILD)/wbu_slice/wbu_slice_eco.typical.lib \
+                   FF:$(BUILD)/wbu_slice/wbu_slice_eco.fast.lib
+SLICE_ECO_LIBS  := $(foreach view,$(SLICE_ECO_VIEWS),$(lastword $(subst :, ,$(view))))
+
 # ----------------------------------------------------------------------------
 # Views of the routed top and of its ECO, one corner a session
 # ----------------------------------------------------------------------------
 
-# $(1) views, $(2) database
+# $(1) views, $(2) database, $(3) the slice's views
 define top_view_inputs
 $(BUILD)/swamphen_wbu/$(1)_views.inputs: FORCE $(BUILD)/swamphen_wbu/$(2).def $(BUILD)/swamphen_wbu/$(2).spef \
   flow/top/views.tcl flow/common.tcl flow/top/common.tcl flow/top/settings.tcl $(swamphen_wbu_SDC) \
-  $(call top_inputs,swamphen_wbu)
+  $(3)
 	$$(call digest,$$@,$$(filter-out FORCE,$$^))
 endef
 
-$(eval $(call top_view_inputs,routed,final))
-$(eval $(call top_view_inputs,eco,eco))
+$(eval $(call top_view_inputs,routed,final,$(foreach view,$(swamphen_wbu_BLOCK_VIEWS),$(lastword $(subst :, ,$(view))))))
+$(eval $(call top_view_inputs,eco,eco,$(SLICE_ECO_LIBS)))
 
 # $(1) role, $(2) corner, $(3) database, $(4) name of the views
 define top_view_rules
@@ -304,15 +321,16 @@ TOP_ECO_VIEWS := $(BUILD)/swamphen_wbu/swamphen_wbu_eco.lef \
                  $(foreach view,$(VIEW_CORNERS),$(BUILD)/swamphen_wbu/swamphen_wbu_eco.$(word 1,$(subst :, ,$(view))).lib)
 
 # ----------------------------------------------------------------------------
-# Timing ECO of the routed top
+# Timing ECO of each routed level
 # ----------------------------------------------------------------------------
 
-# The ECO takes the routed top to the final period by resizing and repair,
-# then routes, fills and extracts it again. It reads only the routed top's
-# database and parasitics, and always starts again from them.
-script_eco     = flow/top/eco.tcl
+# The ECO takes a routed level to the final period by resizing and repair,
+# then routes, fills and extracts it again. It reads only that level's
+# routed database and parasitics, and always starts again from them. The
+# top's round times the slices by the views of the slice's round.
+script_eco     = flow/eco.tcl
 before_eco    := final
-inputs_eco     = $($(1)_SDC) $($(1)_BLOCK_LIB) $(call top_inputs,$(1)) $(BUILD)/$(1)/final.spef
+inputs_eco     = $($(1)_SDC) $(if $($(1)_BLOCK_VIEWS),flow/top/common.tcl flow/top/eco_delay_cells.tcl $(SLICE_ECO_LIBS)) $(BUILD)/$(1)/final.spef
 outputs_eco    = eco.v eco.spef
 
 # The ECO runs on a thread count of its own, so that it is redone alike
@@ -321,12 +339,19 @@ outputs_eco    = eco.v eco.spef
 ECO_THREADS   := 4
 options_eco    = threads=$(ECO_THREADS)
 
-$(eval $(call stage_rules,swamphen_wbu,eco))
-$(addprefix $(BUILD)/swamphen_wbu/,eco.odb eco.def $(outputs_eco)): private override THREADS := $(ECO_THREADS)
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),eco)))
+$(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,eco.odb eco.def $(outputs_eco))): \
+  private override THREADS := $(ECO_THREADS)
+$(addprefix $(BUILD)/swamphen_wbu/,eco.odb eco.def $(outputs_eco)) $(TOP_ECO_VIEWS): \
+  private swamphen_wbu_BLOCK_VIEWS := $(SLICE_ECO_VIEWS)
+$(addprefix $(BUILD)/swamphen_wbu/,eco.odb eco.def $(outputs_eco)) $(TOP_ECO_VIEWS): \
+  private swamphen_wbu_BLOCK_LIB := $(BUILD)/wbu_slice/wbu_slice_eco.slow.lib
 
-$(eval $(call top_gds_rules,eco,eco_top_only.gds,eco_gds.log))
+$(eval $(call slice_gds_rules,eco,eco_gds.log))
+$(eval $(call top_gds_rules,eco,eco_top_only.gds,eco_gds.log,$(SLICE_ECO_LEF),$(BUILD)/wbu_slice/eco.gds))
 
-TOP_ECO := $(addprefix $(BUILD)/swamphen_wbu/,eco.odb eco.def eco.v eco.spef eco.gds)
+SLICE_ECO := $(addprefix $(BUILD)/wbu_slice/,eco.odb eco.def eco.v eco.spef eco.gds) $(SLICE_ECO_LEF) $(SLICE_ECO_LIBS)
+TOP_ECO   := $(addprefix $(BUILD)/swamphen_wbu/,eco.odb eco.def eco.v eco.spef eco.gds)
 
 # ----------------------------------------------------------------------------
 # Hand-off views of both levels
@@ -335,7 +360,7 @@ TOP_ECO := $(addprefix $(BUILD)/swamphen_wbu/,eco.odb eco.def eco.v eco.spef eco
 # The base and the 1.10 GHz revision each get a folder, and in it a folder
 # a level with its routed database as ODB and DEF, GDS, abstract, Liberty at
 # each corner, netlist, slow-corner parasitics and the constraints of each
-# mode. The slice's ECO revision is its base layout.
+# mode, each revision from its own databases.
 HANDOFF_DIR := $(BUILD)/handoff
 
 # $(1) revision, $(2) level, $(3) database, $(4) name of the views, $(5) abstract, $(6) further constraints
@@ -348,11 +373,11 @@ define handoff_level
 	cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $(6) $(HANDOFF_DIR)/$(1)/$(2)/
 endef
 
-handoff: $(SLICE_FINAL) $(TOP_FINAL) $(TOP_ECO) $(TOP_ECO_VIEWS)
+handoff: $(SLICE_FINAL) $(TOP_FINAL) $(SLICE_ECO) $(TOP_ECO) $(TOP_ECO_VIEWS)
 	rm -rf $(HANDOFF_DIR)
 	$(call handoff_level,base,wbu_slice,final,wbu_slice,$(BUILD)/wbu_slice/wbu_slice.routed.lef,)
 	$(call handoff_level,base,swamphen_wbu,final,swamphen_wbu,$(BUILD)/swamphen_wbu/swamphen_wbu.lef,)
-	$(call handoff_level,eco,wbu_slice,final,wbu_slice,$(BUILD)/wbu_slice/wbu_slice.routed.lef,constraints/mclk_eco.sdc)
+	$(call handoff_level,eco,wbu_slice,eco,wbu_slice_eco,$(SLICE_ECO_LEF),constraints/mclk_eco.sdc)
 	$(call handoff_level,eco,swamphen_wbu,eco,swamphen_wbu_eco,$(BUILD)/swamphen_wbu/swamphen_wbu_eco.lef,constraints/mclk_eco.sdc)
 	@echo "hand-off views in $(HANDOFF_DIR)/base and $(HANDOFF_DIR)/eco"
 
@@ -469,6 +494,7 @@ bumps-check-bad: $(BUILD)/swamphen_wbu/2_grid.def
 slice-place: $(BUILD)/wbu_slice/7_detail_place.odb $(BUILD)/wbu_slice/wbu_slice.lef
 slice-route: $(SLICE_FINAL)
 top-route: $(TOP_FINAL)
+slice-eco: $(SLICE_ECO)
 top-eco: $(TOP_ECO)
 top-place: $(BUILD)/swamphen_wbu/7_detail_place.odb
 place: slice-place top-place
@@ -480,4 +506,4 @@ floorplan-check: $(foreach level,$(LEVELS),floorplan-check-$(level))
 
 FORCE:
 
-.PHONY: FORCE bumps bumps-check bumps-check-bad slice-place slice-route top-place top-route top-eco handoff place placed-timing congestion pictures routed-pictures floorplan-check floorplan-check-test
+.PHONY: FORCE bumps bumps-check bumps-check-bad slice-place slice-route slice-eco top-place top-route top-eco handoff place placed-timing congestion pictures routed-pictures floorplan-check floorplan-check-test

@@ -17,7 +17,7 @@ load_stage $::env(VIEW_STAGE) $corner
 set file [open $::env(SDC_FILE)]
 set constraints [read $file]
 close $file
-set copy $results/views.$corner.sdc
+set copy $results/views.$::env(VIEW_STAGE).$corner.sdc
 set file [open $copy w]
 foreach line [split $constraints "\n"] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -28,11 +28,11 @@ close $file
 set ::env(SDC_FILE) $copy
 set ::env(SCAN_EN_FREE) 1
 
-if {$::env(VIEW_STAGE) eq "final"} {
+if {$::env(VIEW_STAGE) in {final eco}} {
   set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
-  read_spef $results/final.spef
+  read_spef $results/$::env(VIEW_STAGE).spef
 } else {
   read_constraints
   estimate_parasitics -placement

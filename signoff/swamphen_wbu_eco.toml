@@ -35,14 +35,14 @@ name = "shift"
 sdc  = ["constraints/swamphen_wbu.shift.sdc"]
 
 # ----------------------------------------------------------------------------
-# Hardened slice, signed off at the same period
+# The slice of the revision, signed off at the same period
 # ----------------------------------------------------------------------------
 
 [[macro]]
 name   = "wbu_slice"
-lef    = "build/wbu_slice/wbu_slice.routed.lef"
-gds    = "build/wbu_slice/final.gds"
-lib    = { slow = "build/wbu_slice/wbu_slice.slow.lib", typical = "build/wbu_slice/wbu_slice.typical.lib", fast = "build/wbu_slice/wbu_slice.fast.lib" }
+lef    = "build/wbu_slice/wbu_slice_eco.routed.lef"
+gds    = "build/wbu_slice/eco.gds"
+lib    = { slow = "build/wbu_slice/wbu_slice_eco.slow.lib", typical = "build/wbu_slice/wbu_slice_eco.typical.lib", fast = "build/wbu_slice/wbu_slice_eco.fast.lib" }
 report = "build/signoff/wbu_slice_eco/report.json"
 
 # ----------------------------------------------------------------------------

@@ -7,12 +7,12 @@ include = ["signoff/wbu_slice.limits.toml", "signoff/wbu_slice.common.toml"]
 design  = "designs/wbu_slice.json"
 patience = 3
 
-# The routed slice meets 909 ps, so the ECO leaves it as it is and this
-# revision signs off the base layout at the final period.
+# The revision is the database that the slice's ECO stage writes from the
+# routed slice.
 [files]
 synth = "build/synth/wbu_slice/synth.v"
-def   = "build/wbu_slice/final.def"
-gds   = "build/wbu_slice/final.gds"
+def   = "build/wbu_slice/eco.def"
+gds   = "build/wbu_slice/eco.gds"
 
 # The frozen netlist is the base's routed one. Pins and outline are fixed
 # by the flow's scripts, which the ECO stage does not run.

@@ -18,7 +18,7 @@ load_stage $::env(VIEW_STAGE) $corner
 set file [open $::env(SDC_FILE)]
 set constraints [read $file]
 close $file
-set copy $results/views.$corner.sdc
+set copy $results/views.$::env(VIEW_STAGE).$corner.sdc
 set file [open $copy w]
 foreach line [split $constraints "\n"] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
