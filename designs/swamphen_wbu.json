@@ -73,7 +73,10 @@
       "+test=resets",
       "+test=partial",
       "+test=unaligned",
-      "+test=entries"
+      "+test=entries",
+      "+test=detached",
+      "+test=link_resets",
+      "+test=flush_traffic"
     ]
   },
   "spec": "doc/spec.rst",

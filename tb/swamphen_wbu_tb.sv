@@ -1625,6 +1625,1197 @@ module swamphen_wbu_tb;
     bench::check_tags("entry 0 at the wrap");
   endtask
 
+  // A flush under partial misses to bank 0 from every slice, each message
+  // one block of a line never seen before, so that both miss buffers stay
+  // busy. A dirty line at index 0 waits for the walker.
+  localparam logic [25:0] TRAFFIC_PAGE    = 26'h380_0000;
+  localparam int          TRAFFIC_INDEXES = 32;
+  localparam int          TRAFFIC_CYCLES  = 24000;
+  localparam int          BASELINE_CYCLES = 4000;
+
+  // With turns on the read port, the walker gets a buffer within one fill
+  // round trip (about 130 cycles) of being refused. The 33 indexes that the
+  // traffic leaves dirty, the 16 messages queued ahead of the flush and the
+  // walk of 1,024 indexes then take about 8,000 cycles, and the bound is
+  // twice that.
+  localparam int          FLUSH_BOUND     = 16000;
+
+  bit     traffic_running = 1'b0;
+  int     traffic_tags [SLICES][TRAFFIC_INDEXES];
+  longint intake_gap_longest = 0;
+  longint refused_longest [SLICES];
+  longint request_gap_longest = 0;
+
+  task automatic partial_source();
+    int index;
+    logic [25:0] addr;
+    while (traffic_running) begin
+      for (int s = 0; s < SLICES; s++)
+        while (bench::l2_queue[s].size() < 2) begin
+          index = rand_range(1, TRAFFIC_INDEXES);
+          addr = TRAFFIC_PAGE + 26'((traffic_tags[s][index - 1] & 255) << 15) + 26'(index << 7)
+                 + 26'(s << 5) + 26'(rand_range(0, 31));
+          traffic_tags[s][index - 1]++;
+          bench::queue_kind(s, addr, rand_range(0, 6));
+        end
+      @(posedge mclk);
+    end
+  endtask
+
+  // longest runs without an accepted block, with a slice refused, and
+  // without a fill request
+  task automatic watch_traffic();
+    longint accepted;
+    longint last_accepted;
+    longint last_requests;
+    longint intake_gap;
+    longint request_gap;
+    longint refused [SLICES];
+    last_accepted = 0;
+    last_requests = bench::fill_requests;
+    intake_gap = 0;
+    request_gap = 0;
+    for (int s = 0; s < SLICES; s++)
+      refused[s] = 0;
+    while (traffic_running) begin
+      @(posedge mclk);
+      accepted = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        accepted += bench::accepted_count[s];
+        refused[s] = (l2_valid_slice[s] && !l2_ready[s]) ? refused[s] + 1 : 0;
+        if (refused[s] > refused_longest[s])
+          refused_longest[s] = refused[s];
+      end
+      intake_gap = (accepted == last_accepted) ? intake_gap + 1 : 0;
+      last_accepted = accepted;
+      if (intake_gap > intake_gap_longest)
+        intake_gap_longest = intake_gap;
+      request_gap = (bench::fill_requests == last_requests) ? request_gap + 1 : 0;
+      last_requests = bench::fill_requests;
+      if (request_gap > request_gap_longest)
+        request_gap_longest = request_gap;
+    end
+  endtask
+
+  function automatic void clear_traffic_runs();
+    intake_gap_longest = 0;
+    request_gap_longest = 0;
+    for (int s = 0; s < SLICES; s++)
+      refused_longest[s] = 0;
+  endfunction
+
+  function automatic longint longest_refused();
+    longint longest;
+    longest = 0;
+    for (int s = 0; s < SLICES; s++)
+      if (refused_longest[s] > longest)
+        longest = refused_longest[s];
+    return longest;
+  endfunction
+
+  // what flush done promises, the dirty line at index 0 included
+  function automatic void check_flushed(string step, longint key_zero);
+    bench::check_metadata_allowed(step);
+    if (!bench::fabric_memory.exists(key_zero))
+      bench::fail("flush done came before the dirty line at index 0 of bank 0 reached the fabric");
+    else if (bench::fabric_memory[key_zero] != bench::meta_floor[key_zero])
+      bench::fail($sformatf("the dirty line at index 0 of bank 0 reached the fabric as %h, expected %h",
+                            bench::fabric_memory[key_zero], bench::meta_floor[key_zero]));
+  endfunction
+
+  task automatic run_flush_traffic();
+    logic [25:0] line_zero;
+    longint key_zero;
+    longint mark;
+    longint flush_start;
+    longint done_at;
+    longint evicted_at;
+    longint stopped_at;
+    longint base_intake;
+    longint base_refused;
+    longint base_fills;
+    longint flush_intake;
+    longint flush_refused;
+    longint flush_request;
+    longint flush_fills;
+    longint flush_evictions;
+    int waited;
+
+    bench::fill_latency_min = 100;
+    bench::fill_latency_max = 100;
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < TRAFFIC_INDEXES; i++)
+        traffic_tags[s][i] = 0;
+
+    // whole line at index 0, written back dirty when a block of the line
+    // at index 0x14 moves it out of the open word
+    line_zero = TRAFFIC_PAGE;
+    key_zero = longint'(metadata_key(0, line_zero));
+    bench::queue_sequential(0, line_zero, 32, 1'b1);
+    bench::queue_kind(0, TRAFFIC_PAGE + 26'(8'h14 << 7) + 26'd3, 2);
+    settle(20000);
+    wait_fabric_idle(20000);
+    if (bench::fabric_memory.exists(key_zero))
+      stop("bench: the line at index 0 of bank 0 reached the fabric before the flush");
+
+    // traffic without a flush
+    traffic_running = 1'b1;
+    fork
+      partial_source();
+      watch_traffic();
+    join_none
+    wait_mclk(1000);
+    clear_traffic_runs();
+    base_fills = bench::fill_requests;
+    wait_mclk(BASELINE_CYCLES);
+    base_fills = bench::fill_requests - base_fills;
+    base_intake = intake_gap_longest;
+    base_refused = longest_refused();
+    bench::note($sformatf("without a flush: %0d fill requests in %0d cycles, at most %0d cycles without an accepted block, %0d with a slice refused, %0d without a fill request",
+                          base_fills, BASELINE_CYCLES, base_intake, base_refused, request_gap_longest));
+
+    // flush under the traffic
+    bench::open_flush_window();
+    clear_traffic_runs();
+    mark = bench::flush_done_count + 1;
+    flush_fills = bench::fill_requests;
+    flush_evictions = bench::evictions;
+    config_write(REGISTER_FLUSH, 64'd1);
+    flush_start = bench::mclk_cycle;
+    done_at = -1;
+    evicted_at = -1;
+    waited = 0;
+    while (waited < TRAFFIC_CYCLES && (done_at < 0 || bench::mclk_cycle < done_at + 2000)) begin
+      @(posedge mclk);
+      waited++;
+      if (evicted_at < 0 && bench::fabric_memory.exists(key_zero))
+        evicted_at = bench::mclk_cycle;
+      if (done_at < 0 && bench::flush_done_count >= mark) begin
+        done_at = bench::mclk_cycle;
+        check_flushed("flush under partial traffic", key_zero);
+      end
+      if (done_at < 0 || done_at == bench::mclk_cycle) begin
+        flush_intake = intake_gap_longest;
+        flush_refused = longest_refused();
+        flush_request = request_gap_longest;
+      end
+    end
+    traffic_running = 1'b0;
+    stopped_at = bench::mclk_cycle;
+    bench::note($sformatf("%s: %0d fill requests and %0d evictions, at most %0d cycles without an accepted block, %0d with a slice refused, %0d without a fill request",
+                          (done_at < 0) ? "traffic during the flush" : "flush window",
+                          bench::fill_requests - flush_fills, bench::evictions - flush_evictions,
+                          flush_intake, flush_refused, flush_request));
+    if (evicted_at >= 0)
+      bench::note($sformatf("the line at index 0 reached the fabric %0d cycles after the flush write",
+                            evicted_at - flush_start));
+
+    // a message waits at most one walker eviction longer than without a flush
+    if (flush_intake > 2 * base_intake)
+      bench::fail($sformatf("the flush stopped partial traffic to bank 0: no block accepted for %0d cycles, against %0d without a flush",
+                            flush_intake, base_intake));
+    if (flush_refused > 2 * base_refused)
+      bench::fail($sformatf("the flush held l2_ready low for %0d cycles on a slice, against %0d without a flush",
+                            flush_refused, base_refused));
+
+    // flush done within its bound while traffic lasts
+    if (done_at < 0) begin
+      bench::fail($sformatf("a flush under sustained partial traffic to bank 0 did not end in %0d cycles of traffic",
+                            TRAFFIC_CYCLES));
+      waited = 0;
+      while (bench::flush_done_count < mark) begin
+        @(posedge mclk);
+        waited++;
+        if (waited == 20000)
+          stop("the flush did not end after the traffic stopped");
+      end
+      bench::note($sformatf("flush done %0d cycles after the traffic stopped", bench::mclk_cycle - stopped_at));
+      check_flushed("flush after partial traffic", key_zero);
+    end else begin
+      bench::note($sformatf("flush done %0d cycles after its write", done_at - flush_start));
+      if (done_at - flush_start > FLUSH_BOUND)
+        bench::fail($sformatf("a flush under sustained partial traffic to bank 0 took %0d cycles, more than %0d",
+                              done_at - flush_start, FLUSH_BOUND));
+    end
+    bench::flush_window_open = 1'b0;
+
+    wait_l2_idle(20000);
+    final_checks("flush traffic");
+  endtask
+
+  // ==========================================================================
+  // Detached lines
+  // ==========================================================================
+
+  // Lines of bank 0 on slice 0: A, B and C share index 0x12, E and F share
+  // index 0x14, and X is at index 0x12 of bank 1. Each part of the run has
+  // a tag page of its own, so that no earlier part left a line of its keys
+  // in the bank.
+  localparam logic [25:0] DETACH_LINE_A = 26'h0_0900;
+  localparam logic [25:0] DETACH_LINE_B = 26'h0_8900;
+  localparam logic [25:0] DETACH_LINE_C = 26'h1_0900;
+  localparam logic [25:0] DETACH_LINE_D = 26'h0_0980;
+  localparam logic [25:0] DETACH_LINE_E = 26'h0_0A00;
+  localparam logic [25:0] DETACH_LINE_F = 26'h0_8A00;
+  localparam logic [25:0] DETACH_LINE_X = 26'h0_0920;
+
+  // releases of the racing fill, in half mclk periods after B's last block
+  localparam int RACE_FIRST = 20;
+  localparam int RACE_STEPS = 24;
+
+  function automatic logic [25:0] detach_page(int part);
+    return 26'(part) << 19;
+  endfunction
+
+  function automatic logic [22:0] detach_key(logic [25:0] addr);
+    return metadata_key(0, addr);
+  endfunction
+
+  // one block, which the idle timeout sends as a partial message
+  task automatic detach_send_block(logic [25:0] addr);
+    bench::queue_kind(0, addr, rand_range(0, 6));
+    wait_l2_idle(4000);
+    wait_mclk(40);
+  endtask
+
+  task automatic detach_send_line(logic [25:0] line);
+    bench::queue_sequential(0, line, 32, 1'b1);
+    wait_l2_idle(4000);
+    wait_mclk(40);
+  endtask
+
+  task automatic detach_wait_request(logic [25:0] line, int count, string message);
+    int waited;
+    waited = 0;
+    while (bench::fills_owed(detach_key(line)) < count) begin
+      @(posedge mclk);
+      waited++;
+      if (waited == 2000) begin
+        bench::fail($sformatf("%s (no fill request for line %h)", message, line));
+        return;
+      end
+    end
+  endtask
+
+  task automatic detach_wait_flush_done(longint target, int timeout, string message);
+    int waited;
+    waited = 0;
+    while (bench::flush_done_count < target) begin
+      @(posedge fclk);
+      waited++;
+      if (waited == timeout) begin
+        bench::report_fabric();
+        stop(message);
+      end
+    end
+  endtask
+
+  task automatic detach_flush(string what);
+    longint target;
+    target = bench::flush_done_count + 1;
+    config_write(REGISTER_FLUSH, 64'd1);
+    detach_wait_flush_done(target, 20000, $sformatf("%s: flush done never arrived", what));
+    wait_fabric_idle(20000);
+  endtask
+
+  function automatic void detach_check_line(logic [25:0] line, string message);
+    longint key;
+    logic [63:0] actual;
+    logic [63:0] expected;
+    key = longint'(detach_key(line));
+    actual = bench::fabric_memory.exists(key) ? bench::fabric_memory[key] : 64'd0;
+    expected = bench::expect_meta.exists(key) ? bench::expect_meta[key] : 64'd0;
+    if (actual != expected)
+      bench::fail($sformatf("%s: the fabric holds line %h as %h, expected %h", message, line, actual,
+                            expected));
+  endfunction
+
+  function automatic void detach_result(string what, int mark);
+    if (bench::error_count == mark)
+      bench::note($sformatf("%s: passed", what));
+    else
+      bench::note($sformatf("%s: %0d errors", what, bench::error_count - mark));
+  endfunction
+
+  // A waits for its fill when a flush is written, and B, sent after the
+  // slices drained, detaches it. Flush done must follow A's eviction, and
+  // must not wait for B's fill.
+  task automatic run_detached_flush();
+    string what;
+    logic [25:0] line_a;
+    logic [25:0] line_b;
+    longint target;
+    int mark;
+    int waited;
+
+    what = "flush at the index of a detached line";
+    mark = bench::error_count;
+    line_a = detach_page(1) + DETACH_LINE_A;
+    line_b = detach_page(1) + DETACH_LINE_B;
+    bench::hold_fills = 1'b1;
+    detach_send_block(line_a + 26'd3);
+    detach_wait_request(line_a, 1, what);
+
+    // flush, then B
+    target = bench::flush_done_count + 1;
+    config_write(REGISTER_FLUSH, 64'd1);
+    wait_mclk(CONFIG_CYCLES + 20);
+    detach_send_block(line_b + 26'd5);
+    detach_wait_request(line_b, 1, what);
+
+    // longer than a walk of every index takes
+    wait_mclk(1200);
+    if (bench::flush_done_count >= target)
+      bench::fail("flush done was sent while a detached line written before the flush still waited for its fill");
+
+    // A's fill alone
+    void'(bench::release_fill(detach_key(line_a)));
+    waited = 0;
+    while (bench::flush_done_count < target && waited < 4000) begin
+      @(posedge fclk);
+      waited++;
+    end
+    if (bench::flush_done_count < target)
+      bench::fail("a flush waited for the fill of a line missed after the flush started");
+    else
+      detach_check_line(line_a, "flush done reached the fabric ahead of a detached line's modes");
+
+    bench::hold_fills = 1'b0;
+    wait_mclk(400);
+    detach_flush(what);
+    detach_check_line(line_a, what);
+    detach_check_line(line_b, what);
+    detach_result(what, mark);
+  endtask
+
+  // The fill of detached A is sent as an eviction and leaves B, which took
+  // the index, as it was. In the first part B has been written back dirty,
+  // and in the second the walker's clean mark of B waits while the fill
+  // arrives.
+  task automatic run_detached_fill_over();
+    string what;
+    logic [25:0] line_a;
+    logic [25:0] line_b;
+    logic [25:0] line_d;
+    logic [25:0] line_x;
+    longint target;
+    longint evicted;
+    int mark;
+
+    what = "fill for a detached line whose index holds another line";
+    mark = bench::error_count;
+
+    // B dirty in the arrays
+    line_a = detach_page(2) + DETACH_LINE_A;
+    line_b = detach_page(2) + DETACH_LINE_B;
+    line_d = detach_page(2) + DETACH_LINE_D;
+    bench::hold_fills = 1'b1;
+    detach_send_block(line_a + 26'd1);
+    detach_wait_request(line_a, 1, what);
+    detach_send_line(line_b);
+    detach_send_line(line_d);
+    evicted = bench::evictions_of(detach_key(line_a));
+    void'(bench::release_fill(detach_key(line_a)));
+    wait_mclk(300);
+    if (bench::evictions_of(detach_key(line_a)) != evicted + 1)
+      bench::fail($sformatf("the fill of a detached line gave %0d evictions of it, expected 1",
+                            bench::evictions_of(detach_key(line_a)) - evicted));
+    detach_check_line(line_a, "the eviction of a detached line lost its modes or its fill's");
+    detach_send_block(line_b + 26'd7);
+    wait_mclk(100);
+    if (bench::fills_owed(detach_key(line_b)) != 0)
+      bench::fail("a fill for a detached line disturbed the dirty line at its index, which then missed");
+    bench::hold_fills = 1'b0;
+    wait_mclk(400);
+    detach_flush(what);
+    detach_check_line(line_a, what);
+    detach_check_line(line_b, what);
+    detach_check_line(line_d, what);
+
+    // B marked clean. X in bank 1 holds the flush before its walk, so that
+    // A and B arrive after the flush point and ahead of the walker.
+    line_a = detach_page(3) + DETACH_LINE_A;
+    line_b = detach_page(3) + DETACH_LINE_B;
+    line_x = detach_page(3) + DETACH_LINE_X;
+    bench::hold_fills = 1'b1;
+    detach_send_block(line_x + 26'd2);
+    detach_wait_request(line_x, 1, what);
+    target = bench::flush_done_count + 1;
+    config_write(REGISTER_FLUSH, 64'd1);
+    wait_mclk(CONFIG_CYCLES + 20);
+    detach_send_block(line_a + 26'd4);
+    detach_wait_request(line_a, 1, what);
+    detach_send_line(line_b);
+
+    // the walker's eviction of B cannot retire while A's fill arrives
+    bench::fabric_hold_ready = 1'b1;
+    void'(bench::release_fill(detach_key(line_x)));
+    wait_mclk(1000);
+    void'(bench::release_fill(detach_key(line_a)));
+    wait_mclk(200);
+    bench::fabric_hold_ready = 1'b0;
+    detach_wait_flush_done(target, 20000, $sformatf("%s: flush done never arrived", what));
+    bench::hold_fills = 1'b0;
+    wait_fabric_idle(20000);
+    detach_check_line(line_a, what);
+    detach_check_line(line_b, what);
+    detach_check_line(line_x, what);
+    evicted = bench::evictions;
+    detach_flush(what);
+    if (bench::evictions != evicted)
+      bench::fail($sformatf("a detached line's fill cancelled the walker's clean mark at its index (%0d evictions in a flush with nothing written)",
+                            bench::evictions - evicted));
+    detach_result(what, mark);
+  endtask
+
+  // A and E wait in both miss buffers of bank 0, detached by whole lines B
+  // and F. Partial C then waits for a buffer, and goes ahead once either
+  // fill has been sent as an eviction.
+  task automatic run_detached_two_lines();
+    string what;
+    logic [25:0] page;
+    logic [25:0] line_a;
+    logic [25:0] line_b;
+    logic [25:0] line_c;
+    logic [25:0] line_e;
+    logic [25:0] line_f;
+    int mark;
+
+    what = "two detached lines in one bank and a third partial message";
+    mark = bench::error_count;
+    for (int round = 0; round < 2; round++) begin
+      page = detach_page(4 + round);
+      line_a = page + DETACH_LINE_A;
+      line_b = page + DETACH_LINE_B;
+      line_c = page + DETACH_LINE_C;
+      line_e = page + DETACH_LINE_E;
+      line_f = page + DETACH_LINE_F;
+      bench::hold_fills = 1'b1;
+      detach_send_block(line_a);
+      detach_wait_request(line_a, 1, what);
+      detach_send_line(line_b);
+      detach_send_block(line_e + 26'd1);
+      detach_wait_request(line_e, 1, what);
+      detach_send_line(line_f);
+      detach_send_block(line_c + 26'd2);
+      wait_mclk(300);
+      if (bench::fills_owed(detach_key(line_c)) != 0)
+        bench::fail("a partial message took a miss buffer while both buffers of its bank held detached lines");
+
+      // either fill frees its buffer
+      void'(bench::release_fill(detach_key((round == 0) ? line_a : line_e)));
+      detach_wait_request(line_c, 1, "a partial message still waited after a detached line's fill freed its buffer");
+      bench::hold_fills = 1'b0;
+      wait_mclk(400);
+      detach_flush(what);
+      detach_check_line(line_a, what);
+      detach_check_line(line_b, what);
+      detach_check_line(line_c, what);
+      detach_check_line(line_e, what);
+      detach_check_line(line_f, what);
+    end
+    detach_result(what, mark);
+  endtask
+
+  // A message for detached A merges into its buffer. Once A's fill is
+  // taken, a later message for A misses, and its fill request (first round)
+  // or its eviction (second round) must follow the detached buffer's
+  // eviction, which is held at fab_out_ meanwhile.
+  task automatic run_detached_own_key();
+    string what;
+    logic [25:0] page;
+    logic [25:0] line_a;
+    logic [25:0] line_b;
+    logic [25:0] line_c;
+    logic [63:0] refill;
+    longint sent;
+    int mark;
+    int waited;
+
+    what = "message for a detached line's own key";
+    mark = bench::error_count;
+    for (int round = 0; round < 2; round++) begin
+      page = detach_page(6 + round);
+      line_a = page + DETACH_LINE_A;
+      line_b = page + DETACH_LINE_B;
+      line_c = page + DETACH_LINE_C;
+
+      // the fabric holds A, and C holds the index clean
+      bench::hold_fills = 1'b0;
+      detach_send_line(line_a);
+      detach_send_line(line_c);
+      detach_flush(what);
+
+      bench::hold_fills = 1'b1;
+      detach_send_block(line_a);
+      detach_wait_request(line_a, 1, what);
+      detach_send_line(line_b);
+      detach_send_block(line_a + 26'd1);
+      if (bench::fills_owed(detach_key(line_a)) != 1)
+        bench::fail("a message for a detached line's key missed instead of merging into its buffer");
+
+      // A's fill taken while E_A is held
+      bench::fabric_hold_ready = 1'b1;
+      sent = bench::fills_sent;
+      void'(bench::release_fill(detach_key(line_a)));
+      waited = 0;
+      while (bench::fills_sent == sent && waited < 2000) begin
+        @(posedge mclk);
+        waited++;
+      end
+      wait_mclk(20);
+      if (round == 0)
+        detach_send_block(line_a + 26'd2);
+      else
+        detach_send_line(line_a);
+      wait_mclk(100);
+      bench::fabric_hold_ready = 1'b0;
+
+      if (round == 0) begin
+        detach_wait_request(line_a, 1, "a message for a line whose detached buffer had taken its fill did not miss");
+        refill = 64'd0;
+        foreach (bench::pending_fills[i])
+          if (bench::pending_fills[i].header[33:11] == detach_key(line_a))
+            refill = bench::pending_fills[i].data;
+        if (refill[3:0] != bench::expect_meta[longint'(detach_key(line_a))][3:0])
+          bench::fail("a fill request for a line reached the fabric ahead of its detached buffer's eviction");
+      end
+      bench::hold_fills = 1'b0;
+      wait_mclk(400);
+      detach_flush(what);
+      detach_check_line(line_a, what);
+      detach_check_line(line_b, what);
+      detach_check_line(line_c, what);
+    end
+    detach_result(what, mark);
+  endtask
+
+  // A waits for its fill, and whole line B reads its index; A's fill is
+  // released in steps of half an mclk period so that it reaches the bank
+  // in each cycle around that read. A must reach the fabric exactly once and
+  // B must keep the index.
+  task automatic run_detached_fill_race();
+    string what;
+    string step_what;
+    logic [25:0] line_a;
+    logic [25:0] line_b;
+    longint accepted;
+    int evicted;
+    int mark;
+
+    what = "fill taken in the cycle of a detaching read";
+    mark = bench::error_count;
+    for (int step = 0; step < RACE_STEPS; step++) begin
+      step_what = $sformatf("%s, fill released %0d half cycles after the whole line", what,
+                            RACE_FIRST + step);
+      line_a = detach_page(16 + step) + DETACH_LINE_A;
+      line_b = detach_page(16 + step) + DETACH_LINE_B;
+      bench::hold_fills = 1'b1;
+      detach_send_block(line_a + 26'(step % 32));
+      detach_wait_request(line_a, 1, step_what);
+      evicted = bench::evictions_of(detach_key(line_a));
+
+      accepted = bench::accepted_count[0] + 32;
+      bench::queue_sequential(0, line_b, 32, 1'b1);
+      while (bench::accepted_count[0] < accepted)
+        @(posedge mclk);
+      #(mclk_half_ns * (RACE_FIRST + step));
+      void'(bench::release_fill(detach_key(line_a)));
+      wait_mclk(300);
+      bench::hold_fills = 1'b0;
+      detach_flush(step_what);
+      detach_check_line(line_a, step_what);
+      detach_check_line(line_b, step_what);
+      if (bench::evictions_of(detach_key(line_a)) != evicted + 1)
+        bench::fail($sformatf("%s: line A reached the fabric %0d times, expected once", step_what,
+                              bench::evictions_of(detach_key(line_a)) - evicted));
+    end
+    detach_result(what, mark);
+  endtask
+
+  // Whole line A is the open word when partial B misses at its index and
+  // takes A as its victim from the write-back register. A's later message
+  // must miss, since A left the index, and B's fill must not be lost.
+  task automatic run_register_victim();
+    string what;
+    logic [25:0] line_a;
+    logic [25:0] line_b;
+    int mark;
+
+    what = "victim taken from the write-back register";
+    mark = bench::error_count;
+    line_a = detach_page(48) + DETACH_LINE_A;
+    line_b = detach_page(48) + DETACH_LINE_B;
+    bench::hold_fills = 1'b1;
+    bench::queue_sequential(0, line_a, 32, 1'b1);
+    bench::queue_kind(0, line_b + 26'd6, rand_range(0, 6));
+    wait_l2_idle(4000);
+    wait_mclk(40);
+    detach_wait_request(line_b, 1, what);
+    detach_send_block(line_a + 26'd3);
+    wait_mclk(100);
+    bench::hold_fills = 1'b0;
+    wait_mclk(400);
+    detach_flush(what);
+    detach_check_line(line_a, what);
+    detach_check_line(line_b, what);
+    detach_result(what, mark);
+  endtask
+
+  // Partial E and A hold both miss buffers and whole B detaches A. Whole C
+  // then reads the index with no buffer free, while the buffer of detached
+  // A still names that index. B, its victim, must reach the fabric.
+  task automatic run_detached_full_exemption();
+    string what;
+    logic [25:0] line_a;
+    logic [25:0] line_b;
+    logic [25:0] line_c;
+    logic [25:0] line_e;
+    int mark;
+
+    what = "whole line at a detached line's index with no buffer free";
+    mark = bench::error_count;
+    line_a = detach_page(49) + DETACH_LINE_A;
+    line_b = detach_page(49) + DETACH_LINE_B;
+    line_c = detach_page(49) + DETACH_LINE_C;
+    line_e = detach_page(49) + DETACH_LINE_E;
+    bench::hold_fills = 1'b1;
+    detach_send_block(line_e + 26'd1);
+    detach_wait_request(line_e, 1, what);
+    detach_send_block(line_a + 26'd2);
+    detach_wait_request(line_a, 1, what);
+    detach_send_line(line_b);
+    detach_send_line(line_c);
+    wait_mclk(500);
+
+    void'(bench::release_fill(detach_key(line_e)));
+    wait_mclk(200);
+    void'(bench::release_fill(detach_key(line_a)));
+    bench::hold_fills = 1'b0;
+    wait_mclk(400);
+    detach_flush(what);
+    detach_check_line(line_a, what);
+    detach_check_line(line_b, what);
+    detach_check_line(line_c, what);
+    detach_check_line(line_e, what);
+    detach_result(what, mark);
+  endtask
+
+  task automatic run_detached();
+    run_detached_flush();
+    run_detached_fill_over();
+    run_detached_two_lines();
+    run_detached_own_key();
+    run_detached_fill_race();
+    run_register_victim();
+    run_detached_full_exemption();
+    final_checks("detached lines");
+  endtask
+
+  // ==========================================================================
+  // Link resets against waiting and detached lines
+  // ==========================================================================
+
+  // Lines LA, LB and LC of slice 0 share bank 0 and index 0x12. Each step
+  // takes its own tags, so that no step meets the lines of another.
+  localparam logic [25:0] LINK_PAGE = 26'h380_0000;
+
+  function automatic logic [25:0] link_line(int step, int line);
+    return LINK_PAGE + 26'(step << 18) + 26'(line << 15) + 26'h900;
+  endfunction
+
+  function automatic logic [22:0] link_key(logic [25:0] addr);
+    return metadata_key(0, addr);
+  endfunction
+
+  function automatic int owed_fills(logic [25:0] addr);
+    int count;
+    count = 0;
+    foreach (bench::pending_fills[i])
+      if (bench::pending_fills[i].header[33:11] == link_key(addr))
+        count++;
+    return count;
+  endfunction
+
+  // position of the oldest or the newest fill owed for a line, or -1
+  function automatic int owed_fill(logic [25:0] addr, bit newest);
+    int found;
+    found = -1;
+    foreach (bench::pending_fills[i])
+      if (bench::pending_fills[i].header[33:11] == link_key(addr) && (newest || found < 0))
+        found = i;
+    return found;
+  endfunction
+
+  function automatic logic [63:0] fabric_line(logic [25:0] addr);
+    longint key;
+    key = longint'(link_key(addr));
+    return bench::fabric_memory.exists(key) ? bench::fabric_memory[key] : 64'd0;
+  endfunction
+
+  function automatic logic [63:0] expected_line(logic [25:0] addr);
+    longint key;
+    key = longint'(link_key(addr));
+    return bench::expect_meta.exists(key) ? bench::expect_meta[key] : 64'd0;
+  endfunction
+
+  // a fill request for the line beyond those already owed
+  task automatic wait_request(string what, logic [25:0] addr, int owed, output logic [63:0] header);
+    int waited;
+    waited = 0;
+    while (owed_fills(addr) <= owed && waited < 4000) begin
+      @(posedge fclk);
+      waited++;
+    end
+    header = 64'd0;
+    if (owed_fills(addr) > owed)
+      header = bench::pending_fills[owed_fill(addr, 1'b1)].header;
+    else
+      bench::fail($sformatf("%s: no fill request for line %h reached the fabric", what, addr));
+  endtask
+
+  task automatic release_owed(logic [25:0] addr, bit newest, output logic [63:0] data);
+    int position;
+    data = 64'd0;
+    position = owed_fill(addr, newest);
+    if (position < 0)
+      return;
+    data = bench::pending_fills[position].data;
+    bench::release_fill_at(position);
+    wait_inbound(bench::inbound_queued, 4000);
+  endtask
+
+  task automatic wait_line(string what, logic [25:0] addr, int timeout);
+    int waited;
+    waited = 0;
+    while (fabric_line(addr) != expected_line(addr) && waited < timeout) begin
+      @(posedge fclk);
+      waited++;
+    end
+    if (fabric_line(addr) != expected_line(addr))
+      bench::fail($sformatf("%s: line %h did not reach the fabric (it holds %h, expected %h)", what, addr,
+                            fabric_line(addr), expected_line(addr)));
+  endtask
+
+  // A wrong line is reported once and then taken as found, so that later
+  // steps judge only their own lines.
+  task automatic check_line(string what, logic [25:0] addr);
+    if (fabric_line(addr) != expected_line(addr)) begin
+      bench::fail($sformatf("%s: line %h holds modes %h in the fabric, expected %h", what, addr,
+                            fabric_line(addr), expected_line(addr)));
+      bench::expect_meta[longint'(link_key(addr))] = fabric_line(addr);
+    end
+  endtask
+
+  // a flush whose flush done may never come, without ending the run
+  task automatic link_flush(string what, int timeout, output bit done);
+    longint target;
+    int waited;
+    target = bench::flush_done_count + 1;
+    config_write(REGISTER_FLUSH, 64'd1);
+    waited = 0;
+    while (bench::flush_done_count < target && waited < timeout) begin
+      @(posedge fclk);
+      waited++;
+    end
+    done = bench::flush_done_count >= target;
+    if (!done)
+      bench::fail($sformatf("%s: flush done did not arrive within %0d fclk cycles", what, timeout));
+  endtask
+
+  // frst_n alone while a detached line waits for a fill whose request has
+  // retired: the buffer asks again in the next epoch, the old fill is
+  // dropped and the line leaves as an eviction
+  task automatic link_detached_freset();
+    string what;
+    logic [25:0] la;
+    logic [25:0] lb;
+    logic [25:0] lc;
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [63:0] earlier;
+    logic [63:0] data;
+    bit done;
+
+    what = "frst_n alone while a detached line waits for its fill";
+    la = link_line(0, 0);
+    lb = link_line(0, 1);
+    lc = link_line(0, 2);
+
+    // whole LA reaches the fabric when whole LC displaces it
+    bench::queue_sequential(0, la, 32, 1'b1);
+    bench::queue_sequential(0, lc, 32, 1'b1);
+    wait_l2_idle(4000);
+    wait_line(what, la, 4000);
+
+    // LA misses on block 3 and waits, and whole LB detaches it
+    bench::hold_fills = 1'b1;
+    bench::queue_kind(0, la + 26'd3, 2);
+    wait_request(what, la, 0, first);
+    wait_mclk(60);
+    bench::queue_sequential(0, lb, 32, 1'b1);
+    wait_l2_idle(4000);
+    wait_mclk(100);
+
+    // frst_n alone, with the old fill still owed
+    earlier = fabric_line(la);
+    fclk_reset(10);
+    wait_request(what, la, 1, second);
+    bench::note($sformatf("%s: fill request %h, and %h after the reset", what, first, second));
+    if (second[10:7] != first[10:7] + 4'd1 || second[6:4] != first[6:4])
+      bench::fail($sformatf("%s: the buffer asked again with %h after %h, expected the next epoch",
+                            what, second, first));
+
+    // the old fill, which the fabric model inverted, and then the new one
+    release_owed(la, 1'b0, data);
+    wait_mclk(200);
+    if (fabric_line(la) != earlier)
+      bench::fail($sformatf("%s: the fill of the epoch before the reset completed the line (%h)",
+                            what, fabric_line(la)));
+    release_owed(la, 1'b1, data);
+    wait_line({what, ", once its new fill arrived"}, la, 4000);
+    bench::hold_fills = 1'b0;
+
+    link_flush(what, 10000, done);
+    check_line(what, la);
+    check_line(what, lb);
+    check_line(what, lc);
+  endtask
+
+  // mrst_n alone, once or more, while line LA waits for its fill, detached
+  // or not. After the resets LA is installed whole, evicted by a partial LB
+  // and missed again, so that the new miss can wait in the old fill's
+  // buffer while the fabric's copy of LA differs from the old fill's.
+  task automatic link_stale_fill(string what, int step, int resets, bit detach);
+    logic [25:0] la;
+    logic [25:0] lb;
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [63:0] header;
+    logic [63:0] old_data;
+    logic [63:0] data;
+    logic [63:0] used;
+    logic [63:0] expected;
+    bit done;
+
+    la = link_line(step, 0);
+    lb = link_line(step, 1);
+
+    // LA on block 0 waits for its fill
+    bench::hold_fills = 1'b1;
+    bench::queue_kind(0, la, 1);
+    wait_request(what, la, 0, first);
+    wait_mclk(60);
+    if (detach) begin
+      bench::queue_sequential(0, lb, 32, 1'b1);
+      wait_l2_idle(4000);
+      wait_mclk(100);
+    end
+
+    for (int i = 0; i < resets; i++) begin
+      mclk_reset(16);
+      wait_ready(3000);
+    end
+    bench::take_metadata_from_fabric();
+
+    // whole LA, evicted by LB on block 7, whose fill is answered
+    bench::queue_sequential(0, la, 32, 1'b1);
+    wait_l2_idle(4000);
+    wait_mclk(40);
+    bench::queue_kind(0, lb + 26'd7, 3);
+    wait_request(what, lb, owed_fills(lb), header);
+    wait_mclk(40);
+    release_owed(lb, 1'b1, data);
+    wait_line(what, la, 4000);
+    wait_mclk(200);
+
+    // LA misses again on block 1
+    bench::queue_kind(0, la + 26'd1, 2);
+    wait_request(what, la, 1, second);
+    bench::note($sformatf("%s: fill request %h before the resets, %h after", what, first, second));
+    if (second[6:4] != first[6:4])
+      bench::fail($sformatf("bench: %s: the new miss of line %h waits in another buffer (%h after %h)",
+                            what, la, second, first));
+    if (resets == 1 && second[10:7] != first[10:7] + 4'd1)
+      bench::fail($sformatf("%s: the miss after the reset asked with %h after %h, expected the next epoch",
+                            what, second, first));
+    wait_mclk(60);
+
+    // the old fill first, then the new one
+    release_owed(la, 1'b0, old_data);
+    wait_mclk(300);
+    release_owed(la, 1'b1, data);
+    wait_mclk(300);
+    bench::hold_fills = 1'b0;
+
+    expected = expected_line(la);
+    used = old_data;
+    used[3:2] = expected[3:2];
+    link_flush(what, 10000, done);
+    if (fabric_line(la) == used && used != expected_line(la))
+      bench::fail($sformatf("%s: the fill requested before the %s completed the miss made after %s",
+                            what, (resets == 1) ? "reset" : "resets", (resets == 1) ? "it" : "them"));
+    check_line(what, la);
+    check_line(what, lb);
+  endtask
+
+  // mrst_n alone while a flush waits for a detached line
+  task automatic link_flush_mreset();
+    string what;
+    logic [25:0] la;
+    logic [25:0] lb;
+    logic [63:0] first;
+    logic [63:0] data;
+    longint mark;
+
+    what = "mrst_n alone while a flush waits for a detached line";
+    la = link_line(3, 0);
+    lb = link_line(3, 1);
+
+    // LA waits, detached by whole LB, and a flush waits for it
+    bench::hold_fills = 1'b1;
+    bench::queue_kind(0, la, 4);
+    wait_request(what, la, 0, first);
+    wait_mclk(60);
+    bench::queue_sequential(0, lb, 32, 1'b1);
+    wait_l2_idle(4000);
+    wait_mclk(100);
+    mark = bench::flush_done_count;
+    config_write(REGISTER_FLUSH, 64'd1);
+    wait_mclk(400);
+    if (bench::flush_done_count != mark)
+      bench::fail($sformatf("%s: flush done was sent while the detached buffer waited for its fill", what));
+
+    // mrst_n for 16 cycles, and then LA's old fill
+    mclk_reset(16);
+    wait_ready(3000);
+    release_owed(la, 1'b0, data);
+    bench::hold_fills = 1'b0;
+    wait_mclk(2000);
+    bench::note($sformatf("%s: %0d flush done packets by 2000 cycles after l2_ready rose", what,
+                          bench::flush_done_count - mark));
+    if (bench::flush_done_count != mark + 1)
+      bench::fail($sformatf("%s: %0d flush done packets by 2000 cycles after l2_ready rose, expected one",
+                            what, bench::flush_done_count - mark));
+    wait_fabric_idle(20000);
+    bench::take_metadata_from_fabric();
+  endtask
+
+  // A configuration write whose header fab_in_ takes on the fclk edge just
+  // before mrst_n asserts. Its data beat is offered for the edge after, or
+  // held back so that it meets the edge that many cycles later. Until
+  // fab_in_ready has seen the reset, that edge still takes it.
+  task automatic write_at_mreset(logic [3:0] register, logic [63:0] value, int delay,
+                                 output bit taken_in_reset);
+    longint sent;
+    wait_fabric_idle(20000);
+    @(posedge fclk);
+    sent = bench::inbound_sent;
+    #0.1;
+    bench::inbound_hold_data = delay > 0;
+    bench::queue_inbound(bench::config_header(register), value, 2);
+    fork
+      begin
+        #(1.0 + delay);
+        bench::inbound_hold_data = 1'b0;
+      end
+      begin
+        #2.895;
+        if (bench::inbound_beat != 1)
+          bench::fail("bench: the configuration write's header was not taken just before mrst_n");
+        mrst_n = 1'b0;
+      end
+    join
+    wait_fclk(8);
+    taken_in_reset = bench::inbound_sent > sent;
+    wait_mclk(8);
+    #(mclk_period_ns * 0.43);
+    mrst_n = 1'b1;
+  endtask
+
+  function automatic string write_timing(string kind, int delay, bit taken_in_reset);
+    if (taken_in_reset)
+      return $sformatf("a %s whose data beat fab_in_ took on fclk edge %0d of mrst_n", kind, delay + 1);
+    return $sformatf("a %s whose data beat, offered from fclk edge %0d of mrst_n, waited for the reset to end",
+                     kind, delay + 1);
+  endfunction
+
+  task automatic link_writes_at_mreset();
+    string what;
+    logic [25:0] base;
+    logic [25:0] probe;
+    logic [25:0] read_addr;
+    longint mark;
+    longint key;
+    int waited;
+    bit taken;
+    bit seen;
+
+    // flush writes: each must end with one flush done
+    for (int delay = 0; delay < 5; delay++) begin
+      mark = bench::flush_done_count;
+      write_at_mreset(REGISTER_FLUSH, 64'd1, delay, taken);
+      what = write_timing("flush write", delay, taken);
+      wait_ready(3000);
+      wait_inbound(bench::inbound_queued, 4000);
+      waited = 0;
+      while (bench::flush_done_count == mark && waited < 2500) begin
+        @(posedge fclk);
+        waited++;
+      end
+      wait_fclk(500);
+      bench::note($sformatf("%s: %0d flush done packets", what, bench::flush_done_count - mark));
+      if (bench::flush_done_count != mark + 1)
+        bench::fail($sformatf("%s: %0d flush done packets, expected one", what, bench::flush_done_count - mark));
+      wait_fabric_idle(20000);
+      bench::take_metadata_from_fabric();
+    end
+
+    // tag-region base writes: each must be in force after the reset
+    for (int delay = 0; delay < 5; delay++) begin
+      base = 26'(delay + 1) << 14;
+      probe = LINK_PAGE + 26'(5 << 18) + 26'(delay << 5);
+      write_at_mreset(REGISTER_TAG_BASE, 64'(base), delay, taken);
+      what = write_timing("tag-region base write", delay, taken);
+      wait_ready(3000);
+      wait_inbound(bench::inbound_queued, 4000);
+      wait_mclk(CONFIG_CYCLES);
+      bench::tag_base = base;
+
+      // A raw block shows the base in its tag-line read. The line under the
+      // reset base is marked as a tag line, so that a lost write is
+      // reported here alone.
+      bench::line_seen[bench::block_key(0, line_address(26'd0, probe))] = 1'b1;
+      bench::queue_kind(0, probe, 7);
+      seen = 1'b0;
+      read_addr = '0;
+      waited = 0;
+      while (!seen && waited < 2000) begin
+        @(posedge mclk);
+        waited++;
+        if (ch_tr_valid[0] && ch_tr_ready[0]) begin
+          seen = 1'b1;
+          read_addr = ch_tr_addr[25:0];
+        end
+      end
+      bench::note($sformatf("%s: tag line read at %h", what, read_addr));
+      if (!seen)
+        bench::fail($sformatf("%s: the raw block after it read no tag line", what));
+      else if (read_addr != line_address(base, probe))
+        bench::fail($sformatf("%s: the raw block after it read tag line %h, expected %h under base %h",
+                              what, read_addr, line_address(base, probe), base));
+      settle(20000);
+      key = bench::block_key(0, line_address(base, probe));
+      if (read_addr != line_address(base, probe))
+        bench::expect_tags[key] = bench::channel_read(0, line_address(base, probe));
+      bench::take_metadata_from_fabric();
+    end
+  endtask
+
+  // frst_n alone while fab_out_ready is low and the outbound path is full,
+  // so that LA's fill request is made before the reset and sent after it
+  task automatic link_unsent_request();
+    string what;
+    logic [25:0] la;
+    logic [25:0] lb;
+    logic [25:0] dirty_lines [6];
+    logic [25:0] new_lines [6];
+    logic [63:0] header;
+    logic [3:0] epoch;
+    longint evictions;
+    longint requests;
+    int waited;
+    bit done;
+
+    what = "frst_n alone while a fill request waits to be sent";
+    la = link_line(6, 0);
+    lb = link_line(6, 1);
+    for (int b = 1; b < 4; b++)
+      for (int i = 0; i < 2; i++) begin
+        dirty_lines[2 * (b - 1) + i] = LINK_PAGE + 26'(6 << 18) + 26'((48 + i) << 7) + 26'(b << 5);
+        new_lines[2 * (b - 1) + i] = dirty_lines[2 * (b - 1) + i] + 26'h8000;
+      end
+
+    // dirty lines on two indexes of banks 1 to 3
+    for (int n = 0; n < 6; n++)
+      bench::queue_kind(0, dirty_lines[n] + 26'(n), n % 7);
+    wait_request(what, dirty_lines[5], 0, header);
+    epoch = header[10:7];
+    wait_fabric_idle(20000);
+    wait_mclk(100);
+
+    // their evictions and the fill requests of the lines that displace
+    // them fill the outbound path while the fabric takes nothing
+    bench::fabric_hold_ready = 1'b1;
+    for (int n = 0; n < 6; n++)
+      bench::queue_kind(0, new_lines[n] + 26'(9 + n), (n + 3) % 7);
+    wait_l2_idle(4000);
+    wait_mclk(300);
+
+    // LA's request is made behind them, and whole LB detaches LA
+    bench::hold_fills = 1'b1;
+    bench::queue_kind(0, la + 26'd5, 3);
+    wait_l2_idle(4000);
+    wait_mclk(100);
+    bench::queue_sequential(0, lb, 32, 1'b1);
+    wait_l2_idle(4000);
+    wait_mclk(100);
+
+    // frst_n for 10 cycles, and then the fabric takes packets again
+    evictions = bench::evictions;
+    requests = bench::fill_requests;
+    fclk_reset(10);
+    bench::fabric_hold_ready = 1'b0;
+    waited = 0;
+    while (bench::pending_fills.size() < 7 && waited < 4000) begin
+      @(posedge fclk);
+      waited++;
+    end
+    wait_fclk(200);
+    bench::note($sformatf("%s: %0d evictions and %0d fill requests after the reset, epoch %0d before it",
+                          what, bench::evictions - evictions, bench::fill_requests - requests, epoch));
+
+    // the fabric took nothing before the reset, and the outbound FIFO holds eight
+    if (bench::evictions - evictions + bench::fill_requests - requests <= 9)
+      bench::fail($sformatf("bench: %s: too few packets waited for the request to wait outside the FIFO", what));
+    if (owed_fills(la) == 0)
+      bench::fail($sformatf("%s: line %h asked for no fill after the reset", what, la));
+    foreach (bench::pending_fills[i])
+      if (bench::pending_fills[i].header[10:7] != epoch + 4'd1)
+        bench::fail($sformatf("%s: fill request %h left after the reset with epoch %0d, expected %0d", what,
+                              bench::pending_fills[i].header, bench::pending_fills[i].header[10:7],
+                              epoch + 4'd1));
+
+    // the fabric answers every request
+    bench::hold_fills = 1'b0;
+    bench::release_all_fills();
+    wait_line({what, ", once the fabric answered"}, la, 4000);
+    link_flush(what, 10000, done);
+    if (!done) begin
+      bench::note("mrst_n frees the banks' waiting buffers");
+      mclk_reset(16);
+      wait_ready(3000);
+      wait_fabric_idle(20000);
+      bench::take_metadata_from_fabric();
+    end
+    check_line(what, la);
+    check_line(what, lb);
+    for (int n = 0; n < 6; n++) begin
+      check_line(what, dirty_lines[n]);
+      check_line(what, new_lines[n]);
+    end
+  endtask
+
+  task automatic run_link_resets();
+    link_detached_freset();
+    link_stale_fill("mrst_n alone while a detached line waits for its fill", 1, 1, 1'b1);
+    link_stale_fill("a fill owed through 16 resets of mrst_n alone", 2, 16, 1'b0);
+    link_flush_mreset();
+    link_writes_at_mreset();
+    link_unsent_request();
+    final_checks("link resets");
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1667,6 +2858,9 @@ module swamphen_wbu_tb;
         run_entries();
         run_entry_wrap();
       end
+      "detached":  run_detached();
+      "link_resets": run_link_resets();
+      "flush_traffic": run_flush_traffic();
       default:        bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::report();

@@ -132,6 +132,7 @@ package wbu_tb_bench_pkg;
     static longint      flush_done_count = 0;
     static longint      fill_requests = 0;
     static longint      evictions = 0;
+    static int          key_evictions [longint];
     static longint      fills_sent = 0;
     static bit          hold_fills = 1'b0;
 
@@ -453,6 +454,7 @@ package wbu_tb_bench_pkg;
         fabric_memory[longint'(outbound_key)] = beat;
         outbound_expect_data = 1'b0;
         evictions++;
+        key_evictions[longint'(outbound_key)] = evictions_of(outbound_key) + 1;
         return;
       end
       kind = beat[3:0];
@@ -539,6 +541,36 @@ package wbu_tb_bench_pkg;
       foreach (pending_fills[i])
         queue_inbound(pending_fills[i].header, pending_fills[i].data, 2);
       pending_fills.delete();
+    endfunction
+
+    // one fill held by hold_fills goes out on its own
+    static function bit release_fill(logic [22:0] key);
+      for (int i = 0; i < pending_fills.size(); i++)
+        if (pending_fills[i].header[33:11] == key) begin
+          queue_inbound(pending_fills[i].header, pending_fills[i].data, 2);
+          pending_fills.delete(i);
+          return 1'b1;
+        end
+      return 1'b0;
+    endfunction
+
+    static function int fills_owed(logic [22:0] key);
+      int count;
+      count = 0;
+      foreach (pending_fills[i])
+        if (pending_fills[i].header[33:11] == key)
+          count++;
+      return count;
+    endfunction
+
+    static function int evictions_of(logic [22:0] key);
+      return key_evictions.exists(longint'(key)) ? key_evictions[longint'(key)] : 0;
+    endfunction
+
+    // one owed fill goes out at once, while hold_fills keeps the rest
+    static function void release_fill_at(int index);
+      queue_inbound(pending_fills[index].header, pending_fills[index].data, 2);
+      pending_fills.delete(index);
     endfunction
 
     // packets whose first beat fab_in_ has taken
