@@ -357,12 +357,13 @@ accepted on ``fab_in_``.
 9.5 Flush
 ~~~~~~~~~
 
-A flush ends with one flush done packet. Flush done is sent after the modes of
-every block accepted on ``l2_`` before the flush write's data beat was accepted
-on ``fab_in_`` have reached the fabric, possibly replaced there by newer modes
-of the same blocks. Modes of blocks accepted later may or may not have reached
-it. The flush does not stop traffic, and a line that is updated during the
-flush stays dirty in its bank.
+A flush ends with one flush done packet, also when mrst_n ends the flush or
+empties its write from the unit (section 10.1). Flush done is sent after the
+modes of every block accepted on ``l2_`` before the flush write's data beat
+was accepted on ``fab_in_`` have reached the fabric, possibly replaced there by
+newer modes of the same blocks. Modes of blocks accepted later may or may not
+have reached it. The flush does not stop traffic, and a line that is updated
+during the flush stays dirty in its bank.
 
 10. Resets
 ----------
@@ -382,7 +383,17 @@ When mrst_n asserts while frst_n stays high:
   lost, and the banks walk their 256 tag entries to invalid after the reset
   ends;
 - ``fab_in_ready`` falls on an fclk edge after the assertion, never between
-  edges, and no inbound beat is lost;
+  edges, so no beat is cut from its packet;
+- complete inbound packets that have not yet taken effect are emptied,
+  including one whose data beat is accepted after the assertion and before
+  ``fab_in_ready`` falls. Fills among them are dropped. Tag-region base and
+  slice-enable writes among them are lost, as the registers return to their
+  reset values anyway;
+- a running flush, and a flush write that was emptied, end with one flush
+  done, sent once the banks' walk has ended. The modes that the flush was to
+  save are lost with the reset. A flush done that ``fab_out_`` offered before
+  the reset can be followed by a second one, when the fabric takes it only
+  as the walk ends or later;
 - an outbound packet whose first beat was accepted is completed on
   ``fab_out_``, and then ``fab_out_valid`` stays low while the reset lasts;
 - a half-received inbound packet is completed once ``fab_in_ready`` rises
@@ -535,6 +546,14 @@ acceptance on ``l2_`` within one slice.
      - The fabric ends with the newest modes, including after a link reset.
    * - mrst_n alone in mid-traffic
      - Section 10.1.
+   * - mrst_n alone while a flush runs, or just after the data beat of a
+       flush write was accepted
+     - One flush done, sent after the banks' walk has ended (section 10.1).
+       The modes that the flush was to save are lost.
+   * - mrst_n alone just after the data beat of a tag-region base or
+       slice-enable write was accepted
+     - The write may be lost, and the register then keeps its reset value.
+       The fabric writes it again once ``fab_in_ready`` rises.
    * - mrst_n alone while ``fab_out_`` is between the beats of an eviction
      - The data beat is still sent, so the fabric's framing holds.
    * - frst_n alone in mid-traffic

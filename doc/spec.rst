@@ -455,6 +455,23 @@ fclk side sees it, has a free entry for a beat taken in the next cycle besides
 one for the beat that may be taken in the current cycle. At most eight packets
 wait in the FIFO and a ninth in the mclk output register.
 
+The signals that cross between mclk and fclk are listed below. Every
+synchronizer is a ``wbu_sync`` or a ``wbu_reset_sync``, and the constraints
+bound each path into the first stage of a ``wbu_sync`` by one mclk period with
+no hold check.
+
+===================================  ============  ==============================================
+Signal                               Direction     Scheme
+===================================  ============  ==============================================
+``mrst_n``, ``frst_n``               into both     reset synchronizer in each domain (section 3)
+fclk reset, as a level               fclk to mclk  two-flop synchronizer (section 12.3)
+FIFO write and free pointers         both          Gray code, two-flop synchronizer
+clearing handshake                   both          levels held until answered, two-flop
+                                                   synchronizer
+FIFO words                           both          read only under the synchronized write pointer
+flush-owed bit                       fclk to mclk  level, two-flop synchronizer (section 12.5)
+===================================  ============  ==============================================
+
 12.2 Retiring and ordering
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -509,6 +526,20 @@ driven by fclk logic that sees mrst_n through an fclk synchronizer, assertion
 included, so it changes only on fclk edges. frst_n forces ``fab_in_ready`` and
 ``fab_out_valid`` low through the fclk reset synchronizer.
 
+The fabric does not share mrst_n, so a flush write must still be answered when
+mrst_n empties it from the FIFO or ends its flush. The fclk side sets a
+flush-owed bit in the cycle after it takes a flush write's data beat, whether
+or not the FIFO keeps the packet, and clears it when a flush done beat is
+accepted on ``fab_out_``. A set and a clear in one cycle leave it set. Only
+frst_n resets the bit. The flush controller reads it through a ``wbu_sync`` in
+the first cycle after mrst_n in which every bank has walked its tags, and
+then runs one flush if it is set (section 13.2). No flush write can set the
+bit that late, because ``fab_in_ready`` falls a few fclk cycles after the
+assertion and rises only after that cycle. A flush done beat that was offered
+before the reset can still clear the bit at any time. If the fabric takes it
+only as the walk ends, the bit can still read as set, and a second flush done
+follows.
+
 13. Configuration and flush
 ---------------------------
 
@@ -552,6 +583,13 @@ ignored. Traffic continues during a flush. The flush runs these steps:
 Flush done is sent after the modes of every block accepted before the slices
 saw ``cfg_flush`` have reached the fabric, possibly replaced there by newer
 modes of the same blocks.
+
+mrst_n ends a running flush with the rest of the mclk logic, and it can empty
+a flush write from the fabric port before the write reaches the flush
+controller. In both cases the flush-owed bit of section 12.5 is still set
+after the reset, and the controller runs one flush once the banks have walked
+their tags, so the fabric still receives one flush done. The modes that the
+first flush was to save were lost with the reset.
 
 14. Scan and clock gating
 -------------------------
@@ -783,7 +821,7 @@ The fabric budget is a share of the fclk period of 1,000 ps. ``md_`` and
 ``cfg_`` are registered at both ends, so their slice pins take half the period
 on each side. The fabric FIFOs' Gray pointers are bounded by a
 maximum delay of one mclk period with their hold checks removed, and every
-crossing is listed with its scheme in the constraints.
+crossing is listed with its scheme in section 12.1 and in the constraints.
 
 17.4 IR drop and Vt
 ~~~~~~~~~~~~~~~~~~~

@@ -520,6 +520,7 @@ module swamphen_wbu (
   logic        done_request;
   logic        done_ack;
   logic        done_retired;
+  logic        flush_owed;
 
   wbu_config u_config (
     .clk                (mclk),
@@ -542,7 +543,8 @@ module swamphen_wbu (
     .bank_walk_done     (bank_walk_done),
     .done_request       (done_request),
     .done_ack           (done_ack),
-    .done_retired       (done_retired)
+    .done_retired       (done_retired),
+    .flush_owed         (flush_owed)
   );
 
   // ==========================================================================
@@ -628,6 +630,7 @@ module swamphen_wbu (
     .in_beat1         (in_beat1),
     .fclk_reset_event (fclk_reset_event),
     .m_link_ready     (m_link_ready),
+    .flush_owed       (flush_owed),
     .fab_in_valid     (fab_in_valid),
     .fab_in_ready     (fab_in_ready),
     .fab_in_data      (fab_in_data),

@@ -34,7 +34,8 @@ module wbu_config (
   // flush done packet
   output logic                  done_request,
   input  logic                  done_ack,
-  input  logic                  done_retired
+  input  logic                  done_retired,
+  input  logic                  flush_owed
 );
 
   // ==========================================================================
@@ -85,6 +86,8 @@ module wbu_config (
   } flush_state_t;
 
   flush_state_t      flush_state;
+  logic              flush_start;
+  logic              owed_check;
   logic [SLICES-1:0] md_flushed_in;
   logic [SLICES-1:0] flushed_seen;
   logic [BANKS-1:0]  bank_passed;
@@ -106,6 +109,20 @@ module wbu_config (
 
   assign done_request = flush_state == FLUSH_SEND;
 
+  // A flush write that mrst_n emptied from the fabric port, or whose flush
+  // it ended, is still owed its flush done. Such a flush runs again once the
+  // banks have walked their tags. The modes that it was to save went with
+  // the reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed_check <= 1'b1;
+    end else if (&bank_ready) begin
+      owed_check <= 1'b0;
+    end
+  end
+
+  assign flush_start = flush_write || owed_check && &bank_ready && flush_owed;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_state  <= FLUSH_IDLE;
@@ -121,7 +138,7 @@ module wbu_config (
 
         // a flush write while one runs is ignored
         FLUSH_IDLE: begin
-          if (flush_write) begin
+          if (flush_start) begin
             flush_state  <= FLUSH_DRAIN;
             cfg_flush    <= 1'b1;
             flush_mark   <= 1'b1;

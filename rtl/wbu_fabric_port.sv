@@ -29,6 +29,7 @@ module wbu_fabric_port (
   // link state, mclk
   output logic                  fclk_reset_event,
   input  logic                  m_link_ready,
+  output logic                  flush_owed,
 
   // fabric beats, fclk
   input  logic                  fab_in_valid,
@@ -85,6 +86,7 @@ module wbu_fabric_port (
   logic                  send_accept;
   logic                  send_last;
   logic                  send_load;
+  logic                  send_done;
 
   // inbound assembler
   logic                  fab_in_ready_q;
@@ -99,6 +101,10 @@ module wbu_fabric_port (
   logic [BEAT_WIDTH-1:0] header;
   logic [3:0]            in_fifo_used_next;
   logic                  in_fifo_read_zero;
+
+  // flush owed to the fabric
+  logic                  flush_taken;
+  logic                  flush_owed_fclk;
 
   // inbound FIFO and output register
   logic                  in_take;
@@ -280,6 +286,7 @@ module wbu_fabric_port (
     if (send_load) begin
       send_beat      <= out_fifo_beat0;
       send_next_beat <= out_fifo_beat1;
+      send_done      <= !out_fifo_beats && out_fifo_beat0[HDR_TYPE_LSB +: 4] == PKT_FLUSH_DONE;
     end else if (send_accept && send_more) begin
       send_beat      <= send_next_beat;
     end
@@ -348,6 +355,33 @@ module wbu_fabric_port (
   // a beat taken with no free slot for it
   inbound_room_check: assert property (@(posedge fclk) disable iff (!f_rst_n)
     !(fab_in_valid && fab_in_ready && !in_slot_free));
+
+  // ==========================================================================
+  // Flush owed, fclk
+  // ==========================================================================
+
+  // A flush write is owed a flush done from the cycle after its data beat
+  // is taken until a flush done leaves on fab_out_. mrst_n does not reach
+  // this bit, because that reset can empty the write from the FIFO, or end
+  // its flush, before flush done is sent.
+  assign flush_taken = in_taken && assembling && header[HDR_TYPE_LSB +: 4] == PKT_CONFIG
+                    && header[HDR_REG_LSB +: 4] == REG_FLUSH;
+
+  always_ff @(posedge fclk) begin
+    if (!f_rst_n) begin
+      flush_owed_fclk <= 1'b0;
+    end else if (flush_taken) begin
+      flush_owed_fclk <= 1'b1;
+    end else if (send_last && send_done) begin
+      flush_owed_fclk <= 1'b0;
+    end
+  end
+
+  wbu_sync u_sync_flush_owed (
+    .clk (mclk),
+    .d   (flush_owed_fclk),
+    .q   (flush_owed)
+  );
 
   // ==========================================================================
   // Inbound FIFO

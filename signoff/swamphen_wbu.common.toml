@@ -90,6 +90,11 @@ from   = ["u_fabric_port.clear_ack", "u_fabric_port.fclk_request",
 reason = "levels of the FIFO clearing handshake, each held until the other side answers"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_fabric_port.flush_owed_fclk"]
+reason = "level set when a flush write is taken and cleared when flush done leaves, read on mclk only after the reset walk"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_fabric_port.u_out_fifo.storage*", "u_fabric_port.u_in_fifo.storage*"]
 reason = "FIFO words, loaded on the other clock only under the synchronized write pointer"
