@@ -329,7 +329,10 @@ other  in         1      unknown              dropped
 The unit sends evictions in the order it made them and ahead of any fill
 request. The fabric answers every fill request with one fill that repeats the
 request's bank, buffer, epoch and key and carries the line as it stood when the
-fabric processed the request. It processes outbound packets in the order they were
+fabric processed the request. It answers within 3 us (3,000 cycles of fclk at
+1.0 GHz) of the first cycle in which ``fab_out_`` offers the request, and it
+drops every fill that it still owes when frst_n asserts, since its end of the
+port shares frst_n. It processes outbound packets in the order they were
 sent, so a fill request that follows an eviction of the same line returns the
 evicted line. Fills may come back in any order. An eviction may repeat one that
 the fabric already took (after a link reset), and writing the same line again
@@ -399,8 +402,9 @@ When mrst_n asserts while frst_n stays high:
 - a half-received inbound packet is completed once ``fab_in_ready`` rises
   again, and a fill completed that way is dropped while a configuration write
   applies;
-- the link epoch changes, so every fill that the fabric answers to a request
-  made before the reset is dropped, whenever it arrives.
+- the link epoch changes if a fill request was sent since it last changed, so
+  every fill that the fabric answers to a request made before the reset is
+  dropped, as long as the fabric keeps the bound of section 9.3.
 
 ``l2_ready`` and ``fab_in_ready`` rise again at most 300 mclk cycles after
 mrst_n rises, once the banks' walk has ended, and ``l2_ready`` stays low until
@@ -428,8 +432,8 @@ The mclk ports keep working. While misses wait for their fills, mode credits
 can run out, so ``l2_ready`` may fall until the fills arrive.
 
 When both resets are asserted at once (as at power-up), the link epoch
-restarts at 0. The fabric must then drop every fill that it still owes, as its
-end of the port shares frst_n.
+restarts at 0. The fabric drops the fills that it owes at frst_n (section 9.3),
+so none of them can match a later miss.
 
 10.3 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -564,6 +568,10 @@ acceptance on ``l2_`` within one slice.
    * - mrst_n alone while a fill is outstanding
      - The fill carries an older epoch when it arrives and is dropped, even if
        a miss after the reset waits for the same key in the same buffer.
+   * - A fill that is still owed after many resets of mrst_n alone
+     - Dropped. The epoch takes a value again only after 16 resets, each
+       after a new fill request, which takes longer than the bound of section
+       9.3.
    * - A slice disabled while mode credits or tag-line returns are owed
      - The slice clock stops only after all four credits are back and no
        return is owed, so any number of disables and enables works.

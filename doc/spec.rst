@@ -488,11 +488,24 @@ newer one.
 ~~~~~~~~~~~~~~~~~~~~~
 
 A 4-bit epoch counter in the mclk domain increments when the mclk side sees that
-the fclk side was reset, and also when mrst_n asserts alone. It is kept
-through mrst_n, so a fill requested before a reset of either domain never
-matches a miss made after it. It restarts at 0 only while both domains are in
-reset, as at power-up, when the fabric, which shares frst_n, owes no fill. For
-this the mclk side sees the fclk reset through a two-flop synchronizer.
+the fclk side was reset. It also increments when mrst_n asserts alone, but
+only if a fill request has been loaded for sending since the epoch last
+changed, because no fill of the current epoch is owed otherwise. The epoch is
+kept through mrst_n, so a fill requested before a reset of either domain does
+not match a miss made after it. It restarts at 0 only while both domains are
+in reset, as at power-up, when the fabric, which shares frst_n, owes no fill.
+For this the mclk side sees the fclk reset through a two-flop synchronizer.
+
+The epoch comes back to a value after 16 steps, and every fill of that value
+must have arrived by then. The fabric drops the fills that it owes when
+frst_n asserts (Interface, section 9.3), so only steps by mrst_n alone count.
+Each of them needs a fill request in the epoch before it, and a request needs
+the tag walk after the last reset and a new miss, about 270 mclk cycles from
+the release of mrst_n. Sixteen steps and the new miss that an old fill could
+complete take at least about 4,300 mclk cycles, or 3.9 us at 909 ps, longer
+than the 3 us within which the fabric answers a fill request. Without the
+condition on a loaded request, mrst_n pulses of about four cycles each would
+wrap the epoch in about 64 cycles.
 
 After a reset of the fclk side, the list is sent again from its head, in its
 original order and before any new packet, with every packet that had not
@@ -1031,11 +1044,11 @@ crosses a reset. The bank model has one bank and one walker, one flush, one
 link reset and a list of two packets, and treats the link reset and the epoch
 change as one step. In the run with both a flush and a link reset, the fabric
 loses the fills that it owes at the reset. The reset run also lets it keep
-them and checks that they are dropped. It
-leaves out mrst_n, which clears the banks by design, the beats within a packet,
-the crossbar's arbitration, which it replaces by a free choice, and the 4-bit
-epoch's wrap. These are covered by the testbench runs listed in the Design
-Review.
+them and checks that they are dropped. It leaves out mrst_n, which clears the
+banks by design, the beats within a packet, the crossbar's arbitration, which
+it replaces by a free choice, and the 4-bit epoch's wrap, which section 12.3
+keeps out of reach. These are covered by the testbench runs listed in the
+Design Review.
 
 The bank model marks the buffers that are busy when the last flushed message
 has been taken, but not a buffer that such a message takes as it resolves.

@@ -286,7 +286,13 @@ module wbu_fabric_link (
   // match a later miss, so the epoch steps at each such reset and is kept
   // through mrst_n. It restarts at zero only while both domains are in
   // reset, as at power-up, when the fabric owes no fill.
+  //
+  // mrst_n alone steps it only once a fill request has been loaded in the
+  // current epoch. A train of mrst_n pulses would otherwise wrap it in about
+  // 64 cycles while an old fill is still owed. Each step now takes a tag
+  // walk and a miss, which the fabric's bound on fill latency covers.
   logic rst_n_q;
+  logic epoch_used;
 
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
@@ -294,9 +300,13 @@ module wbu_fabric_link (
 
   always_ff @(posedge clk) begin
     if (!rst_n && fclk_in_reset) begin
-      epoch <= '0;
-    end else if (!rst_n && rst_n_q || fclk_reset_event) begin
-      epoch <= epoch + 1'b1;
+      epoch      <= '0;
+      epoch_used <= 1'b0;
+    end else if (!rst_n && rst_n_q && epoch_used || fclk_reset_event) begin
+      epoch      <= epoch + 1'b1;
+      epoch_used <= 1'b0;
+    end else if (rst_n && load && push_kind == OWNER_FILL_REQUEST) begin
+      epoch_used <= 1'b1;
     end
   end
 
