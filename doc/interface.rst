@@ -366,7 +366,9 @@ modes of every block accepted on ``l2_`` before the flush write's data beat
 was accepted on ``fab_in_`` have reached the fabric, possibly replaced there by
 newer modes of the same blocks. Modes of blocks accepted later may or may not
 have reached it. The flush does not stop traffic, and a line that is updated
-during the flush stays dirty in its bank.
+during the flush stays dirty in its bank. However much traffic continues, a
+flush ends within 1 ms of its write while the fabric answers fills within the
+bound of section 9.3 and takes outbound beats as they are offered.
 
 10. Resets
 ----------

@@ -347,11 +347,20 @@ The macro ports go to one user in each cycle, in this order:
 2. one of the write of the write-back register (data, and tag with the dirty
    bit set), the install of a fill and the clean mark of the flush walker, in
    an order that the design may choose;
-3. the flush walker's read or a message's read, in an order that the design may
-   choose, and only while the write-back register is empty.
+3. the flush walker's read or a message's read, by turns, and only while the
+   write-back register is empty.
 
-The bank model checks every choice left free above, so a fixed priority or
-taking turns are both correct. Taking turns keeps traffic going during a flush.
+The bank model checks every order left free above, and none of them loses or
+reorders modes. The walker and the messages must still take turns, or a flush
+under traffic either stops the traffic or never ends. Turns on the read port
+are not enough on their own. Under sustained partial misses both miss buffers
+stay busy, and a buffer that frees would always go to the partial message that
+waits for it. The walker and the messages therefore also take miss buffers by
+turns. A walker that reads a dirty line with no buffer free is owed the next
+one, unless the last buffer allocated went to the walker, and no message reads
+while the walker is owed a buffer. At a dirty line the walker thus waits at
+most for the release of the two buffers that were busy when it was first
+refused there.
 
 A message in stage A is handled as follows:
 
@@ -372,7 +381,8 @@ A message that needs a read waits while any of these holds:
   holds another key's line that waits for its fill, because such a read finds
   no victim;
 - a fill is about to be installed at its index, which takes one cycle, so that
-  the read finds the installed line as its victim.
+  the read finds the installed line as its victim;
+- the walker is owed a miss buffer.
 
 A line that waits for its fill never makes a message with another key wait.
 Because a read waits until the write-back register is empty, no read ever
@@ -582,7 +592,8 @@ ignored. Traffic continues during a flush. The flush runs these steps:
    that waits for its fill is passed over, because every buffer that held
    flushed modes retired in step 2. A dirty line takes a free miss buffer for
    its eviction. When every buffer is busy the walker reads that index again
-   later, so that lines that need no buffer are never held up.
+   later, so that lines that need no buffer are never held up, and it is owed
+   the next buffer that frees (section 10.2).
 4. When a walker eviction retires, the walker marks the line clean with a tag
    write, but only if no other tag write at that index (a miss, a write-back
    of the open word or a fill) took place after the walker's read. A message
@@ -596,6 +607,17 @@ ignored. Traffic continues during a flush. The flush runs these steps:
 Flush done is sent after the modes of every block accepted before the slices
 saw ``cfg_flush`` have reached the fabric, possibly replaced there by newer
 modes of the same blocks.
+
+A flush ends however much traffic continues. When the fabric answers fills
+within the bound of the Interface document, section 9.3, and takes outbound
+beats as they are offered, a miss buffer retires within about 3.1 us of being
+taken. The buffer turns of section 10.2 then keep the walker's wait at a dirty
+line within that time. In one bank, step 1 waits for at most 20 messages (four
+queued from each slice and each slice's open line), each for at most one
+buffer's life, step 2 waits for one buffer's life, and step 3 reads 256 indexes
+and waits at most one buffer's life at each. A flush therefore ends within
+about 1 ms even when every line is dirty and both buffers of every bank stay
+busy.
 
 mrst_n ends a running flush with the rest of the mclk logic, and it can empty
 a flush write from the fabric port before the write reaches the flush
@@ -920,16 +942,16 @@ Run                         Size                                       Result   
 ==========================  =========================================  =======  ==========
 tagline                     2 entries, 3 lines of 2 granules,          pass     3,700,798
                             4 raw blocks
-metabank_flush              1 bank, 2 indexes, 3 keys from 2 slices,   pass     6,124,272
+metabank_flush              1 bank, 2 indexes, 3 keys from 2 slices,   pass     6,404,563
                             2 fields, 3 messages, 1 flush
-metabank_reset              as above, 1 link reset, no flush           pass     2,182,174
-metabank_flush_reset        as above with 1 slice, 1 flush and         pass     9,620,616
+metabank_reset              as above, 1 link reset, no flush           pass     2,273,102
+metabank_flush_reset        as above with 1 slice, 1 flush and         pass     10,021,172
                             1 link reset
 metabank_index_wait         as metabank_reset, with the earlier        pass     1,088,618
                             index wait
 ==========================  =========================================  =======  ==========
 
-A full ``make model`` took about 15 minutes on three threads, and no run took
+A full ``make model`` took about 13 minutes on three threads, and no run took
 more than four minutes.
 
 The tag-line model has the engine's entries and their states, the read order
@@ -945,12 +967,15 @@ word, write-back register, both miss buffers and the port order of section
 10.2, and has the outbound list with retirement, ordered sending and replay, the
 epoch, frst_n at any step and the flush walker with messages racing its
 evictions. A read of another key detaches a waiting buffer, whose fill then
-becomes an eviction (section 10.4). It checks that the open word and the
-write-back register hold the line at their index, that a fill-pending tag
-exists exactly while a buffer that holds the index waits for it, that a
-detached line is in neither the arrays, the open word nor the write-back
-register, that flush done follows the flushed modes into the fabric, that
-every key ends with its last modes, and that the bank always drains. The two
+becomes an eviction (section 10.4). A full-mask message reads with no buffer
+free at an index that another key's waiting line holds, and the walker and
+the messages take miss buffers by turns (section 10.2). It checks that the
+open word and the write-back register hold the line at their index, that a
+fill-pending tag exists exactly while a buffer that holds the index waits for
+it, that a detached line is in neither the arrays, the open word nor the
+write-back register, that flush done follows the flushed modes into the
+fabric, that every key ends with its last modes, and that the bank always
+drains. The two
 runs with a flush and with a reset prove that the bank always drains. The run
 with both, whose state space is too large for that proof within five minutes,
 is checked for deadlock only.
@@ -1049,6 +1074,13 @@ banks by design, the beats within a packet, the crossbar's arbitration, which
 it replaces by a free choice, and the 4-bit epoch's wrap, which section 12.3
 keeps out of reach. These are covered by the testbench runs listed in the
 Design Review.
+
+The bank model sends three messages, so it cannot show the livelock that the
+buffer turns of section 10.2 prevent, in which a flush under sustained partial
+misses never ends. It shows that the turns add no deadlock, and the testbench
+run ``flush_traffic`` shows that such a flush ends. The case in which a
+full-mask message at a detached buffer's index would need a buffer takes a
+fourth key at one index, and the testbench run ``detached`` covers it.
 
 The bank model marks the buffers that are busy when the last flushed message
 has been taken, but not a buffer that such a message takes as it resolves.

@@ -162,6 +162,8 @@ module wbu_meta_bank #(
   logic [1:0] line_wait;
   logic       free_any;
   logic       free_pick;
+  logic       walker_owed;
+  logic       walker_had_last;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -221,8 +223,10 @@ module wbu_meta_bank #(
   // are never claimed twice. A key hit never reads: it merges into a waiting
   // buffer, or waits while that buffer installs. Another key's line waiting
   // for its fill does not hold the index, because the read detaches it.
+  // No message reads while the walker is owed a buffer.
   assign msg_read_request = msg_valid && !init_active && !ow_match && mb_key_hit == 2'b00 && !fill_at_index
-                         && !ow_reading && !fw_reading && !wb_valid && (free_any || detach_install) && !force_out;
+                         && !ow_reading && !fw_reading && !wb_valid && (free_any || detach_install) && !force_out
+                         && !walker_owed;
 
   // ==========================================================================
   // Macro port arbitration
@@ -363,6 +367,24 @@ module wbu_meta_bank #(
   assign walk_retry       = fw_reading && stored_valid && tag_rdata[META_DIRTY_BIT] && !free_any;
   assign allocate         = allocate_message || allocate_walker;
   assign allocate_evict   = allocate_walker || miss && victim_dirty;
+
+  // A walker refused a buffer is owed the next one that frees, unless it
+  // took the last one, so that the walker and the messages take buffers by
+  // turns. Turns on the read port alone are not enough, because a freed
+  // buffer then always goes to the partial message that waits for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walker_owed     <= 1'b0;
+      walker_had_last <= 1'b0;
+    end else begin
+      if (fw_reading) begin
+        walker_owed <= walk_retry && (walker_owed || !walker_had_last);
+      end
+      if (allocate) begin
+        walker_had_last <= allocate_walker;
+      end
+    end
+  end
 
   // ==========================================================================
   // Open word and write-back register

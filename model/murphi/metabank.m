@@ -159,6 +159,8 @@ var
   latest        : array [Key] of Line;
   walkPhase     : WalkPhase;
   walkIndex     : 0..INDEXES;
+  walkerOwed    : boolean;
+  walkerHadLast : boolean;
   doneState     : PacketState;
   flushes       : 0..FLUSHES;
   flushTarget   : array [Key] of Line;
@@ -427,6 +429,8 @@ begin
   messagesSent := 0;
   walkPhase := WALK_IDLE;
   walkIndex := 0;
+  walkerOwed := false;
+  walkerHadLast := false;
   doneState := PKT_NONE;
   flushes := 0;
   undefine flushTarget;
@@ -575,6 +579,7 @@ ruleset pick : SliceId; first : 0..2; walkerFirst : boolean; mergeFirst : boolea
           if b = BUFFERS then
             error "miss with no free miss buffer";
           endif;
+          walkerHadLast := false;
           buffers[b].flushWait := false;
           buffers[b].walker := false;
           buffers[b].touched := false;
@@ -605,11 +610,17 @@ ruleset pick : SliceId; first : 0..2; walkerFirst : boolean; mergeFirst : boolea
       if stage.tag.valid & stage.tag.fill then
         error "walker read a line that waits for its fill";
       endif;
-      -- A dirty line found with no free buffer is read again
+      -- A dirty line found with no free buffer is read again, and the walker
+      -- is then owed the next buffer unless it took the last one
       b := FreeBuffer();
       if stage.tag.valid & stage.tag.dirty & b = BUFFERS then
         walkIndex := i;
-      elsif stage.tag.valid & stage.tag.dirty then
+        walkerOwed := walkerOwed | !walkerHadLast;
+      else
+        walkerOwed := false;
+      endif;
+      if stage.tag.valid & stage.tag.dirty & b < BUFFERS then
+        walkerHadLast := true;
         buffers[b].state := MB_DONE;
         buffers[b].key := stage.tag.key;
         buffers[b].request := PKT_NONE;
@@ -665,6 +676,8 @@ ruleset pick : SliceId; first : 0..2; walkerFirst : boolean; mergeFirst : boolea
       endif;
     endif;
 
+    -- A full-mask message at an index that another key's waiting line holds
+    -- needs no buffer, and no message reads while the walker is owed one
     messageAction := ACT_NONE;
     if offered[pick].valid then
       k := offered[pick].key;
@@ -674,7 +687,8 @@ ruleset pick : SliceId; first : 0..2; walkerFirst : boolean; mergeFirst : boolea
         messageAction := ACT_MERGE_BUFFER;
       elsif (walkAction = ACT_NONE | (walkAction = ACT_READ & !walkerFirst)) & portFree
             & (!startWriteBack | NO_WRITE_BACK_REGISTER)
-            & FreeBuffer() < BUFFERS
+            & (FreeBuffer() < BUFFERS | FullMask(offered[pick].mask) & IndexConflict(k))
+            & !walkerOwed
             & !(INDEX_WAIT & IndexConflict(k)) then
         messageAction := ACT_READ;
       endif;
@@ -866,6 +880,8 @@ rule "flush: walk ends"
 begin
   walkPhase := WALK_DONE;
   doneState := PKT_SEND;
+  -- the turn matters only within a walk
+  walkerHadLast := false;
 end;
 
 -- ----------------------------------------------------------------------------
