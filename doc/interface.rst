@@ -351,7 +351,7 @@ Register  Name              Bits    Reset value  Effect
 ========  ================  ======  ===========  =========================================================
 0         tag-region base   25:0    0            base of every slice's tag region (section 6.1)
 1         slice enables     3:0     1111         bit s enables slice s (section 11)
-2         flush             any     none         any value starts a flush, ignored while a flush runs
+2         flush             any     none         starts a flush unless one is owed (section 9.5)
 ========  ================  ======  ===========  =========================================================
 
 A write takes effect in the slices within 32 mclk cycles after its data beat is
@@ -369,6 +369,12 @@ have reached it. The flush does not stop traffic, and a line that is updated
 during the flush stays dirty in its bank. However much traffic continues, a
 flush ends within 1 ms of its write while the fabric answers fills within the
 bound of section 9.3 and takes outbound beats as they are offered.
+
+A flush is owed from the cycle in which the data beat of the flush write that
+starts it is accepted on ``fab_in_`` until its flush done is accepted on
+``fab_out_``. A flush write whose data beat is accepted while a flush is owed
+is ignored, because that flush done answers it. One whose data beat is
+accepted in the cycle of that flush done or later starts a new flush.
 
 10. Resets
 ----------
@@ -428,7 +434,9 @@ When frst_n asserts while mrst_n stays high:
   waiting for a fill sends its fill request again with the new epoch;
 - fills of an older epoch are dropped;
 - a flush in progress continues, and a flush done that had not retired is sent
-  again, so the fabric can see it twice.
+  again, so the fabric can see it twice. A flush write accepted after the
+  reset is not ignored while that flush continues, and starts one more flush
+  after it.
 
 The mclk ports keep working. While misses wait for their fills, mode credits
 can run out, so ``l2_ready`` may fall until the fills arrive.
@@ -544,8 +552,9 @@ acceptance on ``l2_`` within one slice.
      - Section 9.5. A line updated after the flush read it stays dirty.
    * - A flush against a miss that replaces a line the flush is evicting
      - The new line keeps its tag and the evicted line reaches the fabric.
-   * - A flush write while a flush runs
-     - Ignored.
+   * - A flush write whose data beat is accepted while a flush is owed
+     - Ignored (section 9.5). A flush write accepted with or after that
+       flush's flush done starts a new flush.
    * - A configuration write of the base or the enables during a flush
      - Applied as at any other time.
    * - Two flush evictions and a victim eviction of one line

@@ -553,15 +553,16 @@ The fabric does not share mrst_n, so a flush write must still be answered when
 mrst_n empties it from the FIFO or ends its flush. The fclk side sets a
 flush-owed bit in the cycle after it takes a flush write's data beat, whether
 or not the FIFO keeps the packet, and clears it when a flush done beat is
-accepted on ``fab_out_``. A set and a clear in one cycle leave it set. Only
-frst_n resets the bit. The flush controller reads it through a ``wbu_sync`` in
-the first cycle after mrst_n in which every bank has walked its tags, and
-then runs one flush if it is set (section 13.2). No flush write can set the
-bit that late, because ``fab_in_ready`` falls a few fclk cycles after the
-assertion and rises only after that cycle. A flush done beat that was offered
-before the reset can still clear the bit at any time. If the fabric takes it
-only as the walk ends, the bit can still read as set, and a second flush done
-follows.
+accepted on ``fab_out_``. A flush write taken while the bit is set is dropped
+and leaves the bit as it is (section 13.2). A set and a clear in one cycle
+leave it set. Only frst_n resets the bit. The flush controller reads it through
+a ``wbu_sync`` in the first cycle after mrst_n in which every bank has walked
+its tags, and then runs one flush if it is set (section 13.2). No flush write
+can set the bit that late, because ``fab_in_ready`` falls a few fclk cycles
+after the assertion and rises only after that cycle. A flush done beat that was
+offered before the reset can still clear the bit at any time. If the fabric
+takes it only as the walk ends, the bit can still read as set, and a second
+flush done follows.
 
 13. Configuration and flush
 ---------------------------
@@ -578,8 +579,15 @@ slices is bounded in the Interface document, section 9.4.
 13.2 Flush
 ~~~~~~~~~~
 
-A write to the flush register starts a flush. A write while a flush runs is
-ignored. Traffic continues during a flush. The flush runs these steps:
+A write to the flush register starts a flush, and traffic continues during
+it. A flush write is ignored while a flush is owed to the fabric, from the
+data beat of the write that started it to the acceptance of its flush done on
+``fab_out_``, because that flush done answers it. The fabric port drops such a
+write as it takes it, by the flush-owed bit of section 12.5. The flush
+controller runs every flush write that reaches it. One that arrives while a
+flush runs, which happens only when its data beat came just after that
+flush's flush done or after frst_n, starts a new flush once the running one
+has ended. The flush runs these steps:
 
 1. It pulses ``cfg_flush`` to every slice and waits for all four ``md_flushed``
    answers and for every message queued before them to be taken by a bank.

@@ -87,6 +87,7 @@ module wbu_config (
 
   flush_state_t      flush_state;
   logic              flush_start;
+  logic              flush_queued;
   logic              owed_check;
   logic [SLICES-1:0] md_flushed_in;
   logic [SLICES-1:0] flushed_seen;
@@ -121,7 +122,21 @@ module wbu_config (
     end
   end
 
-  assign flush_start = flush_write || owed_check && &bank_ready && flush_owed;
+  // A flush write that arrives while a flush runs is run after it. The
+  // fabric port drops the writes that came before the running flush's flush
+  // done, so one arrives here only just after that flush done was sent, as
+  // the controller waits for it to retire, or after frst_n.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_queued <= 1'b0;
+    end else if (flush_state == FLUSH_IDLE) begin
+      flush_queued <= 1'b0;
+    end else if (flush_write) begin
+      flush_queued <= 1'b1;
+    end
+  end
+
+  assign flush_start = flush_write || flush_queued || owed_check && &bank_ready && flush_owed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -136,7 +151,6 @@ module wbu_config (
       walk_start <= 1'b0;
       case (flush_state)
 
-        // a flush write while one runs is ignored
         FLUSH_IDLE: begin
           if (flush_start) begin
             flush_state  <= FLUSH_DRAIN;

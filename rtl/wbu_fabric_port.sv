@@ -104,6 +104,7 @@ module wbu_fabric_port (
 
   // flush owed to the fabric
   logic                  flush_taken;
+  logic                  flush_ignored;
   logic                  flush_owed_fclk;
 
   // inbound FIFO and output register
@@ -317,7 +318,7 @@ module wbu_fabric_port (
   // clear would have emptied it from the FIFO.
   assign in_two_beats   = (header[3:0] == PKT_FILL) || (header[3:0] == PKT_CONFIG);
   assign assembling_now = in_taken ? !assembling && in_two_beats : assembling;
-  assign in_push        = in_taken && (assembling || !in_two_beats) && fclk_go && f_rst_n;
+  assign in_push        = in_taken && (assembling || !in_two_beats) && fclk_go && f_rst_n && !flush_ignored;
 
   always_ff @(posedge fclk) begin
     if (!f_rst_n) begin
@@ -364,13 +365,18 @@ module wbu_fabric_port (
   // is taken until a flush done leaves on fab_out_. mrst_n does not reach
   // this bit, because that reset can empty the write from the FIFO, or end
   // its flush, before flush done is sent.
-  assign flush_taken = in_taken && assembling && header[HDR_TYPE_LSB +: 4] == PKT_CONFIG
-                    && header[HDR_REG_LSB +: 4] == REG_FLUSH;
+  //
+  // A flush write taken while one is owed came before that flush done, so
+  // it is dropped here. Every flush write that reaches the flush controller
+  // then needs a flush of its own.
+  assign flush_taken   = in_taken && assembling && header[HDR_TYPE_LSB +: 4] == PKT_CONFIG
+                      && header[HDR_REG_LSB +: 4] == REG_FLUSH;
+  assign flush_ignored = flush_taken && flush_owed_fclk;
 
   always_ff @(posedge fclk) begin
     if (!f_rst_n) begin
       flush_owed_fclk <= 1'b0;
-    end else if (flush_taken) begin
+    end else if (flush_taken && !flush_owed_fclk) begin
       flush_owed_fclk <= 1'b1;
     end else if (send_last && send_done) begin
       flush_owed_fclk <= 1'b0;
