@@ -304,7 +304,7 @@ Bits       Field       Contents
 [3:0]      type        packet type (section 9.3)
 [5:4]      bank        metadata bank
 [6]        buffer      miss buffer number
-[10:7]     epoch       link epoch of the request
+[10:7]     epoch       link epoch when the request was sent, or sent again
 [33:11]    key         [33:32] slice, [31:11] block address bits 25:5
 [7:4]      register    configuration register, in configuration writes only
 [63:34]    zero
@@ -429,6 +429,11 @@ When frst_n asserts while mrst_n stays high:
   fabric's end of the port shares frst_n;
 - the fclk side and both fabric FIFOs reset, and ``fab_in_ready`` stays low
   until both clock domains are out of reset;
+- complete inbound packets that wait in the unit are lost with the FIFO.
+  Fills among them are requested again (below). Tag-region base, slice-enable
+  and flush writes among them are lost while the registers keep their values,
+  so the fabric writes its configuration again after frst_n, and writes flush
+  again if it waits for a flush done;
 - the link epoch changes, every outbound packet that had not retired is sent
   again in its original order before any new packet, and every miss buffer
   waiting for a fill sends its fill request again with the new epoch;
@@ -525,8 +530,12 @@ acceptance on ``l2_`` within one slice.
        sent as an eviction. It is not installed. The fill waits while an
        eviction that the same buffer sent earlier has not retired.
    * - A fill for a line whose index another line's message is reading
-     - Taken in the next cycle, when the read has detached the buffer, and then
-       sent as an eviction.
+     - A fill that reaches the bank before the read is issued, or in its
+       cycle, is installed first, and the read then evicts the line as its
+       victim. A fill that arrives while the read resolves is taken after it,
+       once the read has detached the buffer, and is sent as an eviction.
+       Either way the line's modes reach the fabric once, and the other line
+       keeps the index.
    * - Two slices' messages to one bank at different indexes
      - Taken round robin, and their order is free.
    * - Three messages to one bank for lines B, C and A in consecutive cycles,

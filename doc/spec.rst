@@ -378,29 +378,40 @@ A message that needs a read waits while any of these holds:
 
 - the write-back register holds a line, or the ports go to another user;
 - no miss buffer is free, unless the message has a full mask and its index
-  holds another key's line that waits for its fill, because such a read finds
-  no victim;
-- a fill is about to be installed at its index, which takes one cycle, so that
-  the read finds the installed line as its victim;
+  holds another key's line that waits for its fill and has not been detached,
+  because such a read finds no victim;
+- a fill is offered in that cycle for a buffer that waits at its index and has
+  not been detached. The fill is taken and installed first, so that the read
+  finds the installed line as its victim;
 - the walker is owed a miss buffer.
 
-A line that waits for its fill never makes a message with another key wait.
-Because a read waits until the write-back register is empty, no read ever
-returns a line older than the register's copy. The register is compared only
-with the victim of the miss that moved it there.
+A line that waits for its fill never holds its index against a message with
+another key. Such a message waits only for the conditions above, and one with a
+full mask needs no free buffer. Because a read waits until the write-back
+register is empty, no read ever returns a line older than the register's copy.
+The register is compared only with the victim of the miss that moved it there.
 
 10.3 Hits and misses
 ~~~~~~~~~~~~~~~~~~~~
 
 A hit merges the message into the line read and makes it the open word. A miss
-writes the new tag into the tag macro at once. A message with a full mask
-installs its line as the open word (tag written clean, valid) with no fill. A
-partial message takes a free miss buffer, writes its tag marked fill pending
-and requests a fill. The victim is the valid line at the index. Its modes come
+writes the new tag, valid and dirty, into the tag macro at once. A message
+with a full mask installs its line as the open word with no fill. A partial
+message takes a free miss buffer, writes its tag marked fill pending and
+requests a fill. The victim is the valid line at the index. Its modes come
 from the write-back register when it is there, and it is evicted if it is
 dirty or came from that register. A miss with a dirty victim takes a miss
 buffer even with a full mask, because the buffer owns the eviction until it
 retires.
+
+The dirty bit of a full-mask install cannot be seen. Its line is always
+written back dirty from the write-back register or evicted from it, and no
+read reaches its index while the line is in the open word or that register.
+
+When the victim comes from the write-back register, the register is emptied
+as the miss resolves. If the register's write took the ports in that same
+cycle, the miss's tag write replaces its tag in the next cycle, before any
+read can reach the index.
 
 When a fill arrives for a waiting buffer, the fields that no message wrote take
 the fill's values and the line is installed dirty. A miss buffer retires when
@@ -415,9 +426,10 @@ index at once. Its read finds the fill-pending tag and resolves as a miss with
 no victim. The waiting buffer is detached: its line leaves the arrays, and the
 buffer keeps its key, mask and modes and goes on waiting. The new message then
 installs its line as the open word when its mask is full, or takes a free miss
-buffer and requests its own fill when it is partial. A fill for the detached
-buffer waits while a read of its index resolves, so that the buffer never
-installs and detaches in the same cycle.
+buffer and requests its own fill when it is partial. A fill for a waiting
+buffer that has not been detached waits while a read of its index resolves,
+because that read detaches the buffer, so that the buffer never installs and
+detaches in the same cycle.
 
 A message whose key matches a detached buffer merges into it, as for any
 waiting buffer. When the detached buffer's fill arrives, the fields that no
@@ -519,11 +531,13 @@ wrap the epoch in about 64 cycles.
 
 After a reset of the fclk side, the list is sent again from its head, in its
 original order and before any new packet, with every packet that had not
-retired. A fill request goes again with the new epoch, and one whose buffer no
-longer waits is dropped from the list. Every miss buffer still waiting for a
-fill whose request had already retired, detached or not, requests again with
-the new epoch. A fill whose bank, buffer, epoch or key matches no waiting miss
-buffer is dropped.
+retired. A fill request carries the epoch in force when it is loaded for
+sending, so it goes again with the new epoch. It goes again even when its
+buffer has installed its line meanwhile, and the buffer then takes the
+answering fill with no install, which costs it one fill round trip. Every miss
+buffer still waiting for a fill whose request had already retired, detached or
+not, requests again with the new epoch. A fill whose bank, buffer, epoch or key
+matches no waiting miss buffer is dropped.
 
 12.4 Flush walker and the link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1046,9 +1060,9 @@ Writing the models fixed these points, which the sections above state:
 - A read waits while any entry of its line is CLOSING, waiting reads go in any
   order, and a read not yet requested is withdrawn when its entry closes (7.2).
 - The bank's port order with its free choices, the tag dirty bit written with
-  the write-back register, a full-mask install as a clean tag with the line in
-  the open word, and a fill and a message for its buffer never acting in the
-  same cycle (10.2, 10.3).
+  the write-back register, a full-mask install with the line in the open
+  word, and a fill and a message for its buffer never acting in the same
+  cycle (10.2, 10.3).
 - A miss buffer owns its victim eviction and retires when every packet it sent
   has retired. Only a buffer waiting for its fill holds its index, until
   another key's read detaches it. A miss with a dirty victim takes a buffer
@@ -1060,9 +1074,8 @@ Writing the models fixed these points, which the sections above state:
   the buffer's victim slot, which the line's eviction then uses (10.4).
 - A dirty line that the walker finds with every buffer busy is read again
   (13.2).
-- After a link reset a fill request whose buffer no longer waits is dropped
-  from the list, and a buffer whose fill arrives drops an unsent request
-  (10.3, 12.3).
+- A buffer whose fill arrives drops a fill request that it has not yet sent
+  (10.3).
 - The flush waits only for the miss buffers busy when the slices have drained,
   and the walker waits for any buffer at the index it reads, detached or not
   (13.2, 20.5).
@@ -1089,6 +1102,12 @@ misses never ends. It shows that the turns add no deadlock, and the testbench
 run ``flush_traffic`` shows that such a flush ends. The case in which a
 full-mask message at a detached buffer's index would need a buffer takes a
 fourth key at one index, and the testbench run ``detached`` covers it.
+
+The model differs from the design in two details that change no modes. It
+writes a full-mask install's tag clean, where the design writes it dirty
+(section 10.3). After a link reset it drops from the list a fill request whose
+buffer no longer waits, where the design sends it again and takes the
+answering fill with no install (section 12.3).
 
 The bank model marks the buffers that are busy when the last flushed message
 has been taken, but not a buffer that such a message takes as it resolves.
