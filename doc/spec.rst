@@ -1168,6 +1168,15 @@ The slice then synthesizes to 38,033 cells, and its worst placed slack is
 -17.3 ps at 952 ps and -37.5 ps at 909 ps, on the mode-line address compare
 into the same register.
 
+The top changed later in four places. The flush-owed bit (section 12.5) and
+the epoch rule (section 12.3) fix faults that the testbench run
+``link_resets`` shows, and the buffer turns (section 10.2) fix the livelock
+that ``flush_traffic`` shows. The flush controller also runs a flush write
+that arrives while the flush done before it retires (section 13.2), which it
+used to ignore. The changes add 15 flip-flops, and the synthesized top then
+has 27,634 cells of its own, which the equivalence check proves equal to the
+RTL. The top's layout has not been run with them.
+
 The outline below replaces the one at freeze (run R17). The slice's origins
 sit on a 0.432 um step in x and 2.16 um in y, where its tracks and rows
 meet the top's. The sign-off limits hold it fixed as a goal on the figure
