@@ -2643,6 +2643,7 @@ module swamphen_wbu_tb;
   task automatic link_writes_at_mreset();
     string what;
     logic [25:0] base;
+    logic [25:0] expected;
     logic [25:0] probe;
     logic [25:0] read_addr;
     longint mark;
@@ -2671,21 +2672,28 @@ module swamphen_wbu_tb;
       bench::take_metadata_from_fabric();
     end
 
-    // tag-region base writes: each must be in force after the reset
+    // Tag-region base writes. One whose data beat fab_in_ takes during
+    // mrst_n is emptied from the port with the FIFO, so the base keeps its
+    // reset value of 0. One whose data beat waits for fab_in_ready is
+    // completed after the reset and is in force.
     for (int delay = 0; delay < 5; delay++) begin
       base = 26'(delay + 1) << 14;
       probe = LINK_PAGE + 26'(5 << 18) + 26'(delay << 5);
       write_at_mreset(REGISTER_TAG_BASE, 64'(base), delay, taken);
-      what = write_timing("tag-region base write", delay, taken);
+      expected = taken ? 26'd0 : base;
+      what = {write_timing("tag-region base write", delay, taken),
+              taken ? " (emptied by the reset, so the base stays 0)"
+                    : " (completed after the reset, so in force)"};
       wait_ready(3000);
       wait_inbound(bench::inbound_queued, 4000);
       wait_mclk(CONFIG_CYCLES);
-      bench::tag_base = base;
+      bench::tag_base = expected;
 
-      // A raw block shows the base in its tag-line read. The line under the
-      // reset base is marked as a tag line, so that a lost write is
+      // A raw block shows the base in its tag-line read. The lines under
+      // both bases are marked as tag lines, so that the other outcome is
       // reported here alone.
       bench::line_seen[bench::block_key(0, line_address(26'd0, probe))] = 1'b1;
+      bench::line_seen[bench::block_key(0, line_address(base, probe))] = 1'b1;
       bench::queue_kind(0, probe, 7);
       seen = 1'b0;
       read_addr = '0;
@@ -2701,13 +2709,13 @@ module swamphen_wbu_tb;
       bench::note($sformatf("%s: tag line read at %h", what, read_addr));
       if (!seen)
         bench::fail($sformatf("%s: the raw block after it read no tag line", what));
-      else if (read_addr != line_address(base, probe))
+      else if (read_addr != line_address(expected, probe))
         bench::fail($sformatf("%s: the raw block after it read tag line %h, expected %h under base %h",
-                              what, read_addr, line_address(base, probe), base));
+                              what, read_addr, line_address(expected, probe), expected));
       settle(20000);
-      key = bench::block_key(0, line_address(base, probe));
-      if (read_addr != line_address(base, probe))
-        bench::expect_tags[key] = bench::channel_read(0, line_address(base, probe));
+      key = bench::block_key(0, line_address(expected, probe));
+      if (read_addr != line_address(expected, probe))
+        bench::expect_tags[key] = bench::channel_read(0, line_address(expected, probe));
       bench::take_metadata_from_fabric();
     end
   endtask
