@@ -266,16 +266,28 @@ module swamphen_wbu_tb;
   logic [3:0] l2_valid_at_release = '0;
   bit   fab_in_valid_at_release = 1'b0;
 
+  function automatic void check_mclk_ports_low(string when);
+    if (l2_ready !== 4'd0)
+      bench::fail($sformatf("l2_ready %b %s", l2_ready, when));
+    if (ch_wr_valid !== 4'd0 || ch_tr_valid !== 4'd0 || ch_tret_ready !== 4'd0)
+      bench::fail($sformatf("a channel valid or ready is high %s", when));
+  endfunction
+
+  // mrst_n can fall on an mclk edge, before its asynchronous path has
+  // reached the ports, so they are judged 1 ps after each edge and 1 ps
+  // after each fall
   always @(posedge mclk) begin
-    if (!mrst_n && reset_checks) begin
-      if (l2_ready !== 4'd0)
-        bench::fail($sformatf("l2_ready %b during mrst_n", l2_ready));
-      if (ch_wr_valid !== 4'd0 || ch_tr_valid !== 4'd0 || ch_tret_ready !== 4'd0)
-        bench::fail("a channel valid or ready is high during mrst_n");
-    end else if (mclk_release_seen) begin
-      if ($isunknown({l2_ready, ch_wr_valid, ch_tr_valid, ch_tret_ready}))
-        bench::fail("unknown ready or valid on an mclk port");
-    end
+    #0.001;
+    if (!mrst_n && reset_checks)
+      check_mclk_ports_low("during mrst_n");
+    else if (mclk_release_seen && $isunknown({l2_ready, ch_wr_valid, ch_tr_valid, ch_tret_ready}))
+      bench::fail("unknown ready or valid on an mclk port");
+  end
+
+  always @(negedge mrst_n) begin
+    #0.001;
+    if (!mrst_n && reset_checks)
+      check_mclk_ports_low("just after mrst_n fell");
   end
 
   always @(posedge fclk) begin
