@@ -2494,10 +2494,13 @@ module swamphen_wbu_tb;
     check_line(what, lc);
   endtask
 
-  // mrst_n alone, once or more, while line LA waits for its fill, detached
-  // or not. After the resets LA is installed whole, evicted by a partial LB
-  // and missed again, so that the new miss can wait in the old fill's
-  // buffer while the fabric's copy of LA differs from the old fill's.
+  // mrst_n alone, once or in pulses back to back, while line LA waits for
+  // its fill, detached or not. After the resets LA is installed whole,
+  // evicted by a partial LB and missed again, so that the new miss can wait
+  // in the old fill's buffer while the fabric's copy of LA differs from the
+  // old fill's. The pulses do not wait for ready, so that they and the new
+  // miss fall within the fabric's bound on the old fill, and the epoch
+  // steps only at the first, since no fill request is sent between them.
   task automatic link_stale_fill(string what, int step, int resets, bit detach);
     logic [25:0] la;
     logic [25:0] lb;
@@ -2524,10 +2527,15 @@ module swamphen_wbu_tb;
       wait_mclk(100);
     end
 
-    for (int i = 0; i < resets; i++) begin
+    if (resets == 1) begin
       mclk_reset(16);
-      wait_ready(3000);
+    end else begin
+      for (int i = 0; i < resets; i++) begin
+        mclk_reset(3 + i % 4);
+        wait_mclk(4 + i % 5);
+      end
     end
+    wait_ready(3000);
     bench::take_metadata_from_fabric();
 
     // whole LA, evicted by LB on block 7, whose fill is answered
@@ -2548,9 +2556,9 @@ module swamphen_wbu_tb;
     if (second[6:4] != first[6:4])
       bench::fail($sformatf("bench: %s: the new miss of line %h waits in another buffer (%h after %h)",
                             what, la, second, first));
-    if (resets == 1 && second[10:7] != first[10:7] + 4'd1)
-      bench::fail($sformatf("%s: the miss after the reset asked with %h after %h, expected the next epoch",
-                            what, second, first));
+    if (second[10:7] != first[10:7] + 4'd1)
+      bench::fail($sformatf("%s: the miss after the %s asked with %h after %h, expected the next epoch",
+                            what, (resets == 1) ? "reset" : "resets", second, first));
     wait_mclk(60);
 
     // the old fill first, then the new one
@@ -2829,7 +2837,7 @@ module swamphen_wbu_tb;
   task automatic run_link_resets();
     link_detached_freset();
     link_stale_fill("mrst_n alone while a detached line waits for its fill", 1, 1, 1'b1);
-    link_stale_fill("a fill owed through 16 resets of mrst_n alone", 2, 16, 1'b0);
+    link_stale_fill("a fill owed through 16 back-to-back pulses of mrst_n alone", 2, 16, 1'b0);
     link_flush_mreset();
     link_writes_at_mreset();
     link_unsent_request();
