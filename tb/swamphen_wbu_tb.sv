@@ -240,8 +240,7 @@ module swamphen_wbu_tb;
       if (reset_checks && fab_out_valid !== 1'b0)
         bench::fail("fab_out_valid high during frst_n");
     end else begin
-      if (fab_out_valid && fab_out_ready)
-        bench::fabric_receive(fab_out_data);
+      bench::outbound_cycle(fab_out_valid, fab_out_ready, fab_out_data);
       fab_out_ready <= !bench::fabric_hold_ready && !bench::stalled_on_eviction
                        && chance(bench::fabric_ready_percent);
       if (bench::measure_inbound)
@@ -249,6 +248,7 @@ module swamphen_wbu_tb;
       if (fab_in_valid && fab_in_ready)
         bench::inbound_taken();
       bench::release_fills();
+      bench::check_fill_bound();
     end
     // a packet waiting through frst_n is offered in the first cycle after it
     inbound_offer = bench::inbound_beat_ready(inbound_next);
@@ -1266,13 +1266,12 @@ module swamphen_wbu_tb;
   task automatic run_freset();
     logic [25:0] x;
 
-    // mid-traffic with misses outstanding; stale fills are still delivered
+    // mid-traffic with misses outstanding, whose fills the fabric drops
     bench::fill_latency_min = 200;
     bench::fill_latency_max = 300;
     bench::fabric_ready_percent = 80;
     bench::queue_traffic_everywhere(300, 0, 10);
     wait_mclk(rand_range(200, 300));
-    bench::drop_fills_on_reset = 1'b0;
     fork
       fclk_reset(7);
       begin
@@ -1285,8 +1284,8 @@ module swamphen_wbu_tb;
       bench::fail("no packet offered in the first fabric cycle after frst_n");
     settle(30000);
 
-    // misses only, their fills lost with the reset; a line on the same index
-    // with another key waits behind each miss
+    // misses only, and a line on the same index with another key behind
+    // each miss
     bench::fabric_ready_percent = 100;
     bench::fill_latency_min = 280;
     bench::fill_latency_max = 300;
@@ -1300,7 +1299,6 @@ module swamphen_wbu_tb;
     wait_fclk(20);
     for (int s = 0; s < SLICES; s++)
       bench::queue_kind(s, PAGE1 + 26'(77 << 7) + 26'(s << 5) + 26'd9, 3);
-    bench::drop_fills_on_reset = 1'b1;
     fork
       fclk_reset(5);
       begin
@@ -1316,7 +1314,6 @@ module swamphen_wbu_tb;
     bench::check_metadata_exact("frst_n with misses");
 
     // during a flush
-    bench::drop_fills_on_reset = 1'b0;
     bench::fill_latency_min = 100;
     bench::fill_latency_max = 300;
     bench::queue_traffic_everywhere(200, 1, 0);
@@ -2436,8 +2433,9 @@ module swamphen_wbu_tb;
   endtask
 
   // frst_n alone while a detached line waits for a fill whose request has
-  // retired: the buffer asks again in the next epoch, the old fill is
-  // dropped and the line leaves as an eviction
+  // retired: the fabric drops the fill it owes, the buffer asks again in the
+  // next epoch, a fill of the old epoch is dropped and the line leaves as an
+  // eviction
   task automatic link_detached_freset();
     string what;
     logic [25:0] la;
@@ -2469,17 +2467,19 @@ module swamphen_wbu_tb;
     wait_l2_idle(4000);
     wait_mclk(100);
 
-    // frst_n alone, with the old fill still owed
+    // frst_n alone while the fill is owed
     earlier = fabric_line(la);
     fclk_reset(10);
-    wait_request(what, la, 1, second);
+    wait_request(what, la, 0, second);
     bench::note($sformatf("%s: fill request %h, and %h after the reset", what, first, second));
     if (second[10:7] != first[10:7] + 4'd1 || second[6:4] != first[6:4])
       bench::fail($sformatf("%s: the buffer asked again with %h after %h, expected the next epoch",
                             what, second, first));
 
-    // the old fill, which the fabric model inverted, and then the new one
-    release_owed(la, 1'b0, data);
+    // A fill of the old epoch is sent anyway, with the line inverted to show
+    // it if it were used, and then the new one.
+    bench::queue_inbound(first, ~earlier, 2);
+    wait_inbound(bench::inbound_queued, 4000);
     wait_mclk(200);
     if (fabric_line(la) != earlier)
       bench::fail($sformatf("%s: the fill of the epoch before the reset completed the line (%h)",

@@ -14,6 +14,10 @@ package wbu_tb_bench_pkg;
   localparam logic [25:0] PAGE1 = 26'h200_8000;
   localparam logic [25:0] PAGE2 = 26'h241_0000;
 
+  // fclk cycles (3 us) within which the fabric answers a fill request,
+  // counted from the first cycle in which fab_out_ offers it
+  localparam int FILL_BOUND = 3000;
+
   typedef struct packed {
     logic [25:0]  addr;
     logic [511:0] data;
@@ -39,13 +43,14 @@ package wbu_tb_bench_pkg;
     logic [63:0] header;
     logic [63:0] data;
     logic [1:0]  beats;
+    logic [63:0] answer_by;
   } packet_t;
 
   typedef struct packed {
     logic [63:0] header;
     logic [63:0] data;
     logic [63:0] due;
-    logic        stale;
+    logic [63:0] answer_by;
   } fill_t;
 
   // The bench state lives in static members of one class. Its methods are
@@ -122,11 +127,11 @@ package wbu_tb_bench_pkg;
     static bit          inbound_hold_data = 1'b0;
     static bit          outbound_expect_data = 1'b0;
     static logic [22:0] outbound_key = '0;
+    static longint      outbound_offered = -1;
     static int          fabric_ready_percent = 100;
     static bit          fabric_hold_ready = 1'b0;
     static bit          stall_after_eviction_header = 1'b0;
     static bit          stalled_on_eviction = 1'b0;
-    static bit          drop_fills_on_reset = 1'b0;
     static int          fill_latency_min = 100;
     static int          fill_latency_max = 300;
     static longint      flush_done_count = 0;
@@ -442,8 +447,14 @@ package wbu_tb_bench_pkg;
       packet.header = header;
       packet.data = data;
       packet.beats = 2'(beats);
+      packet.answer_by = '0;
       inbound_queue.push_back(packet);
       inbound_queued++;
+    endfunction
+
+    static function void queue_fill(fill_t fill);
+      queue_inbound(fill.header, fill.data, 2);
+      inbound_queue[$].answer_by = fill.answer_by;
     endfunction
 
     static function void fabric_receive(logic [63:0] beat);
@@ -473,7 +484,7 @@ package wbu_tb_bench_pkg;
           fill.header = beat;
           fill.data = fabric_memory.exists(longint'(key)) ? fabric_memory[longint'(key)] : 64'd0;
           fill.due = 64'(fclk_cycle + rand_range(fill_latency_min, fill_latency_max));
-          fill.stale = 1'b0;
+          fill.answer_by = 64'(outbound_offered + FILL_BOUND);
           pending_fills.push_back(fill);
         end
         PACKET_EVICTION: begin
@@ -492,24 +503,36 @@ package wbu_tb_bench_pkg;
       endcase
     endfunction
 
-    // The fabric shares frst_n: a half-sent inbound packet starts again.
-    // Fills answered across the reset carry an older epoch and must be
-    // dropped, so their lines are inverted to show any that is used.
+    // a beat that fab_out_ offers, from the first cycle of its offer
+    static function void outbound_cycle(logic valid, logic ready, logic [63:0] beat);
+      if (valid !== 1'b1) begin
+        outbound_offered = -1;
+        return;
+      end
+      if (outbound_offered < 0)
+        outbound_offered = fclk_cycle;
+      if (ready === 1'b1) begin
+        fabric_receive(beat);
+        outbound_offered = -1;
+      end
+    endfunction
+
+    // The fabric shares frst_n. It drops every fill that it still owes,
+    // queued on fab_in_ or not, and starts any other half-sent packet again.
+    // Dropped packets count as sent, so that waits on the queue end.
     static function void fabric_reset();
-      fill_t fill;
+      packet_t kept [$];
       outbound_expect_data = 1'b0;
+      outbound_offered = -1;
       inbound_beat = 0;
       stalled_on_eviction = 1'b0;
-      if (drop_fills_on_reset)
-        pending_fills.delete();
-      for (int i = 0; i < pending_fills.size(); i++) begin
-        fill = pending_fills[i];
-        if (!fill.stale) begin
-          fill.data = ~fill.data;
-          fill.stale = 1'b1;
-          pending_fills[i] = fill;
-        end
-      end
+      pending_fills.delete();
+      foreach (inbound_queue[i])
+        if (inbound_queue[i].header[3:0] == PACKET_FILL && inbound_queue[i].beats == 2'd2)
+          inbound_sent++;
+        else
+          kept.push_back(inbound_queue[i]);
+      inbound_queue = kept;
     endfunction
 
     static function void inbound_taken();
@@ -529,7 +552,7 @@ package wbu_tb_bench_pkg;
         return;
       for (int i = 0; i < pending_fills.size(); i++) begin
         if (longint'(pending_fills[i].due) <= fclk_cycle) begin
-          queue_inbound(pending_fills[i].header, pending_fills[i].data, 2);
+          queue_fill(pending_fills[i]);
           pending_fills.delete(i);
           return;
         end
@@ -539,7 +562,7 @@ package wbu_tb_bench_pkg;
     // every fill owed goes out at once, due or not
     static function void release_all_fills();
       foreach (pending_fills[i])
-        queue_inbound(pending_fills[i].header, pending_fills[i].data, 2);
+        queue_fill(pending_fills[i]);
       pending_fills.delete();
     endfunction
 
@@ -547,7 +570,7 @@ package wbu_tb_bench_pkg;
     static function bit release_fill(logic [22:0] key);
       for (int i = 0; i < pending_fills.size(); i++)
         if (pending_fills[i].header[33:11] == key) begin
-          queue_inbound(pending_fills[i].header, pending_fills[i].data, 2);
+          queue_fill(pending_fills[i]);
           pending_fills.delete(i);
           return 1'b1;
         end
@@ -569,7 +592,7 @@ package wbu_tb_bench_pkg;
 
     // one owed fill goes out at once, while hold_fills keeps the rest
     static function void release_fill_at(int index);
-      queue_inbound(pending_fills[index].header, pending_fills[index].data, 2);
+      queue_fill(pending_fills[index]);
       pending_fills.delete(index);
     endfunction
 
@@ -594,7 +617,25 @@ package wbu_tb_bench_pkg;
       if (inbound_queue.size() == 0 || (inbound_beat == 1 && inbound_hold_data))
         return 1'b0;
       beat = (inbound_beat == 0) ? inbound_queue[0].header : inbound_queue[0].data;
+      inbound_queue[0].answer_by = '0;
       return 1'b1;
+    endfunction
+
+    // A fill still owed, or queued and not yet offered on fab_in_, past its
+    // bound is reported once.
+    static function void check_fill_bound();
+      foreach (pending_fills[i])
+        if (pending_fills[i].answer_by != '0 && fclk_cycle > longint'(pending_fills[i].answer_by)) begin
+          fail($sformatf("bench: the fabric model still owes fill %h more than 3 us after fab_out_ offered its request",
+                         pending_fills[i].header));
+          pending_fills[i].answer_by = '0;
+        end
+      foreach (inbound_queue[i])
+        if (inbound_queue[i].answer_by != '0 && fclk_cycle > longint'(inbound_queue[i].answer_by)) begin
+          fail($sformatf("bench: the fabric model offers fill %h later than 3 us after fab_out_ offered its request",
+                         inbound_queue[i].header));
+          inbound_queue[i].answer_by = '0;
+        end
     endfunction
 
     static function bit fabric_idle();
