@@ -2740,6 +2740,66 @@ module swamphen_wbu_tb;
     end
   endtask
 
+  // Each round writes flush and holds fab_out_ready low while partial lines
+  // at indexes that the walker has passed queue their fill requests ahead of
+  // the flush done. The fabric then takes the pile with mclk slowed, so that
+  // the flush done retires behind the others while the flush write that the
+  // fabric sends on taking it reaches the unit. The second flush evicts the
+  // lines, which leaves the banks clean for the next round. Rounds vary the
+  // size of the pile and the slow period.
+  localparam logic [25:0] REPLY_PAGE   = LINK_PAGE + 26'(8 << 18);
+  localparam int          FLUSH_ROUNDS = 12;
+
+  task automatic link_flush_replies();
+    string what;
+    longint mark;
+    real slow_ns;
+    int pile;
+    int waited;
+
+    wait_fabric_idle(20000);
+    flush(20000);
+    for (int round = 0; round < FLUSH_ROUNDS; round++) begin
+      pile = 1 + round % 8;
+      slow_ns = mclk_period_ns * (1.0 + 0.75 * real'(round % 5));
+      what = $sformatf("flush written on a flush done behind %0d fill requests, mclk at %0.2f ns",
+                       pile, slow_ns);
+      wait_fabric_idle(20000);
+      mark = bench::flush_done_count;
+      bench::flush_replies = 1;
+      config_write(REGISTER_FLUSH, 64'd1);
+
+      // fill requests wait at fab_out_, and the flush done joins them
+      wait_mclk(150);
+      bench::fabric_hold_ready = 1'b1;
+      for (int n = 0; n < pile; n++)
+        bench::queue_kind(0, REPLY_PAGE + 26'(round << 15) + 26'((n / 4) << 7) + 26'((n % 4) << 5)
+                             + 26'(rand_range(0, 31)), rand_range(0, 6));
+      wait_mclk(700);
+      if (bench::flush_done_count != mark)
+        bench::fail($sformatf("bench: %s: flush done left ahead of the held fill requests", what));
+
+      // the pile taken with mclk slowed
+      mclk_half_ns = slow_ns / 2.0;
+      wait_mclk(2);
+      bench::fabric_hold_ready = 1'b0;
+      wait_mclk(30);
+      mclk_half_ns = mclk_period_ns / 2.0;
+
+      waited = 0;
+      while (bench::flush_done_count < mark + 2 && waited < 6000) begin
+        @(posedge fclk);
+        waited++;
+      end
+      wait_fabric_idle(20000);
+      wait_fclk(300);
+      if (bench::flush_done_count != mark + 2)
+        bench::fail($sformatf("%s: %0d flush done packets for the two flush writes", what,
+                              bench::flush_done_count - mark));
+    end
+    bench::flush_replies = 0;
+  endtask
+
   // frst_n alone while fab_out_ready is low and the outbound path is full,
   // so that LA's fill request is made before the reset and sent after it
   task automatic link_unsent_request();
@@ -2840,6 +2900,7 @@ module swamphen_wbu_tb;
     link_stale_fill("a fill owed through 16 back-to-back pulses of mrst_n alone", 2, 16, 1'b0);
     link_flush_mreset();
     link_writes_at_mreset();
+    link_flush_replies();
     link_unsent_request();
     final_checks("link resets");
   endtask

@@ -135,6 +135,7 @@ package wbu_tb_bench_pkg;
     static int          fill_latency_min = 100;
     static int          fill_latency_max = 300;
     static longint      flush_done_count = 0;
+    static int          flush_replies = 0;
     static longint      fill_requests = 0;
     static longint      evictions = 0;
     static int          key_evictions [longint];
@@ -498,6 +499,10 @@ package wbu_tb_bench_pkg;
         PACKET_FLUSH_DONE: begin
           flush_done_count++;
           note("flush done");
+          if (flush_replies > 0) begin
+            flush_replies--;
+            queue_inbound(config_header(REGISTER_FLUSH), 64'd1, 2);
+          end
         end
         default: fail($sformatf("fabric: outbound header %h of unknown type", beat));
       endcase
