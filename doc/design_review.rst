@@ -366,8 +366,8 @@ section 20.3). Each fix is in the Datasheet.
 The cases below were found after the RTL was written, by the top-level
 testbench, by the first placement of the top and by checking the RTL against
 the Datasheet. The architecture change of DR-29 was checked in the bank's
-Murphi model and by the testbench, but has not yet had a review by readers
-who took no part in it, as the plan had. DR-30 is not yet fixed.
+Murphi model and by the testbench, and then reviewed as the plan was
+(section 6). DR-30 is not yet fixed.
 
 .. list-table::
    :header-rows: 1
@@ -436,3 +436,177 @@ who took no part in it, as the plan had. DR-30 is not yet fixed.
      - ``test=resets`` with fills outstanding across mrst_n alone. The stale
        fill carries the fabric's current line there, so a wrong match would not
        show, and no directed test covers the rule yet
+
+6. Review of the detached-line change
+-------------------------------------
+
+DR-29 changed the architecture after the plan's review, so it was reviewed
+in the same way. One reviewer who had no part in it was given only the
+requirements and the Datasheet's and Interface document's sections on the
+metadata banks, the mode link, the fabric link, the flush and the resets.
+The review worked five given cases and its own through them step by step,
+with concrete keys, indexes, buffers and epochs, and stopped at its faults.
+Each case then got a directed test, written from the Datasheet by engineers
+who did not write the RTL, and the RTL was read against each finding. The
+findings are listed below. Three of them failed their tests on the RTL of
+commit 0196c36 and were fixed at their cause (section 22 of the Datasheet
+lists the changes). Every test below passes on the fixed RTL, and the top
+has still to be laid out and signed off with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR-33
+     - high
+     - Two lines wait for fills in bank 0, one of them detached by a whole
+       line LB that is now the open word. A whole line LC then reads the
+       detached line's index with no buffer free, as the full-mask rule of
+       section 10.2 reads, and its victim LB needs a buffer to be evicted.
+     - None in the RTL, which applies the full-mask rule only to buffers
+       that still hold their index: LC waits until a buffer frees, then
+       evicts LB. Section 10.2 is worded so.
+     - ``test=detached`` (whole line at a detached index), passes
+   * - DR-34
+     - high
+     - mrst_n asserts alone while a flush waits for a detached line's fill,
+       or while ``fab_in_`` takes the data beat of a flush write. The flush
+       state resets, or the inbound FIFO is emptied with the complete
+       packet, and no flush done is ever sent, while the fabric, which does
+       not see mrst_n, waits for it.
+     - The fabric port keeps a flush owed on fclk, which mrst_n does not
+       reset, and the flush controller runs the flush again after the banks'
+       tag walk (sections 12.5 and 13.2, commit 319e48c). Base and enables
+       writes that the reset empties are lost, as the Interface document now
+       says.
+     - ``test=link_resets`` (flush cut by mrst_n, writes at each fclk edge of
+       mrst_n); failed before the fix
+   * - DR-35
+     - high
+     - All four slices send one-block misses to bank 0 while a flush's walker
+       finds a dirty line with both miss buffers busy. Turns on the read port
+       do not give the walker a buffer: each freed buffer goes to the partial
+       message that waits for it, and the flush was not done after 24,000
+       cycles of traffic.
+     - The walker, refused a buffer, is owed the next one that frees unless
+       it took the last one, and no message reads while it is owed (section
+       10.2, commit 7262b6d). The bank model takes the same rule. The flush
+       then ends 3,355 cycles after its write under the same traffic.
+     - ``test=flush_traffic``, failed before the fix; model runs
+       ``metabank_flush`` and ``metabank_flush_reset``
+   * - DR-36
+     - high
+     - A partial miss requests a fill, which the fabric holds. mrst_n asserts
+       alone 16 times, and the 4-bit epoch returns to its value. A later miss
+       takes the same buffer, and the old fill matches it and installs the
+       old line over modes evicted in between.
+     - mrst_n alone steps the epoch only once a fill request has been sent in
+       it (section 12.3, commit 4876696). The Integration Notes bound the
+       fabric's fill latency at 3 us and have it drop the fills that it owes
+       at frst_n, which the testbench's fabric model now checks.
+     - ``test=link_resets`` (16 pulses back to back while a fill is owed);
+       failed before the fix
+   * - DR-37
+     - medium
+     - A fill for a waiting buffer reaches the bank in the cycle in which a
+       message with another key reads the buffer's index. The Datasheet and
+       the Interface document disagree on whether the fill waits, and one
+       reading both installs and detaches the buffer.
+     - None in the RTL: a fill offered at the index stops the read and is
+       installed first, and one that arrives while the read resolves waits,
+       and is then sent as an eviction. The documents now say so.
+     - ``test=detached`` (fill swept over the cycles around the read),
+       passes
+   * - DR-38
+     - medium
+     - A fill request is made, cannot be sent because ``fab_out_`` is held,
+       and frst_n alone then steps the epoch. The request could leave with
+       the old epoch and its fill be dropped, leaving the buffer waiting.
+     - None in the RTL, which writes the epoch into a packet when it is
+       loaded for sending and again when it is sent again. Section 12.3
+       says so.
+     - ``test=link_resets`` (request not sent across frst_n), passes
+   * - DR-39
+     - medium
+     - A miss takes the line in the write-back register as its victim. If
+       the register's macro write still followed, a stale copy of the line
+       would sit at the index under the miss's tag.
+     - None in the RTL, which empties the register without a write. Section
+       10.3 says so.
+     - ``test=detached`` (victim from the write-back register), passes
+   * - DR-40
+     - low
+     - Section 10.2 said that a line waiting for its fill never makes a
+       message with another key wait, while a partial message does wait for
+       a free buffer when two waiting lines hold both.
+     - Section 10.2 reworded.
+     - ``test=detached`` (two detached lines and a third message), passes
+
+The five given cases below were found to hold, each with its directed
+test, all of which pass.
+
+============================================  ====================================
+Case                                          Covered by
+============================================  ====================================
+a flush reaches the index of a detached line  ``test=detached`` (flush at a
+                                              detached index)
+frst_n alone while a detached line's fill     ``test=link_resets`` (frst_n with a
+is in flight                                  detached line)
+mrst_n alone while a detached line's fill     ``test=link_resets`` (mrst_n with a
+is in flight                                  detached line)
+a fill for a detached line whose index now    ``test=detached`` (fill over
+holds another key, dirty or clean             another line)
+a message for the detached line's own key,    ``test=detached`` (own key after
+and the order of its eviction                 detaching)
+============================================  ====================================
+
+Reading the RTL against these findings showed four more weaknesses, listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 55 30
+
+   * - ID
+     - Severity
+     - Weakness
+     - Disposition
+   * - DR-41
+     - low
+     - A miss writes its tag with the dirty bit set, where section 10.3 says
+       that a whole line's tag is written clean. No port shows the
+       difference, because the line is written back or evicted before the
+       index is read again.
+     - Section 10.3 states what the RTL does (commit fb74630).
+   * - DR-42
+     - medium
+     - frst_n alone empties complete packets waiting in the inbound FIFO,
+       configuration writes among them, while the configuration registers
+       keep their values. Interface section 10.2 names only half-received
+       packets.
+     - Interface section 10.2 states it, and the Integration Notes have the
+       fabric repeat its configuration writes after frst_n (commit fb74630).
+   * - DR-43
+     - low
+     - After frst_n the RTL sends again a fill request whose buffer no longer
+       waits, and the bank takes its fill without a change; section 12.3 said
+       such a request is dropped.
+     - Section 12.3 states what the RTL does, and section 20.5 the model's
+       other rule (commit fb74630).
+   * - DR-44
+     - medium
+     - A flush write that reaches the configuration block in the cycle before
+       the previous flush done retires is ignored, and never gets its flush
+       done. The window is one mclk cycle behind a fabric that answers flush
+       done at once.
+     - The fabric port drops a flush write taken while a flush is owed, which
+       that flush's done answers, and the controller runs a write that
+       arrives while a flush runs after it (section 13.2, commit 0bda8a6).
+       ``test=link_resets`` writes flush at once on each flush done, behind a
+       pile of retirements with mclk slowed, and failed before the fix.
+
