@@ -77,10 +77,24 @@ directly below it, slice 0 at the west.
 The fabric must process the unit's outbound packets in the order it accepts
 them, so that a fill request that follows an eviction of the same line returns
 the evicted line. It must answer every fill request with one fill that repeats
-the request's bank, buffer, epoch and key. It may answer in any order and at
-any time. Evictions can repeat after a link reset and must be written again
-without harm. The fabric's metadata memory starts all zero, which reads as raw
-for every block. A flush done packet can repeat after a link reset.
+the request's bank, buffer, epoch and key, within 3 us (3,000 cycles of fclk
+at 1.0 GHz) of the first cycle in which ``fab_out_`` offers the request, and
+may answer in any order within that time. When frst_n asserts, it must drop
+every fill that it still owes, since its end of the port shares frst_n. The
+unit relies on both rules to drop a fill that is still owed after a series of
+mclk resets (Datasheet, section 12.3). Evictions can repeat after a link reset
+and must be written again without harm. The fabric's metadata memory starts
+all zero, which reads as raw for every block.
+
+The fabric does not share ``mrst_n``. A tag-region base or slice-enable write
+whose data beat the unit accepts just before or during an mclk reset can be
+lost, and the registers return to their reset values, so the fabric writes
+them again once ``fab_in_ready`` rises. A flush write is still answered across
+an mclk reset, although the modes that the flush was to save are lost. frst_n
+loses the configuration writes that still wait in the unit, so after it the
+fabric writes its configuration again, and writes flush again if it waits for
+a flush done. A flush done packet can repeat after a reset of either clock
+domain, so the first one after a reset can answer an earlier flush write.
 
 6. Port drive and load
 ----------------------
@@ -121,28 +135,100 @@ clocks reach every flip-flop while it is high. The synchronizers and reset
 synchronizers are on no chain. During shift ``mrst_n`` and ``frst_n`` are held
 high.
 
-9. Hand-off views
------------------
+9. Hand-off
+-----------
 
-Two revisions are delivered, each as a routed database with its sign-off:
+9.1 Revisions and views
+~~~~~~~~~~~~~~~~~~~~~~~
 
-- the 1.05 GHz base, for the first product;
-- the 1.10 GHz ECO, for the faster memory.
+Two revisions are delivered, each as a routed database of both levels with
+its sign-off:
 
-For each revision the build produces the views listed below.
+- the 1.05 GHz base (mclk at 952 ps), for the first product;
+- the 1.10 GHz ECO revision (mclk at 909 ps), for the faster memory.
 
-==============  ==============================================================
-View            Contents
-==============  ==============================================================
-GDS             merged layout of the top with the four slices and the macros
-LEF             abstract of ``swamphen_wbu`` with pins, blockages and the
-                M7 bands
-Liberty         timing model of ``swamphen_wbu`` and of ``wbu_slice`` (the
-                slice's timing abstract)
-Netlist         Verilog netlist of the top and of the slice
-SPEF            extracted parasitics of the top and of the slice
-SDC             constraints of each mode, ``func`` and ``shift``
-==============  ==============================================================
+``make handoff`` writes each revision's set from that revision's own
+databases, into ``build/handoff/base`` and ``build/handoff/eco``, with a
+folder for each level. The base set comes from each level's routed database
+(``final``) and the ECO set from the database that each level's ECO stage
+writes (``eco``). The top's ECO round times the slices by the views of the
+slice's round. The files of one level are listed below, for ``LEVEL`` either
+``swamphen_wbu`` or ``wbu_slice``.
 
-The SRAM macros have a single typical Liberty view, so every figure that rests
-on SRAM timing is an estimate, as are the views built from it.
+==========================  ==================================================
+File                        Contents
+==========================  ==================================================
+``LEVEL.odb``               routed database
+``LEVEL.def``               routed layout, with the fill cells
+``LEVEL.gds``               merged layout; the top's holds the slice's layout
+                            in each slice, and the SRAMs stay empty cells
+``LEVEL.lef``               abstract; the slice's blocks M1 to M5 over its core
+                            and keeps its own wires near the edges
+``LEVEL.slow.lib``,         timing model at SS, TT and FF; the slice's is its
+``LEVEL.typical.lib``,      timing abstract
+``LEVEL.fast.lib``
+``LEVEL.v``                 netlist without fill cells
+``LEVEL.spef``              parasitics extracted from the routed layout
+``LEVEL.func.sdc``,         constraints of the modes ``func`` and ``shift``
+``LEVEL.shift.sdc``
+``mclk_eco.sdc``            ECO set only: the revision's mclk setup uncertainty
+==========================  ==================================================
+
+The functional constraints take the mclk period in ps from the variable
+``PERIOD`` (952 when it is unset). The ECO revision is timed with
+``PERIOD`` at 909 and ``mclk_eco.sdc`` read after the functional
+constraints. The SRAM macros have a single typical Liberty view, so every
+figure that rests on SRAM timing is an estimate, as are the views built from
+it.
+
+9.2 Differences between the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed levels meet 909 ps before any ECO, so both ECO rounds touch no
+instance (run R22). Each round's netlist is proved equal to its level's
+routed netlist by the equivalence check (``make equiv-eco``). The table below
+compares the two sets of run R22 file by file.
+
+==========================  ==================================================
+Files                       Between base and ECO
+==========================  ==================================================
+DEF, netlist, SPEF, LEF,    equal, byte for byte, at both levels
+Liberty, ``func`` and
+``shift`` constraints
+GDS                         equal shapes and cells; only the dates in the
+                            library and cell headers differ
+ODB                         differ in bytes; the DEF written from each is equal
+``mclk_eco.sdc``            in the ECO set only
+==========================  ==================================================
+
+9.3 What the chip must respect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is 624.24 x 206.28 um and each slice 128.736 x 193.32 um. The
+chip must keep to the items below, which both revisions share.
+
+==========================  ==================================================
+Item                        Rule
+==========================  ==================================================
+Pin sides                   as in section 4: ``l2_`` north and ``ch_`` south,
+                            over their slice, the fabric port, ``fclk`` and
+                            ``frst_n`` west, scan east, ``mclk`` and
+                            ``mrst_n`` north between slices 1 and 2
+Pin layers                  ``l2_`` and ``ch_`` pins alternate on M5 and M3,
+                            above the slice pins of the same layer; west and
+                            east pins alternate on M4 and M6; ``mclk`` and
+                            ``mrst_n`` are on M5
+Routing over the unit       M1 to M7 belong to the unit, except the M7 bands
+                            of section 7, which are kept for the chip's
+                            crossbar at a pitch of 24 um; M8 and M9 carry
+                            power only
+Power bumps                 on a 40 um pitch for each rail, placed as in
+                            section 7; the feed points are listed in the
+                            sign-off's bump file of the top
+Static IR drop              3% for each rail, shared as 0.5% inside a slice
+                            and 2.5% from the bumps to the slice pins
+Port budgets                as in the Datasheet, section 17.3, at the period
+                            of the revision; the neighbour owns the rest of
+                            each period
+Port drive and load         as in section 6
+==========================  ==================================================
