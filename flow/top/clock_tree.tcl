@@ -6,7 +6,8 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top/common.tcl
 
-load_stage 7_detail_place
+# The fast corner is read too, for hold into the slices.
+load_stage 7_detail_place {SS FF}
 set ::env(SCAN_EN_FREE) 1
 read_constraints
 set_dont_use $dont_use_cells
@@ -170,7 +171,10 @@ estimate_parasitics -placement
 # half the difference of the worst setup slacks into them and at the output
 # ports, and by no more than half the difference of setup and hold into
 # them, since the hold buffers that a later clock needs sit on the same
-# paths.
+# paths. Hold is taken at the worse of both corners, since the fast one
+# binds. Read at the slow corner alone, it let a 30 ps buffer through, and
+# the delay cells that hold repair then put on about 1,800 slice inputs cost
+# the repair on the global routes some 5,400 buffers.
 proc worst_slack {pins side} {
   set worst 1e30
   foreach pin $pins {
@@ -183,7 +187,7 @@ proc worst_slack {pins side} {
 }
 
 proc clock_arrival {pin} {
-  with_output_to_variable text {report_arrival -digits 3 $pin}
+  with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
   regexp {\(mclk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
   return [expr {($early + $late) / 2}]
 }
@@ -194,7 +198,7 @@ set setup_in  [worst_slack $slice_inputs max]
 set hold_in   [worst_slack $slice_inputs min]
 set setup_out [worst_slack [all_outputs] max]
 set delay [expr {min(($setup_out - $setup_in) / 2, ($hold_in - $setup_in) / 2)}]
-puts [format "clock tree: into the slices setup %.1f ps and hold %.1f ps, output ports setup %.1f ps" \
+puts [format "clock tree: into the slices setup %.1f ps and hold %.1f ps (both corners), output ports setup %.1f ps" \
   $setup_in $hold_in $setup_out]
 
 set master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
@@ -226,11 +230,12 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Latency and skew count the insertion delay inside the slices.
+# Latency and skew are those of the slow corner and count the insertion
+# delay inside the slices.
 set file $reports/8_clock_tree.clock.rpt
-report_clock_latency -include_internal_latency -digits 1 > $file
-report_clock_skew -include_internal_latency -digits 1 >> $file
-report_clock_skew -include_internal_latency -hold -digits 1 >> $file
+report_clock_latency -scenes SS -include_internal_latency -digits 1 > $file
+report_clock_skew -scenes SS -include_internal_latency -digits 1 >> $file
+report_clock_skew -scenes SS -include_internal_latency -hold -digits 1 >> $file
 report_check_types -max_slew -max_capacitance -max_fanout -digits 1 >> $file
 report_stage_timing 8_clock_tree
 
