@@ -256,7 +256,9 @@ equiv-eco-bad: $(BUILD)/$(SLICE)/eco.v $(BUILD)/$(SLICE)/final.v
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants,goals
+# The goals are left to the whole runs: the outline's goal reads the die
+# area, which a run without a layout does not measure.
+SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 4
 EARLY_JOBS   ?= 2
 
