@@ -1175,7 +1175,9 @@ that ``flush_traffic`` shows. The flush controller also runs a flush write
 that arrives while the flush done before it retires (section 13.2), which it
 used to ignore. The changes add 15 flip-flops, and the synthesized top then
 has 27,634 cells of its own, which the equivalence check proves equal to the
-RTL. The top's layout has not been run with them.
+RTL. Laid out again with them, after its clock tree stage took hold into the
+slices at the fast corner too, the top meets 952 ps by +32.4 ps and 909 ps
+by +8.8 ps at sign-off (run R23).
 
 The outline below replaces the one at freeze (run R17). The slice's origins
 sit on a 0.432 um step in x and 2.16 um in y, where its tracks and rows

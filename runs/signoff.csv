@@ -6,19 +6,19 @@ swamphen_wbu,bench_unaligned_cycles_per_32,75
 swamphen_wbu,bench_unaligned_stall_cycles,906
 swamphen_wbu,bench_workload_end_ns,2441
 swamphen_wbu,bench_workload_start_ns,261
-swamphen_wbu,cell_area_um2,6549.8
+swamphen_wbu,cell_area_um2,6355.32
 swamphen_wbu,core_area_um2,126979
 swamphen_wbu,die_area_um2,128768
-swamphen_wbu,excepted_endpoints,1156
+swamphen_wbu,excepted_endpoints,1164
 swamphen_wbu,exceptions,24
-swamphen_wbu,hold_slack_ns,0.004274
+swamphen_wbu,hold_slack_ns,0.010103
 swamphen_wbu,max_delays_ns,11.952
 swamphen_wbu,period_ns,0.952
-swamphen_wbu,power_mw,308.307
-swamphen_wbu,setup_slack_ns,0.047987
-swamphen_wbu,synth_cells,27472
-swamphen_wbu,timed_endpoints,47314
-swamphen_wbu,wire_length_um,559396
+swamphen_wbu,power_mw,307.978
+swamphen_wbu,setup_slack_ns,0.032435
+swamphen_wbu,synth_cells,27622
+swamphen_wbu,timed_endpoints,47372
+swamphen_wbu,wire_length_um,558724
 swamphen_wbu_eco,bench_compressible_latency_cycles,9
 swamphen_wbu_eco,bench_compressible_stall_cycles,0
 swamphen_wbu_eco,bench_incompressible_cycles_per_32,33
