@@ -201,7 +201,27 @@ ODB                         differ in bytes; the DEF written from each is equal
 ``mclk_eco.sdc``            in the ECO set only
 ==========================  ==================================================
 
-9.3 What the chip must respect
+9.3 Sign-off of each revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The verdicts below are those of the release candidate run R22 (commit
+0196c36). The top's base layout of the RTL that the review of the
+detached-line change fixed ended in SIGNOFF OPEN on the same rows (run
+R23), and its 1.10 GHz revision has not yet had a whole run.
+
+================  =====================  =====================
+Level             1.05 GHz base          1.10 GHz ECO revision
+================  =====================  =====================
+``wbu_slice``     SIGNOFF PASS           SIGNOFF PASS
+``swamphen_wbu``  SIGNOFF OPEN           SIGNOFF OPEN
+================  =====================  =====================
+
+The top is open only on its static drop, where the sign-off puts each
+slice's whole current at one node and the unit's own check, which spreads
+it over the slice's pins, reads 2.01% and 1.24% of the 2.5% share, and on
+the throughput of unaligned streams (Design Review, DR-30).
+
+9.4 What the chip must respect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The outline is 624.24 x 206.28 um and each slice 128.736 x 193.32 um. The

@@ -63,4 +63,18 @@ R21   swamphen_wbu  sign-off        952 ps   +48.0 ps  0            +4.3 ps   - 
 R21   wbu_slice     sign-off, ECO   909 ps   +21.4 ps  0            +10.5 ps  -     -     -         r21-clean-signoff-and-eco-revision.rst
 R21   swamphen_wbu  sign-off, ECO   909 ps   +24.3 ps  0            +4.3 ps   -     -     -         r21-clean-signoff-and-eco-revision.rst
 R21   both          CI trial        -        -         -            -         -     -     -         r21-clean-signoff-and-eco-revision.rst
+R22   wbu_slice     ECO, GDS        909 ps   +17.5 ps  0            +10.6 ps  0     0     8,651     r22-release-candidate.rst
+R22   swamphen_wbu  ECO, GDS        909 ps   +22.5 ps  0            +4.6 ps   0     0     -         r22-release-candidate.rst
+R22   both          make signoff    952 ps   -         -            -         -     -     -         r22-release-candidate.rst
+R22   wbu_slice     sign-off        952 ps   +42.9 ps  0            +10.5 ps  -     -     -         r22-release-candidate.rst
+R22   swamphen_wbu  sign-off        952 ps   +48.0 ps  0            +4.3 ps   -     -     -         r22-release-candidate.rst
+R22   wbu_slice     sign-off, ECO   909 ps   +21.4 ps  0            +10.5 ps  -     -     -         r22-release-candidate.rst
+R22   swamphen_wbu  sign-off, ECO   909 ps   +24.3 ps  0            +4.3 ps   -     -     -         r22-release-candidate.rst
+R23   swamphen_wbu  RTL bench       -        -         -            -         -     -     -         r23-detached-line-review.rst
+R23   swamphen_wbu  placement       952 ps   +49.2 ps  0            -         -     -     -         r23-detached-line-review.rst
+R23   swamphen_wbu  routed, GDS     909 ps   +13.4 ps  0            +9.9 ps   0     0     6,667     r23-detached-line-review.rst
+R23   swamphen_wbu  routed, GDS     952 ps   +35.8 ps  0            +9.9 ps   0     0     6,667     r23-detached-line-review.rst
+R23   swamphen_wbu  sign-off        952 ps   +32.4 ps  0            +10.1 ps  -     -     -         r23-detached-line-review.rst
+R23   swamphen_wbu  sign-off slack  909 ps   +8.8 ps   0            +10.1 ps  -     -     -         r23-detached-line-review.rst
+R23   both          CI trial        -        -         -            -         -     -     -         r23-detached-line-review.rst
 ====  ============  ==============  =======  ========  ===========  ========  ====  ====  ========  =========================

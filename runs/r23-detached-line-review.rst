@@ -221,9 +221,23 @@ and passed all four. Slack at 909 ps with 28.6 ps of setup uncertainty is
 +8.8 ps, against +24.3 ps for the release candidate's top, and hold is
 +10.1 ps. Its other checks were not run.
 
+The own checks ran on the same build, each with its test on a bad input,
+and passed: flat timing in all four sessions (worst setup crossing 42.4 ps
+at SS, worst hold 9.9 ps at FF), the clock tree, SLVT 609 of 43,171 cells
+(1.41%) in the top, 72 of 72 chains shifted in the placed and routed
+netlists (lengths 794 to 985), and no control output unknown after reset.
+The bench coverage of the top was 99.7% of lines and 99.5% of branches.
+
 Not run
 -------
 
-The fixed top's 1.10 GHz revision has had no whole sign-off run, and the
+The own drop check at 909 ps (``make ir-top-eco``) refuses this layout,
+because the power table that it reads is that of the release candidate's
+top::
+
+    IR_TOP cannot run: the power table and the layout differ: 172988 rows name no instance ...
+
+It needs a whole run of the fixed top's 1.10 GHz revision, which has not
+been made. The fixed top's 1.10 GHz revision has had no whole sign-off run, and the
 commits after 0196c36 have not been through ``make signoff`` from a clean
 checkout.
