@@ -228,6 +228,10 @@ at SS, worst hold 9.9 ps at FF), the clock tree, SLVT 609 of 43,171 cells
 netlists (lengths 794 to 985), and no control output unknown after reset.
 The bench coverage of the top was 99.7% of lines and 99.5% of branches.
 
+CI trials from fresh clones with an empty HOME passed all 9 steps on
+commit 144174d (590 s) and on commit 4562210 (579 s). The mutant draws of
+both levels in them left the same survivors as before.
+
 Not run
 -------
 
