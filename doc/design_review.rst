@@ -446,8 +446,8 @@ requirements and the Datasheet's and Interface document's sections on the
 metadata banks, the mode link, the fabric link, the flush and the resets.
 The review worked five given cases and its own through them step by step,
 with concrete keys, indexes, buffers and epochs, and stopped at its faults.
-Each case then got a directed test, written from the Datasheet by engineers
-who did not write the RTL, and the RTL was read against each finding. The
+Each case then got a directed test, written from the Datasheet apart from
+the RTL's authorship, and the RTL was read against each finding. The
 findings are listed below. Three of them failed their tests on the RTL of
 commit 0196c36 and were fixed at their cause (section 22 of the Datasheet
 lists the changes). Every test below passes on the fixed RTL, and the top

@@ -17,8 +17,8 @@ Directed runs
 -------------
 
 Each finding and each given case got a directed test in the top-level
-testbench, written from the Datasheet by engineers who did not write the
-RTL. They form three new runs, which the sign-off's bench now lists. The
+testbench, written from the Datasheet apart from the RTL's authorship. They
+form three new runs, which the sign-off's bench now lists. The
 results on the RTL of commit 0196c36 are below.
 
 ==================  ======================================================  =======
