@@ -26,20 +26,20 @@ swamphen_wbu_eco,bench_unaligned_cycles_per_32,75
 swamphen_wbu_eco,bench_unaligned_stall_cycles,906
 swamphen_wbu_eco,bench_workload_end_ns,2441
 swamphen_wbu_eco,bench_workload_start_ns,261
-swamphen_wbu_eco,cell_area_um2,6549.8
+swamphen_wbu_eco,cell_area_um2,6355.32
 swamphen_wbu_eco,core_area_um2,126979
 swamphen_wbu_eco,die_area_um2,128768
 swamphen_wbu_eco,eco_touched_share,0
 swamphen_wbu_eco,excepted_endpoints,1156
 swamphen_wbu_eco,exceptions,24
-swamphen_wbu_eco,hold_slack_ns,0.004274
+swamphen_wbu_eco,hold_slack_ns,0.010103
 swamphen_wbu_eco,max_delays_ns,11.909
 swamphen_wbu_eco,period_ns,0.909
 swamphen_wbu_eco,power_mw,316.502
-swamphen_wbu_eco,setup_slack_ns,0.024337
-swamphen_wbu_eco,synth_cells,27472
+swamphen_wbu_eco,setup_slack_ns,0.008785
+swamphen_wbu_eco,synth_cells,27622
 swamphen_wbu_eco,timed_endpoints,47314
-swamphen_wbu_eco,wire_length_um,559396
+swamphen_wbu_eco,wire_length_um,558724
 wbu_slice,bench_compressible_latency_cycles,9
 wbu_slice,bench_compressible_stall_cycles,0
 wbu_slice,bench_incompressible_cycles_per_32,33
