@@ -441,17 +441,18 @@ Murphi model and by the testbench, and then reviewed as the plan was
 -------------------------------------
 
 DR-29 changed the architecture after the plan's review, so it was reviewed
-in the same way. One reviewer who had no part in it was given only the
-requirements and the Datasheet's and Interface document's sections on the
-metadata banks, the mode link, the fabric link, the flush and the resets.
-The review worked five given cases and its own through them step by step,
+in the same way, apart from its authorship and from only the requirements
+and the Datasheet's and Interface document's sections on the metadata
+banks, the mode link, the fabric link, the flush and the resets. The
+review worked five given cases and its own through them step by step,
 with concrete keys, indexes, buffers and epochs, and stopped at its faults.
 Each case then got a directed test, written from the Datasheet apart from
 the RTL's authorship, and the RTL was read against each finding. The
 findings are listed below. Three of them failed their tests on the RTL of
 commit 0196c36 and were fixed at their cause (section 22 of the Datasheet
-lists the changes). Every test below passes on the fixed RTL, and the top
-has still to be laid out and signed off with it.
+lists the changes). Every test below passes on the fixed RTL, with which
+the top was laid out again (run R23) and signed off in the release run
+(run R24).
 
 .. list-table::
    :header-rows: 1

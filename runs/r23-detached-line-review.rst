@@ -4,14 +4,14 @@ R23 Review of the detached-line change
 
 DR-29 changed the metadata banks after the plan's review: a miss buffer
 that waits for its fill is detached when another key reads its index. The
-change had been checked only by the bank's Murphi model and the testbench
-of its own authors, so it was reviewed as the plan was. One reviewer who
-had no part in it read the requirements and the Datasheet's and Interface
-document's sections on the banks, the mode link, the fabric link, the
-flush and the resets, worked five given cases and its own through them,
-and reported eight findings. The design review (section 6) lists them as
-DR-33 to DR-40, with the four weaknesses DR-41 to DR-44 that reading the
-RTL against them showed.
+change had been checked only by the bank's Murphi model and the
+testbench written with it, so it was reviewed as the plan was, apart from
+its authorship and from only the requirements and the Datasheet's and
+Interface document's sections on the banks, the mode link, the fabric
+link, the flush and the resets. Five given cases and others were worked
+through them, and the review reported eight findings. The design review
+(section 6) lists them as DR-33 to DR-40, with the four weaknesses DR-41
+to DR-44 that reading the RTL against them showed.
 
 Directed runs
 -------------
