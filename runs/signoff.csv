@@ -30,7 +30,7 @@ swamphen_wbu_eco,cell_area_um2,6355.32
 swamphen_wbu_eco,core_area_um2,126979
 swamphen_wbu_eco,die_area_um2,128768
 swamphen_wbu_eco,eco_touched_share,0
-swamphen_wbu_eco,excepted_endpoints,1156
+swamphen_wbu_eco,excepted_endpoints,1164
 swamphen_wbu_eco,exceptions,24
 swamphen_wbu_eco,hold_slack_ns,0.010103
 swamphen_wbu_eco,max_delays_ns,11.909
