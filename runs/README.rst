@@ -77,4 +77,9 @@ R23   swamphen_wbu  routed, GDS     952 ps   +35.8 ps  0            +9.9 ps   0 
 R23   swamphen_wbu  sign-off        952 ps   +32.4 ps  0            +10.1 ps  -     -     -         r23-detached-line-review.rst
 R23   swamphen_wbu  sign-off slack  909 ps   +8.8 ps   0            +10.1 ps  -     -     -         r23-detached-line-review.rst
 R23   both          CI trial        -        -         -            -         -     -     -         r23-detached-line-review.rst
+R24   both          make signoff    952 ps   -         -            -         -     -     -         r24-release-1.0.rst
+R24   wbu_slice     sign-off        952 ps   +42.9 ps  0            +10.5 ps  -     -     -         r24-release-1.0.rst
+R24   swamphen_wbu  sign-off        952 ps   +32.4 ps  0            +10.1 ps  -     -     -         r24-release-1.0.rst
+R24   wbu_slice     sign-off, ECO   909 ps   +21.4 ps  0            +10.5 ps  -     -     -         r24-release-1.0.rst
+R24   swamphen_wbu  sign-off, ECO   909 ps   +8.8 ps   0            +10.1 ps  -     -     -         r24-release-1.0.rst
 ====  ============  ==============  =======  ========  ===========  ========  ====  ====  ========  =========================
