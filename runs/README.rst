@@ -82,4 +82,7 @@ R24   wbu_slice     sign-off        952 ps   +42.9 ps  0            +10.5 ps  - 
 R24   swamphen_wbu  sign-off        952 ps   +32.4 ps  0            +10.1 ps  -     -     -         r24-release-1.0.rst
 R24   wbu_slice     sign-off, ECO   909 ps   +21.4 ps  0            +10.5 ps  -     -     -         r24-release-1.0.rst
 R24   swamphen_wbu  sign-off, ECO   909 ps   +8.8 ps   0            +10.1 ps  -     -     -         r24-release-1.0.rst
+R25   both          make signoff    952 ps   -         -            -         -     -     -         r25-release-1.0.rst
+R25   wbu_slice     sign-off        952 ps   +42.9 ps  0            +10.5 ps  -     -     -         r25-release-1.0.rst
+R25   wbu_slice     sign-off, ECO   909 ps   +21.4 ps  0            +10.5 ps  -     -     -         r25-release-1.0.rst
 ====  ============  ==============  =======  ========  ===========  ========  ====  ====  ========  =========================
