@@ -451,8 +451,8 @@ the RTL's authorship, and the RTL was read against each finding. The
 findings are listed below. Three of them failed their tests on the RTL of
 commit 0196c36 and were fixed at their cause (section 22 of the Datasheet
 lists the changes). Every test below passes on the fixed RTL, with which
-the top was laid out again (run R23) and signed off in the release run
-(run R24).
+the top was laid out again (run R23) and signed off in the release runs
+(runs R24 and R26).
 
 .. list-table::
    :header-rows: 1

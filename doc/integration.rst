@@ -185,9 +185,9 @@ it.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The routed levels meet 909 ps before any ECO, so both ECO rounds touch no
-instance (runs R22 and R24). Each round's netlist is proved equal to its
-level's routed netlist by the equivalence check (``make equiv-eco``). The
-table below compares the two sets of the release run R24 file by file.
+instance (runs R22, R24 and R26). Each round's netlist is proved equal to
+its level's routed netlist by the equivalence check (``make equiv-eco``).
+The table below compares the two sets of the release run R26 file by file.
 
 ==========================  ==================================================
 Files                       Between base and ECO
@@ -204,23 +204,22 @@ ODB                         differ in bytes; the DEF written from each is equal
 9.3 Sign-off of each revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The verdicts below are those of the release run R24 (commit 3845a85),
-which built the RTL that the review of the detached-line change fixed.
+The verdicts below are those of the release run R26 of release 1.0
+(commit 02c3790, tag v1.0), which built the RTL that the review of the
+detached-line change fixed.
 
 ================  =====================  =====================
 Level             1.05 GHz base          1.10 GHz ECO revision
 ================  =====================  =====================
 ``wbu_slice``     SIGNOFF PASS           SIGNOFF PASS
-``swamphen_wbu``  SIGNOFF OPEN           SIGNOFF FAIL
+``swamphen_wbu``  SIGNOFF OPEN           SIGNOFF OPEN
 ================  =====================  =====================
 
 The top is open only on its static drop, where the sign-off puts each
 slice's whole current at one node and the unit's own check, which spreads
 it over the slice's pins, reads 2.01% and 1.24% of the 2.5% share (2.06%
 and 1.27% at 909 ps), and on the throughput of unaligned streams (Design
-Review, DR-30). The 1.10 GHz run of the top also failed on a recorded
-figure that was stale, the count of excepted endpoints, and not on its
-layout (run R24).
+Review, DR-30).
 
 9.4 What the chip must respect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

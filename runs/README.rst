@@ -85,4 +85,11 @@ R24   swamphen_wbu  sign-off, ECO   909 ps   +8.8 ps   0            +10.1 ps  - 
 R25   both          make signoff    952 ps   -         -            -         -     -     -         r25-release-1.0.rst
 R25   wbu_slice     sign-off        952 ps   +42.9 ps  0            +10.5 ps  -     -     -         r25-release-1.0.rst
 R25   wbu_slice     sign-off, ECO   909 ps   +21.4 ps  0            +10.5 ps  -     -     -         r25-release-1.0.rst
+R26   both          make signoff    952 ps   -         -            -         -     -     -         r26-release-1.0.rst
+R26   wbu_slice     ECO, GDS        909 ps   +17.5 ps  0            +10.6 ps  0     0     8,651     r26-release-1.0.rst
+R26   swamphen_wbu  ECO, GDS        909 ps   +13.4 ps  0            +9.9 ps   0     0     6,667     r26-release-1.0.rst
+R26   wbu_slice     sign-off        952 ps   +42.9 ps  0            +10.5 ps  -     -     -         r26-release-1.0.rst
+R26   swamphen_wbu  sign-off        952 ps   +32.4 ps  0            +10.1 ps  -     -     -         r26-release-1.0.rst
+R26   wbu_slice     sign-off, ECO   909 ps   +21.4 ps  0            +10.5 ps  -     -     -         r26-release-1.0.rst
+R26   swamphen_wbu  sign-off, ECO   909 ps   +8.8 ps   0            +10.1 ps  -     -     -         r26-release-1.0.rst
 ====  ============  ==============  =======  ========  ===========  ========  ====  ====  ========  =========================
