@@ -15,11 +15,14 @@ module swamphen_wbu_tb;
   // a configuration write applies within 32 mclk cycles of its data beat
   localparam int CONFIG_CYCLES = 33;
 
-  // ready returns within 300 mclk cycles after mrst_n
+  // fab_in_ready returns within 300 mclk cycles after mrst_n
   localparam int WALK_CYCLES = 300;
 
   localparam logic [25:0] STREAM_COMPRESSIBLE   = 26'h300_0000;
   localparam logic [25:0] STREAM_INCOMPRESSIBLE = 26'h310_0000;
+
+  // tag-region base of the directed return and reset cases
+  localparam logic [25:0] UPPER_BASE = 26'h200_0000;
 
   // ==========================================================================
   // Clocks and resets
@@ -83,13 +86,13 @@ module swamphen_wbu_tb;
   logic [3:0]    ch_tr_ready;
   wire  [103:0]  ch_tr_addr;
 
-  logic [3:0]    ch_tret_valid;
+  wire  [3:0]    ch_tret_valid;
   wire  [3:0]    ch_tret_ready;
-  logic [2047:0] ch_tret_data;
+  wire  [2047:0] ch_tret_data;
 
-  logic          fab_in_valid;
+  wire           fab_in_valid;
   wire           fab_in_ready;
-  logic [63:0]   fab_in_data;
+  wire  [63:0]   fab_in_data;
   wire           fab_out_valid;
   logic          fab_out_ready;
   wire  [63:0]   fab_out_data;
@@ -135,39 +138,61 @@ module swamphen_wbu_tb;
   // L2 drivers
   // ==========================================================================
 
+  // l2_valid_slice is the L2's own offer, which it keeps until the block is
+  // taken. While l2_ready is low the port may show the offer withdrawn, or
+  // other bits (l2_shown, l2_other).
   l2_item_t l2_current [SLICES];
   logic     l2_valid_slice [SLICES];
+  l2_item_t l2_other [SLICES];
+  logic     l2_shown [SLICES];
 
   for (genvar s = 0; s < SLICES; s++) begin : g_l2
     l2_item_t next;
+    l2_item_t upcoming;
     bit       offer;
+    bit       transfer;
 
-    assign l2_valid[s] = l2_valid_slice[s];
-    assign l2_data[512*s +: 512] = l2_current[s].data;
-    assign l2_mask[64*s +: 64] = l2_current[s].mask;
-    assign l2_tag[16*s +: 16] = l2_current[s].tag;
-    assign l2_addr[26*s +: 26] = l2_current[s].addr;
+    assign l2_valid[s] = l2_valid_slice[s] & (l2_ready[s] | l2_shown[s]);
+    assign l2_data[512*s +: 512] = l2_ready[s] ? l2_current[s].data : l2_other[s].data;
+    assign l2_mask[64*s +: 64] = l2_ready[s] ? l2_current[s].mask : l2_other[s].mask;
+    assign l2_tag[16*s +: 16] = l2_ready[s] ? l2_current[s].tag : l2_other[s].tag;
+    assign l2_addr[26*s +: 26] = l2_ready[s] ? l2_current[s].addr : l2_other[s].addr;
 
     initial begin
       l2_valid_slice[s] = 1'b0;
       l2_current[s] = '0;
+      l2_other[s] = '0;
+      l2_shown[s] = 1'b1;
     end
 
     // a block stays offered until it is taken
     always @(posedge mclk) begin
-      if (l2_valid_slice[s] && l2_ready[s]) begin
+      transfer = l2_valid[s] && l2_ready[s];
+      if (transfer) begin
         bench::accept_block(s, l2_current[s], mrst_n);
         l2_valid_slice[s] <= 1'b0;
       end else if (l2_valid_slice[s] && bench::measure_stalls) begin
         bench::stall_cycles[s]++;
       end
-      if (!l2_valid_slice[s] || l2_ready[s]) begin
+      upcoming = l2_current[s];
+      if (!l2_valid_slice[s] || transfer) begin
         offer = bench::next_block(s, next);
         if (offer) begin
           l2_current[s] <= next;
           l2_valid_slice[s] <= 1'b1;
+          upcoming = next;
         end
       end
+
+      // what the port shows in the next cycle if l2_ready is low
+      l2_shown[s] <= bench::churn < CHURN_WITHDRAW || churn_chance(60);
+      if (bench::churn >= CHURN_DATA && churn_chance(70)) begin
+        upcoming.data = churn512();
+        upcoming.mask = churn64();
+        upcoming.tag = 16'(churn64());
+        upcoming.addr = 26'(churn64());
+      end
+      l2_other[s] <= upcoming;
     end
   end
 
@@ -182,12 +207,37 @@ module swamphen_wbu_tb;
   // Channel model
   // ==========================================================================
 
+  // A due return is offered (tret_offer) with its line (tret_line). While
+  // ch_tret_ready is low the port may show it withdrawn or with other bits
+  // (tret_shown, tret_other), and tret_withheld and tret_show_line serve the
+  // directed return modes.
+  logic         tret_offer [SLICES];
+  logic [511:0] tret_line [SLICES];
+  logic         tret_shown [SLICES];
+  logic         tret_withheld [SLICES];
+  logic         tret_show_line [SLICES];
+  logic [511:0] tret_other [SLICES];
+
   for (genvar s = 0; s < SLICES; s++) begin : g_channel
+    bit           return_transfer;
+    bit           return_due;
+    bit           shown;
+    bit           withheld;
+    bit           show_line;
+    logic [511:0] other;
+
+    assign ch_tret_valid[s] = tret_offer[s] & ~tret_withheld[s] & (ch_tret_ready[s] | tret_shown[s]);
+    assign ch_tret_data[512*s +: 512] = (ch_tret_ready[s] | tret_show_line[s]) ? tret_line[s] : tret_other[s];
+
     initial begin
       ch_wr_ready[s] = 1'b0;
       ch_tr_ready[s] = 1'b0;
-      ch_tret_valid[s] = 1'b0;
-      ch_tret_data[512*s +: 512] = '0;
+      tret_offer[s] = 1'b0;
+      tret_line[s] = '0;
+      tret_shown[s] = 1'b1;
+      tret_withheld[s] = 1'b0;
+      tret_show_line[s] = 1'b0;
+      tret_other[s] = '0;
     end
 
     always @(posedge mclk) begin
@@ -204,18 +254,25 @@ module swamphen_wbu_tb;
       // returns in request order; the channel shares mrst_n
       if (!mrst_n) begin
         bench::tag_returns[s].delete();
-        ch_tret_valid[s] <= 1'b0;
+        tret_offer[s] <= 1'b0;
       end else begin
-        if (ch_tret_valid[s] && ch_tret_ready[s]) begin
+        return_transfer = ch_tret_valid[s] && ch_tret_ready[s];
+        if (return_transfer) begin
           void'(bench::tag_returns[s].pop_front());
           bench::last_channel_activity = bench::mclk_cycle;
+        end else if (ch_tret_valid[s] && !ch_tret_ready[s] && ch_tret_data[512*s +: 512] != tret_line[s]) begin
+          bench::junk_cycles[s]++;
         end
-        if (bench::tag_return_due(s)) begin
-          ch_tret_valid[s] <= 1'b1;
-          ch_tret_data[512*s +: 512] <= bench::tag_returns[s][0].data;
-        end else begin
-          ch_tret_valid[s] <= 1'b0;
-        end
+        return_due = bench::tag_return_due(s);
+        bench::return_offer(s, tret_offer[s], return_due, return_transfer || !tret_offer[s], ch_tret_ready[s],
+                            shown, withheld, show_line, other);
+        tret_offer[s] <= return_due;
+        if (return_due)
+          tret_line[s] <= bench::tag_returns[s][0].data;
+        tret_shown[s] <= shown;
+        tret_withheld[s] <= withheld;
+        tret_show_line[s] <= show_line;
+        tret_other[s] <= other;
       end
     end
   end
@@ -224,14 +281,21 @@ module swamphen_wbu_tb;
   // Fabric model
   // ==========================================================================
 
+  // fabric_offer and fabric_beat are the fabric's own offer on fab_in_;
+  // while fab_in_ready is low the port may show it withdrawn or with other
+  // bits
   logic [63:0] inbound_next;
   bit          inbound_offer;
+  logic        fabric_offer = 1'b0;
+  logic [63:0] fabric_beat = '0;
+  logic        fabric_shown = 1'b1;
+  logic [63:0] fabric_other = '0;
 
-  initial begin
-    fab_in_valid = 1'b0;
-    fab_in_data = '0;
+  assign fab_in_valid = fabric_offer & (fab_in_ready | fabric_shown);
+  assign fab_in_data = fab_in_ready ? fabric_beat : fabric_other;
+
+  initial
     fab_out_ready = 1'b0;
-  end
 
   always @(posedge fclk) begin
     if (!frst_n) begin
@@ -244,16 +308,20 @@ module swamphen_wbu_tb;
       fab_out_ready <= !bench::fabric_hold_ready && !bench::stalled_on_eviction
                        && chance(bench::fabric_ready_percent);
       if (bench::measure_inbound)
-        bench::count_refused(fab_in_valid, fab_in_ready);
+        bench::count_refused(fabric_offer, fab_in_ready);
       if (fab_in_valid && fab_in_ready)
-        bench::inbound_taken();
+        bench::inbound_taken(mrst_n);
       bench::release_fills();
       bench::check_fill_bound();
     end
+    bench::fabric_cycle(mrst_n, fab_in_ready);
+
     // a packet waiting through frst_n is offered in the first cycle after it
     inbound_offer = bench::inbound_beat_ready(inbound_next);
-    fab_in_valid <= inbound_offer;
-    fab_in_data <= inbound_next;
+    fabric_offer <= inbound_offer;
+    fabric_beat <= inbound_next;
+    fabric_shown <= bench::churn < CHURN_WITHDRAW || churn_chance(60);
+    fabric_other <= (bench::churn >= CHURN_DATA && churn_chance(70)) ? churn64() : inbound_next;
   end
 
   // ==========================================================================
@@ -263,8 +331,17 @@ module swamphen_wbu_tb;
   int   fclk_since_mrst = 0;
   bit   mclk_release_seen = 1'b0;
   bit   fclk_release_seen = 1'b0;
-  logic [3:0] l2_valid_at_release = '0;
-  bit   fab_in_valid_at_release = 1'b0;
+  bit   early_ready_reported = 1'b0;
+
+  // the first cycle in which each port's ready is high after a reset
+  logic   l2_valid_at_ready [SLICES];
+  bit     l2_first_seen [SLICES];
+  longint l2_ready_mclk [SLICES];
+  logic   fab_in_valid_at_ready = 1'b0;
+  bit     fab_first_seen = 1'b0;
+  logic   fab_in_valid_at_mready = 1'b0;
+  logic   [63:0] fab_in_data_at_mready = '0;
+  bit     fab_mready_seen = 1'b0;
 
   function automatic void check_mclk_ports_low(string when);
     if (l2_ready !== 4'd0)
@@ -278,10 +355,17 @@ module swamphen_wbu_tb;
   // after each fall
   always @(posedge mclk) begin
     #0.001;
-    if (!mrst_n && reset_checks)
+    if (!mrst_n && reset_checks) begin
       check_mclk_ports_low("during mrst_n");
-    else if (mclk_release_seen && $isunknown({l2_ready, ch_wr_valid, ch_tr_valid, ch_tret_ready}))
-      bench::fail("unknown ready or valid on an mclk port");
+    end else begin
+      if (mclk_release_seen && $isunknown({l2_ready, ch_wr_valid, ch_tr_valid, ch_tret_ready}))
+        bench::fail("unknown ready or valid on an mclk port");
+      if (reset_checks && !bench::base_written && l2_ready !== 4'd0 && !early_ready_reported) begin
+        bench::fail($sformatf("l2_ready %b before the fabric wrote the tag-region base since mrst_n",
+                              l2_ready));
+        early_ready_reported = 1'b1;
+      end
+    end
   end
 
   always @(negedge mrst_n) begin
@@ -313,41 +397,112 @@ module swamphen_wbu_tb;
       bench::fail($sformatf("fab_in_ready or fab_out_valid changed between fclk edges (%b %b)",
                             fab_in_ready, fab_out_valid));
 
-  // what is offered at the first edge after each reset ends
   always @(posedge mrst_n) begin
     @(posedge mclk);
-    l2_valid_at_release = l2_valid;
     mclk_release_seen = 1'b1;
   end
 
   always @(posedge frst_n) begin
     @(posedge fclk);
-    fab_in_valid_at_release = fab_in_valid;
     fclk_release_seen = 1'b1;
   end
 
-  always @(negedge mrst_n)
+  // the first-cycle records are cleared as each reset starts, so that no
+  // check reads one from an earlier reset
+  always @(negedge mrst_n) begin
+    bench::mclk_reset_asserted();
+    early_ready_reported = 1'b0;
+    fab_mready_seen = 1'b0;
+    for (int s = 0; s < SLICES; s++)
+      l2_first_seen[s] = 1'b0;
     if (mclk_release_seen)
       bench::lose_in_flight();
+  end
 
-  // every port is ready again once the banks' walk has ended
+  always @(negedge frst_n)
+    fab_first_seen = 1'b0;
+
+  // what the L2 and the fabric offer in the first cycle in which the
+  // port's ready is high after each reset
+  for (genvar s = 0; s < SLICES; s++) begin : g_first
+    initial begin
+      l2_valid_at_ready[s] = 1'b0;
+      l2_first_seen[s] = 1'b0;
+      l2_ready_mclk[s] = 0;
+    end
+
+    always @(posedge mrst_n) begin
+      l2_first_seen[s] = 1'b0;
+      while (mrst_n && !l2_first_seen[s]) begin
+        @(posedge mclk);
+        if (mrst_n && l2_ready[s] === 1'b1) begin
+          l2_valid_at_ready[s] = l2_valid[s];
+          l2_ready_mclk[s] = bench::mclk_cycle;
+          l2_first_seen[s] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always @(posedge frst_n) begin
+    fab_first_seen = 1'b0;
+    while (frst_n && !fab_first_seen) begin
+      @(posedge fclk);
+      if (frst_n && fab_in_ready === 1'b1) begin
+        fab_in_valid_at_ready = fab_in_valid;
+        fab_first_seen = 1'b1;
+      end
+    end
+  end
+
+  // fab_in_ready can fall for a short mrst_n only after it has ended
+  always @(posedge mrst_n) begin
+    bit fallen;
+    fallen = 1'b0;
+    fab_mready_seen = 1'b0;
+    while (mrst_n && !fab_mready_seen) begin
+      @(posedge fclk);
+      if (fab_in_ready === 1'b0)
+        fallen = 1'b1;
+      if (mrst_n && frst_n && fallen && fab_in_ready === 1'b1) begin
+        fab_in_valid_at_mready = fab_in_valid;
+        fab_in_data_at_mready = fab_in_data;
+        fab_mready_seen = 1'b1;
+      end
+    end
+  end
+
+  // Every port is ready again once the banks' walk has ended, l2_ready of
+  // an enabled slice only after the fabric's base write, and within 32
+  // cycles of its data beat. A run that holds the fabric's writes back
+  // judges the rise itself.
   always @(posedge mrst_n) begin
     int waited;
-    bit seen_l2;
     bit seen_fabric;
+    bit late;
+    logic [3:0] seen_l2;
     waited = 0;
-    seen_l2 = 1'b0;
     seen_fabric = 1'b0;
-    while (mrst_n && !(seen_l2 && seen_fabric) && waited <= WALK_CYCLES) begin
+    while (mrst_n && !seen_fabric && waited <= WALK_CYCLES) begin
       @(posedge mclk);
       waited++;
-      if (l2_ready === 4'hF)
-        seen_l2 = 1'b1;
       if (fab_in_ready === 1'b1)
         seen_fabric = 1'b1;
     end
-    if (mrst_n && !(seen_l2 && seen_fabric))
-      bench::fail($sformatf("l2_ready or fab_in_ready still low %0d cycles after mrst_n", WALK_CYCLES));
+    if (mrst_n && !seen_fabric)
+      bench::fail($sformatf("fab_in_ready still low %0d cycles after mrst_n", WALK_CYCLES));
+    seen_l2 = ~bench::fabric_enables;
+    late = 1'b0;
+    while (mrst_n && seen_fabric && !bench::hold_config && seen_l2 != 4'hF && !late) begin
+      @(posedge mclk);
+      if (bench::base_written && bench::mclk_cycle - bench::base_written_mclk >= CONFIG_CYCLES)
+        late = 1'b1;
+      else if (bench::base_written)
+        seen_l2 = seen_l2 | l2_ready;
+    end
+    if (mrst_n && late && seen_l2 != 4'hF)
+      bench::fail($sformatf("l2_ready %b, not yet high %0d cycles after the data beat of the tag-region base write",
+                            l2_ready, CONFIG_CYCLES));
   end
 
   // ==========================================================================
@@ -409,7 +564,8 @@ module swamphen_wbu_tb;
   endtask
 
   // both resets fall at 0.1 ns, so that asynchronous resets see an edge
-  task automatic start_bench();
+  task automatic power_up();
+    bench::tag_base = bench::fabric_base;
     #0.1;
     mrst_n = 1'b0;
     frst_n = 1'b0;
@@ -420,7 +576,60 @@ module swamphen_wbu_tb;
     frst_n = 1'b1;
     #0.58;
     mrst_n = 1'b1;
+  endtask
+
+  task automatic start_bench();
+    power_up();
     wait_ready(2000);
+  endtask
+
+  function automatic bit l2_first_seen_all();
+    for (int s = 0; s < SLICES; s++)
+      if (bench::fabric_enables[s] && !l2_first_seen[s])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // An access in the first cycle in which l2_ready is high after mrst_n:
+  // a block offered by every enabled slice, or by at least one.
+  task automatic check_first_access(bit every);
+    int waited;
+    int offered;
+    int enabled;
+    wait_mclk(1);
+    waited = 0;
+    while (!l2_first_seen_all()) begin
+      @(posedge mclk);
+      waited++;
+      if (waited == 3000)
+        stop("l2_ready did not rise after mrst_n");
+    end
+    offered = 0;
+    enabled = 0;
+    for (int s = 0; s < SLICES; s++)
+      if (bench::fabric_enables[s]) begin
+        enabled++;
+        if (l2_valid_at_ready[s])
+          offered++;
+      end
+    if (every ? offered != enabled : offered == 0)
+      bench::fail($sformatf("%0d of %0d slices offered a block in the first cycle in which l2_ready was high after mrst_n",
+                            offered, enabled));
+  endtask
+
+  // the same on fab_in_ after frst_n
+  task automatic check_fabric_first();
+    int waited;
+    wait_fclk(1);
+    waited = 0;
+    while (!fab_first_seen) begin
+      @(posedge fclk);
+      waited++;
+      if (waited == 3000)
+        stop("fab_in_ready did not rise after frst_n");
+    end
+    if (!fab_in_valid_at_ready)
+      bench::fail("no packet offered in the first fabric cycle in which fab_in_ready was high after frst_n");
   endtask
 
   task automatic wait_l2_idle(int timeout);
@@ -1025,12 +1234,14 @@ module swamphen_wbu_tb;
     wait_mclk(400);
     bench::queue_traffic_everywhere(40, 0, 0);
     wait_mclk(20);
+
+    // The fabric wants every slice back, so after the reset it writes the
+    // base alone and slice 1 resumes on the enables' reset value.
+    bench::fabric_enables = 4'hF;
     mclk_reset(8);
-    config_write(REGISTER_ENABLES, 64'hF);
     wait_ready(3000);
     bench::take_metadata_from_fabric();
-    if (l2_valid_at_release !== 4'hF)
-      bench::fail($sformatf("no block offered in the first cycle after mrst_n (%b)", l2_valid_at_release));
+    check_first_access(1'b1);
     bench::queue_traffic_everywhere(80, -1, 5);
     final_checks("config");
   endtask
@@ -1073,8 +1284,7 @@ module swamphen_wbu_tb;
     bench::check_metadata_allowed("flush then mrst_n");
     bench::flush_window_open = 1'b0;
     bench::take_metadata_from_fabric();
-    if (l2_valid_at_release == 4'h0)
-      bench::fail("no block offered in the first cycle after mrst_n");
+    check_first_access(1'b0);
     final_checks("flush");
   endtask
 
@@ -1144,7 +1354,7 @@ module swamphen_wbu_tb;
                           held, target - bench::inbound_sent));
     if (held > 8)
       bench::fail($sformatf("fab_in_ took %0d packets while mclk stood still, with room for 8", held));
-    if (fab_in_ready !== 1'b0 || !fab_in_valid)
+    if (fab_in_ready !== 1'b0 || !fabric_offer)
       bench::fail("fab_in_ready was not low with beats left to send while mclk stood still");
 
     mclk_half_ns = 4.0;
@@ -1177,8 +1387,7 @@ module swamphen_wbu_tb;
     wait_mclk(rand_range(250, 400));
     mclk_reset(10);
     wait_ready(3000);
-    if (l2_valid_at_release !== 4'hF)
-      bench::fail($sformatf("no block offered in the first cycle after mrst_n (%b)", l2_valid_at_release));
+    check_first_access(1'b1);
     wait_fabric_idle(20000);
     bench::take_metadata_from_fabric();
     settle(30000);
@@ -1236,8 +1445,7 @@ module swamphen_wbu_tb;
     if (bench::evictions == mark)
       bench::fail("the eviction started before mrst_n was not finished");
     bench::take_metadata_from_fabric();
-    if (l2_valid_at_release == 4'h0)
-      bench::fail("no block offered in the first cycle after mrst_n");
+    check_first_access(1'b0);
     bench::queue_traffic_everywhere(120, 0, 5);
     final_checks("mreset");
   endtask
@@ -1279,9 +1487,7 @@ module swamphen_wbu_tb;
         bench::queue_inbound(bench::config_header(REGISTER_ENABLES), 64'hF, 2);
       end
     join
-    wait_fclk(2);
-    if (!fab_in_valid_at_release)
-      bench::fail("no packet offered in the first fabric cycle after frst_n");
+    check_fabric_first();
     settle(30000);
 
     // misses only, and a line on the same index with another key behind
@@ -1306,9 +1512,7 @@ module swamphen_wbu_tb;
         bench::queue_inbound(bench::config_header(REGISTER_ENABLES), 64'hF, 2);
       end
     join
-    wait_fclk(2);
-    if (!fab_in_valid_at_release)
-      bench::fail("no packet offered in the first fabric cycle after frst_n");
+    check_fabric_first();
     settle(30000);
     flush(40000);
     bench::check_metadata_exact("frst_n with misses");
@@ -2693,17 +2897,19 @@ module swamphen_wbu_tb;
     end
 
     // Tag-region base writes. One whose data beat fab_in_ takes during
-    // mrst_n is emptied from the port with the FIFO, so the base keeps its
-    // reset value of 0. One whose data beat waits for fab_in_ready is
-    // completed after the reset and is in force.
+    // mrst_n is emptied from the port with the FIFO, and one whose data
+    // beat waits for fab_in_ready is completed after the reset. The fabric
+    // writes the base again once fab_in_ready rises and l2_ready waits for
+    // a base write, so either way the raw block after the reset uses the
+    // new base and never the reset value of 0.
     for (int delay = 0; delay < 5; delay++) begin
       base = 26'(delay + 1) << 14;
       probe = LINK_PAGE + 26'(5 << 18) + 26'(delay << 5);
       write_at_mreset(REGISTER_TAG_BASE, 64'(base), delay, taken);
-      expected = taken ? 26'd0 : base;
+      expected = base;
       what = {write_timing("tag-region base write", delay, taken),
-              taken ? " (emptied by the reset, so the base stays 0)"
-                    : " (completed after the reset, so in force)"};
+              taken ? " (emptied by the reset and written again by the fabric)"
+                    : " (completed after the reset)"};
       wait_ready(3000);
       wait_inbound(bench::inbound_queued, 4000);
       wait_mclk(CONFIG_CYCLES);
@@ -2906,11 +3112,176 @@ module swamphen_wbu_tb;
   endtask
 
   // ==========================================================================
+  // Tag-line returns
+  // ==========================================================================
+
+  // block of the directed cases, whose tag line is 0x200_0091 under
+  // UPPER_BASE
+  localparam logic [25:0] RETURN_BLOCK = 26'h000_1234;
+
+  // One raw block on slice 0 whose return is offered ten cycles after its
+  // read is taken, in the given mode. The write-back must hold the line of
+  // the transfer cycle with the block's tags merged in.
+  task automatic return_case(string what, int mode, logic [15:0] tag);
+    logic [25:0] line;
+    longint key;
+    longint reads;
+    longint junk;
+    int writebacks;
+    int mark;
+
+    mark = bench::error_count;
+    line = line_address(bench::tag_base, RETURN_BLOCK);
+    key = bench::block_key(0, line);
+    reads = bench::tag_reads[0];
+    writebacks = bench::line_writebacks.exists(key) ? bench::line_writebacks[key] : 0;
+    junk = bench::junk_cycles[0];
+    bench::return_mode[0] = mode;
+    bench::queue_block(0, RETURN_BLOCK, rand512(), FULL_MASK, tag, 0);
+    settle(4000);
+    bench::return_mode[0] = RETURN_MODEL;
+
+    if (bench::tag_reads[0] != reads + 1)
+      bench::fail($sformatf("%s: %0d tag-line reads for one raw block", what, bench::tag_reads[0] - reads));
+    if (!bench::line_writebacks.exists(key) || bench::line_writebacks[key] != writebacks + 1)
+      bench::fail($sformatf("%s: tag line %h was not written back once", what, line));
+    bench::check_tags(what);
+    bench::note($sformatf("%s: ch_tret_ready first high in cycle %0d of the offer, other bits offered in %0d cycles, transfer in cycle %0d",
+                          what, bench::ready_cycle[0], bench::junk_cycles[0] - junk, bench::offer_cycle[0]));
+    // a wrong line is reported once, so that the next case judges only its own
+    if (bench::error_count == mark)
+      bench::note($sformatf("%s: passed", what));
+    else
+      bench::expect_tags[key] = bench::channel_read(0, line);
+  endtask
+
+  task automatic run_tag_return();
+    config_write(REGISTER_TAG_BASE, 64'(UPPER_BASE));
+    wait_mclk(CONFIG_CYCLES);
+    bench::tag_base = UPPER_BASE;
+
+    bench::return_latency_min = 10;
+    bench::return_latency_max = 10;
+    return_case("return held with other bits until ready", RETURN_HELD, 16'h3C5A);
+    return_case("return withdrawn until after ready", RETURN_WITHHELD, 16'hA5C3);
+    return_case("return offered only after ready", RETURN_LATE, 16'h0F96);
+
+    // the same with the channel model's churn on every slice
+    bench::return_latency_min = 10;
+    bench::return_latency_max = 120;
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 24; i++)
+        bench::queue_block(s, PAGE2 + 26'(64 * i + s), rand512(),
+                           chance(50) ? FULL_MASK : make_partial_mask() | 64'd1, 16'(rand64()),
+                           chance(30) ? rand_range(1, 40) : 0);
+    final_checks("tag-line returns");
+  endtask
+
+  // ==========================================================================
+  // Configuration across mrst_n
+  // ==========================================================================
+
+  localparam int CONFIG_ROUNDS = 7;
+
+  logic [25:0] stream_next [SLICES];
+
+  task automatic queue_streams(int count);
+    for (int s = 0; s < SLICES; s++) begin
+      bench::queue_sequential(s, stream_next[s], count, 1'b0);
+      stream_next[s] = stream_next[s] + 26'(count);
+    end
+  endtask
+
+  // l2_ready of every slice rises within 32 cycles of the data beat of the
+  // fabric's first base write after mrst_n, and the L2's block is taken in
+  // that cycle
+  task automatic check_enable_rise(string what);
+    longint cycles;
+    int waited;
+    wait_mclk(1);
+    waited = 0;
+    while (!bench::base_written || !l2_first_seen_all()) begin
+      @(posedge mclk);
+      waited++;
+      if (waited == 3000)
+        stop($sformatf("%s: l2_ready did not rise within 3000 cycles (tag-region base written: %0d)", what,
+                       bench::base_written));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      cycles = l2_ready_mclk[s] - bench::base_written_mclk + 1;
+      if (cycles < 1)
+        bench::fail($sformatf("%s: slice %0d l2_ready rose %0d cycles before the data beat of the base write",
+                              what, s, 1 - cycles));
+      else if (cycles > CONFIG_CYCLES)
+        bench::fail($sformatf("%s: slice %0d l2_ready rose %0d cycles after the data beat of the base write",
+                              what, s, cycles));
+      if (!l2_valid_at_ready[s])
+        bench::fail($sformatf("%s: slice %0d offered no block in the first cycle in which l2_ready was high",
+                              what, s));
+    end
+    bench::note($sformatf("%s: l2_ready high %0d, %0d, %0d and %0d cycles after the base write's data beat",
+                          what, l2_ready_mclk[0] - bench::base_written_mclk + 1,
+                          l2_ready_mclk[1] - bench::base_written_mclk + 1,
+                          l2_ready_mclk[2] - bench::base_written_mclk + 1,
+                          l2_ready_mclk[3] - bench::base_written_mclk + 1));
+  endtask
+
+  task automatic run_config_reset();
+    int waited;
+    int cycles;
+    longint accepted;
+
+    // power-up: both resets end and the fabric writes nothing for a while,
+    // while every slice offers a sequential raw stream
+    for (int s = 0; s < SLICES; s++)
+      stream_next[s] = STREAM_INCOMPRESSIBLE;
+    bench::hold_config = 1'b1;
+    power_up();
+    queue_streams(400);
+    waited = 0;
+    while (fab_in_ready !== 1'b1) begin
+      @(posedge mclk);
+      waited++;
+      if (waited == 2 * WALK_CYCLES)
+        stop("fab_in_ready did not rise after power-up");
+    end
+    wait_mclk(600);
+    accepted = 0;
+    for (int s = 0; s < SLICES; s++)
+      accepted += bench::accepted_count[s];
+    if (accepted != 0)
+      bench::fail($sformatf("%0d blocks accepted after power-up before the fabric wrote the tag-region base",
+                            accepted));
+    bench::hold_config = 1'b0;
+    check_enable_rise("power-up, base written 600 cycles after fab_in_ready rose");
+
+    // mrst_n alone for 2 to 8 cycles in mid-stream; the fabric writes the
+    // base and the enables again in the first cycle in which fab_in_ready
+    // is high
+    bench::rewrite_enables = 1'b1;
+    for (int round = 0; round < CONFIG_ROUNDS; round++) begin
+      cycles = 2 + round;
+      queue_streams(300);
+      wait_mclk(rand_range(60, 240));
+      mclk_reset(cycles);
+      check_enable_rise($sformatf("mrst_n for %0d cycles", cycles));
+      if (!fab_mready_seen || !fab_in_valid_at_mready
+          || fab_in_data_at_mready != bench::config_header(REGISTER_TAG_BASE))
+        bench::fail($sformatf("mrst_n for %0d cycles: the base write's header was not offered in the first cycle in which fab_in_ready was high",
+                              cycles));
+      bench::take_metadata_from_fabric();
+    end
+    bench::rewrite_enables = 1'b0;
+    final_checks("configuration across mrst_n");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
   string test_name;
   int    seed;
+  int    latency;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2921,12 +3292,34 @@ module swamphen_wbu_tb;
     bench::clear_counts();
     $display("NOTE test %s seed %0d mclk period %0.3f ns", test_name, seed, mclk_period_ns);
 
+    // +tret_latency=L offers every tag-line return from the Lth mclk edge
+    // after the edge that took its read, with nothing changed while ready
+    // is low, for latency sweeps of the workload
+    if ($value$plusargs("tret_latency=%d", latency)) begin
+      bench::fixed_latency = latency;
+      bench::churn = CHURN_NONE;
+      bench::note($sformatf("tag-line returns offered %0d cycles after their reads", latency));
+    end
+
+    // runs that measure figures keep every offer's valid, so that no
+    // transfer moves
+    if ((test_name == "workload" || test_name == "unaligned") && bench::churn > CHURN_DATA)
+      bench::churn = CHURN_DATA;
+
+    // the runs that start with the power-up case
+    if (test_name == "resets" || test_name == "config_reset")
+      bench::fabric_base = UPPER_BASE;
+
     check_vectors();
-    start_bench();
+    if (test_name != "resets" && test_name != "config_reset")
+      start_bench();
     case (test_name)
       "workload":  run_workload();
       "random":    run_random(500);
-      "tagline":   run_tagline();
+      "tagline": begin
+        run_tagline();
+        run_tag_return();
+      end
       "metadata": begin
         run_metadata();
         run_refills();
@@ -2938,6 +3331,7 @@ module swamphen_wbu_tb;
         run_inbound_fill();
       end
       "resets": begin
+        run_config_reset();
         run_mreset();
         run_freset();
       end
@@ -2950,6 +3344,8 @@ module swamphen_wbu_tb;
       "detached":  run_detached();
       "link_resets": run_link_resets();
       "flush_traffic": run_flush_traffic();
+      "tag_return":    run_tag_return();
+      "config_reset":  run_config_reset();
       default:        bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::report();

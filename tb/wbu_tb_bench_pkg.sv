@@ -14,6 +14,23 @@ package wbu_tb_bench_pkg;
   localparam logic [25:0] PAGE1 = 26'h200_8000;
   localparam logic [25:0] PAGE2 = 26'h241_0000;
 
+  // Tag-region base that the fabric writes at start-up. The lines of blocks
+  // in the upper half land at 0x50_0000 to 0x5F_FFFF, where no run puts data.
+  localparam logic [25:0] TAG_BASE = 26'h040_0000;
+
+  // offers changed while ready is low
+  localparam int CHURN_NONE     = 0;
+  localparam int CHURN_DATA     = 1;
+  localparam int CHURN_WITHDRAW = 2;
+
+  // tag-line return offers: the channel model's own, valid held with other
+  // bits until ready, valid withdrawn until after ready, valid low until
+  // after ready
+  localparam int RETURN_MODEL    = 0;
+  localparam int RETURN_HELD     = 1;
+  localparam int RETURN_WITHHELD = 2;
+  localparam int RETURN_LATE     = 3;
+
   // fclk cycles (3 us) within which the fabric answers a fill request,
   // counted from the first cycle in which fab_out_ offers it
   localparam int FILL_BOUND = 3000;
@@ -44,6 +61,7 @@ package wbu_tb_bench_pkg;
     logic [63:0] data;
     logic [1:0]  beats;
     logic [63:0] answer_by;
+    logic        rewrite;
   } packet_t;
 
   typedef struct packed {
@@ -81,7 +99,7 @@ package wbu_tb_bench_pkg;
     static logic [511:0] expect_tags [longint];
     static logic [63:0]  expect_meta [longint];
     static logic [1:0]   queued_mode [longint];
-    static logic [25:0]  tag_base = 26'd0;
+    static logic [25:0]  tag_base = TAG_BASE;
     static bit           tag_base_known = 1'b1;
 
     // flush under traffic
@@ -107,6 +125,11 @@ package wbu_tb_bench_pkg;
     static int           read_ready_percent = 100;
     static int           return_latency_min = 64;
     static int           return_latency_max = 200;
+    static int           fixed_latency = -1;
+    static int           return_mode [SLICES];
+    static int           offer_cycle [SLICES];
+    static int           ready_cycle [SLICES];
+    static longint       junk_cycles [SLICES];
     static bit           measure_latency = 1'b0;
     static longint       max_latency = 0;
     static int           partial_flags = 0;
@@ -142,6 +165,19 @@ package wbu_tb_bench_pkg;
     static longint      fills_sent = 0;
     static bit          hold_fills = 1'b0;
 
+    // the fabric's own copy of its registers, written again after mrst_n
+    static logic [25:0] fabric_base = TAG_BASE;
+    static logic [3:0]  fabric_enables = 4'hF;
+    static bit          rewrite_owed = 1'b0;
+    static bit          rewrite_enables = 1'b0;
+    static bit          hold_config = 1'b0;
+    static bit          inbound_emptying = 1'b0;
+    static bit          base_written = 1'b0;
+    static longint      base_written_mclk = 0;
+
+    // what the models may do to an offer while ready is low
+    static int          churn = CHURN_WITHDRAW;
+
     // inbound beats offered while fab_in_ready is low
     static bit          measure_inbound = 1'b0;
     static int          inbound_refused_run = 0;
@@ -176,6 +212,10 @@ package wbu_tb_bench_pkg;
 
     static function void clear_counts();
       for (int s = 0; s < SLICES; s++) begin
+        return_mode[s] = RETURN_MODEL;
+        offer_cycle[s] = 0;
+        ready_cycle[s] = 0;
+        junk_cycles[s] = 0;
         accepted_count[s] = 0;
         stall_cycles[s] = 0;
         slice_disabled[s] = 1'b0;
@@ -313,14 +353,14 @@ package wbu_tb_bench_pkg;
       return 1'b1;
     endfunction
 
-    // mrst_n empties the slices and the banks: what was in flight is lost,
-    // and the configuration registers return to their reset values
+    // mrst_n empties the slices and the banks, so what was in flight is
+    // lost. Raw blocks wait for the base that the fabric writes again.
     static function void lose_in_flight();
       for (int s = 0; s < SLICES; s++) begin
         expect_queue[s].delete();
         slice_disabled[s] = 1'b0;
       end
-      tag_base = 26'd0;
+      tag_base = fabric_base;
       written_since_reset.delete();
       foreach (expect_memory[key])
         expect_memory[key] = channel_read(int'(key >> 26), 26'(key));
@@ -408,6 +448,8 @@ package wbu_tb_bench_pkg;
       if (!line_seen.exists(block_key(slice, addr)))
         fail($sformatf("slice %0d read tag line %h that no raw block maps to", slice, addr));
       due = mclk_cycle + rand_range(return_latency_min, return_latency_max);
+      if (fixed_latency >= 0)
+        due = mclk_cycle + fixed_latency;
       if (due <= last_return_due[slice])
         due = last_return_due[slice] + 1;
       last_return_due[slice] = due;
@@ -435,6 +477,51 @@ package wbu_tb_bench_pkg;
       return tag_returns[slice].size() != 0 && longint'(tag_returns[slice][0].due) <= mclk_cycle;
     endfunction
 
+    // How the return offered in the next cycle looks while ch_tret_ready is
+    // low. The true line is on the bus whenever ready is high, or when
+    // show_line is set. The held mode keeps valid high with other bits until
+    // the transfer. The withheld mode offers other bits in the first cycle,
+    // withdraws valid until three cycles after ready was first seen high
+    // (or 20 cycles without it), and then offers the line until the
+    // transfer. The late mode does the same without the first cycle.
+    static function void return_offer(int slice, bit offered, bit offering, bit first, logic ready,
+                                      output bit shown, output bit withheld, output bit show_line,
+                                      output logic [511:0] other);
+      shown = 1'b1;
+      withheld = 1'b0;
+      show_line = 1'b0;
+      other = offering ? tag_returns[slice][0].data : '0;
+      if (offered && ready === 1'b1 && ready_cycle[slice] == 0)
+        ready_cycle[slice] = offer_cycle[slice];
+      if (!offering)
+        return;
+      if (first) begin
+        offer_cycle[slice] = 1;
+        ready_cycle[slice] = 0;
+      end else begin
+        offer_cycle[slice]++;
+      end
+      case (return_mode[slice])
+        RETURN_HELD: begin
+          other = churn512();
+        end
+        RETURN_WITHHELD, RETURN_LATE: begin
+          other = churn512();
+          if (offer_cycle[slice] > 1 || return_mode[slice] == RETURN_LATE) begin
+            withheld = (ready_cycle[slice] == 0) ? offer_cycle[slice] <= 20
+                                                 : offer_cycle[slice] <= ready_cycle[slice] + 3;
+            show_line = !withheld;
+          end
+        end
+        default: begin
+          if (churn >= CHURN_WITHDRAW)
+            shown = churn_chance(60);
+          if (churn >= CHURN_DATA && churn_chance(70))
+            other = churn512();
+        end
+      endcase
+    endfunction
+
     // ========================================================================
     // Fabric model
     // ========================================================================
@@ -449,8 +536,60 @@ package wbu_tb_bench_pkg;
       packet.data = data;
       packet.beats = 2'(beats);
       packet.answer_by = '0;
+      packet.rewrite = 1'b0;
+      if (header == config_header(REGISTER_TAG_BASE))
+        fabric_base = data[25:0];
+      if (header == config_header(REGISTER_ENABLES))
+        fabric_enables = data[3:0];
       inbound_queue.push_back(packet);
       inbound_queued++;
+    endfunction
+
+    // The fabric does not see mrst_n. Once fab_in_ready has fallen for it,
+    // the fabric writes the tag-region base again, and the enables unless
+    // it wants their reset value, ahead of every packet that it has not
+    // started. Writes again that are still unsent from an earlier reset are
+    // replaced.
+    static function void queue_rewrite();
+      packet_t kept [$];
+      packet_t packet;
+      int place;
+      foreach (inbound_queue[i])
+        if (!inbound_queue[i].rewrite || (i == 0 && inbound_beat != 0))
+          kept.push_back(inbound_queue[i]);
+        else
+          inbound_sent++;
+      inbound_queue = kept;
+      place = (inbound_beat != 0) ? 1 : 0;
+      packet.beats = 2'd2;
+      packet.answer_by = '0;
+      packet.rewrite = 1'b1;
+      if (rewrite_enables || fabric_enables != 4'hF) begin
+        packet.header = config_header(REGISTER_ENABLES);
+        packet.data = 64'(fabric_enables);
+        inbound_queue.insert(place, packet);
+        inbound_queued++;
+      end
+      packet.header = config_header(REGISTER_TAG_BASE);
+      packet.data = 64'(fabric_base);
+      inbound_queue.insert(place, packet);
+      inbound_queued++;
+      rewrite_owed = 1'b0;
+    endfunction
+
+    // A packet whose data beat fab_in_ takes between the assertion of
+    // mrst_n and the fall of fab_in_ready is emptied with the FIFO.
+    static function void fabric_cycle(logic reset_n, logic ready);
+      if (ready === 1'b0)
+        inbound_emptying = 1'b0;
+      if (rewrite_owed && !inbound_emptying && reset_n && !hold_config)
+        queue_rewrite();
+    endfunction
+
+    static function void mclk_reset_asserted();
+      rewrite_owed = 1'b1;
+      inbound_emptying = 1'b1;
+      base_written = 1'b0;
     endfunction
 
     static function void queue_fill(fill_t fill);
@@ -540,12 +679,17 @@ package wbu_tb_bench_pkg;
       inbound_queue = kept;
     endfunction
 
-    static function void inbound_taken();
+    static function void inbound_taken(logic reset_n);
       if (inbound_beat == 0 && inbound_queue[0].beats == 2'd2) begin
         inbound_beat = 1;
       end else begin
         if (inbound_queue[0].header[3:0] == PACKET_FILL)
           fills_sent++;
+        if (inbound_queue[0].header == config_header(REGISTER_TAG_BASE) && reset_n && !inbound_emptying
+            && !base_written) begin
+          base_written = 1'b1;
+          base_written_mclk = mclk_cycle;
+        end
         void'(inbound_queue.pop_front());
         inbound_beat = 0;
         inbound_sent++;
@@ -784,8 +928,8 @@ package wbu_tb_bench_pkg;
 
     static function void report();
       for (int s = 0; s < SLICES; s++)
-        note($sformatf("slice %0d: %0d blocks accepted, %0d written, %0d tag-line reads, %0d write-backs",
-                       s, accepted_count[s], blocks_written[s], tag_reads[s], writebacks[s]));
+        note($sformatf("slice %0d: %0d blocks accepted, %0d written, %0d tag-line reads, %0d write-backs, %0d cycles of a return offered with other bits",
+                       s, accepted_count[s], blocks_written[s], tag_reads[s], writebacks[s], junk_cycles[s]));
       note($sformatf("fabric: %0d fill requests, %0d fills, %0d evictions, %0d flushes done",
                      fill_requests, fills_sent, evictions, flush_done_count));
     endfunction

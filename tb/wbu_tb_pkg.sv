@@ -251,10 +251,17 @@ package wbu_tb_pkg;
 
   logic [63:0] random_state = 64'h1;
 
+  // Offers changed while ready is low draw from a generator of their own,
+  // so that the traffic and the ready patterns stay as they were without.
+  logic [63:0] churn_state = 64'h5DEE_CE66_D1CE_4E5B;
+
   function automatic void seed_random(int seed);
     random_state = mix64(64'(seed) ^ 64'h2545_F491_4F6C_DD1D);
     if (random_state == 64'd0)
       random_state = 64'h1;
+    churn_state = mix64(64'(seed) ^ 64'h6A09_E667_F3BC_C909);
+    if (churn_state == 64'd0)
+      churn_state = 64'h1;
   endfunction
 
   function automatic logic [63:0] rand64();
@@ -278,6 +285,24 @@ package wbu_tb_pkg;
     logic [511:0] value;
     for (int k = 0; k < 8; k++)
       value[64*k +: 64] = rand64();
+    return value;
+  endfunction
+
+  function automatic logic [63:0] churn64();
+    churn_state = churn_state ^ (churn_state << 13);
+    churn_state = churn_state ^ (churn_state >> 7);
+    churn_state = churn_state ^ (churn_state << 17);
+    return churn_state;
+  endfunction
+
+  function automatic bit churn_chance(int percent);
+    return int'(churn64() % 64'd100) < percent;
+  endfunction
+
+  function automatic logic [511:0] churn512();
+    logic [511:0] value;
+    for (int k = 0; k < 8; k++)
+      value[64*k +: 64] = churn64();
     return value;
   endfunction
 
