@@ -74,8 +74,7 @@ module wbu_tag_engine (
   typedef enum logic [1:0] {
     RETURN_IDLE,
     RETURN_CHECK,
-    RETURN_MERGE,
-    RETURN_ACK
+    RETURN_MERGE
   } return_state_t;
 
   typedef struct packed {
@@ -305,6 +304,8 @@ module wbu_tag_engine (
   logic                   return_word;
   logic                   return_fetched;
   logic                   return_ready;
+  logic                   return_room;
+  logic                   return_staging;
   logic                   return_in_combine;
   logic                   return_needs_read;
   logic                   return_use_fetch;
@@ -315,6 +316,7 @@ module wbu_tag_engine (
 
   assign return_merging    = return_state == RETURN_MERGE;
   assign return_hold       = (return_state == RETURN_CHECK) | return_merging;
+  assign return_staging    = (return_state == RETURN_CHECK) | (return_merging & ~return_word);
   assign return_in_combine = combine_valid & (combine_entry == return_entry) & (combine_word == return_word);
   assign return_needs_read = touched_view[return_entry][return_word] & ~return_in_combine;
   assign return_use_fetch  = return_needs_read & return_fetched;
@@ -333,8 +335,10 @@ module wbu_tag_engine (
   logic                   prepare_request;
   logic                   prepare_clean;
 
+  // The staging register holds a captured return's first word until that
+  // word is merged, so the closing read of the first word waits for it.
   assign launch          = (writeback_state == WB_READY) & slot_next;
-  assign prepare_request = writeback_state == WB_READ;
+  assign prepare_request = (writeback_state == WB_READ) & ~return_staging;
   assign prepare_clean   = prepare_request & combine_evict & (combine_entry == writeback_entry);
 
   // ==========================================================================
@@ -406,6 +410,8 @@ module wbu_tag_engine (
   logic                   apply_fetch;
   logic [WORD_WIDTH-1:0]  apply_source;
   logic [WORD_NIBBLES-1:0] unwritten_word;
+  logic [WORD_WIDTH-1:0]  return_high;
+  logic [WORD_WIDTH-1:0]  staging;
   logic [WORD_WIDTH-1:0]  return_word_data;
   logic [WORD_WIDTH-1:0]  combine_next;
 
@@ -426,7 +432,7 @@ module wbu_tag_engine (
 
   // A return fills every granule that no update has written.
   assign unwritten_word   = unwritten_view[return_entry][WORD_NIBBLES*return_word +: WORD_NIBBLES];
-  assign return_word_data = ch_tret_data[WORD_WIDTH*return_word +: WORD_WIDTH];
+  assign return_word_data = return_word ? return_high : staging;
 
   always_comb begin
     for (int n = 0; n < WORD_NIBBLES; n++) begin
@@ -599,8 +605,6 @@ module wbu_tag_engine (
 
   // The line's first word waits in the staging register; the second comes
   // straight from the macro in the cycle that the queue writes it.
-  logic [WORD_WIDTH-1:0] staging;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       writeback_state <= WB_IDLE;
@@ -636,12 +640,6 @@ module wbu_tag_engine (
   always_ff @(posedge clk) begin
     if (writeback_state == WB_IDLE) begin
       writeback_entry <= close_order[close_written[INDEX_WIDTH-1:0]];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (writeback_state == WB_CAPTURE) begin
-      staging <= macro_rdata;
     end
   end
 
@@ -703,15 +701,39 @@ module wbu_tag_engine (
 
   assign ch_tr_valid = request_valid & port_enable;
 
+  // ch_tret_ready rises while a read is outstanding, before any offer, and
+  // the line is taken only in the cycle of the transfer. A return for an
+  // OPEN entry needs the staging register for its first word, so its ready
+  // waits while a write-back holds that register or is about to. A return
+  // for a CLOSING or DRAINING entry is dropped at the transfer and needs no
+  // room, so its ready never waits for a write-back.
+  logic [INDEX_WIDTH-1:0] return_head;
+  logic                   head_open;
+  logic                   staging_wanted;
+  logic                   return_capture;
+  logic                   return_ready_next;
+
+  assign return_head       = order[return_pointer[INDEX_WIDTH-1:0]];
+  assign head_open         = open_view[return_head];
+  assign staging_wanted    = (writeback_state != WB_IDLE) | (close_written != close_tail);
+  assign return_capture    = return_transfer & return_room;
+  assign return_ready_next = (return_state == RETURN_IDLE)
+                           & ~return_transfer
+                           & (return_pointer != issue_pointer)
+                           & (~head_open | ~staging_wanted);
+
   // return sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_state <= RETURN_IDLE;
       return_ready <= 1'b0;
+      return_room  <= 1'b0;
     end else begin
+      return_ready <= return_ready_next;
+      return_room  <= return_ready_next & head_open;
       case (return_state)
         RETURN_IDLE: begin
-          if (ch_tret_valid && (return_pointer != issue_pointer)) begin
+          if (return_capture) begin
             return_state <= RETURN_CHECK;
           end
         end
@@ -719,25 +741,16 @@ module wbu_tag_engine (
           if (open_view[return_entry]) begin
             return_state <= RETURN_MERGE;
           end else begin
-            return_state <= RETURN_ACK;
-            return_ready <= 1'b1;
+            return_state <= RETURN_IDLE;
           end
         end
         RETURN_MERGE: begin
           if (return_apply && return_word) begin
-            return_state <= RETURN_ACK;
-            return_ready <= 1'b1;
-          end
-        end
-        RETURN_ACK: begin
-          if (return_transfer) begin
             return_state <= RETURN_IDLE;
-            return_ready <= 1'b0;
           end
         end
         default: begin
           return_state <= RETURN_IDLE;
-          return_ready <= 1'b0;
         end
       endcase
     end
@@ -745,7 +758,7 @@ module wbu_tag_engine (
 
   always_ff @(posedge clk) begin
     if (return_state == RETURN_IDLE) begin
-      return_entry <= order[return_pointer[INDEX_WIDTH-1:0]];
+      return_entry <= return_head;
     end
   end
 
@@ -754,6 +767,24 @@ module wbu_tag_engine (
       return_word <= 1'b0;
     end else if (return_apply) begin
       return_word <= 1'b1;
+    end
+  end
+
+  // The staging register holds either a write-back's first word or a
+  // captured return's first word, never both. Nothing but these registers
+  // stands behind ch_tret_data, because the port's input delay leaves no
+  // time for the merge in the transfer cycle.
+  always_ff @(posedge clk) begin
+    if (writeback_state == WB_CAPTURE) begin
+      staging <= macro_rdata;
+    end else if (return_capture) begin
+      staging <= ch_tret_data[WORD_WIDTH-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_capture) begin
+      return_high <= ch_tret_data[DATA_WIDTH-1:WORD_WIDTH];
     end
   end
 
@@ -883,7 +914,10 @@ module wbu_tag_engine (
   always_ff @(posedge clk) begin
     if (check_enable) begin
       assert ($onehot0(joinable));
-      assert (!(return_ready && !ch_tret_valid));
+      assert (!(return_transfer && (return_state != RETURN_IDLE)));
+      assert (!(return_ready && (return_pointer == issue_pointer)));
+      assert (!(return_room && (writeback_state != WB_IDLE)));
+      assert (!((writeback_state == WB_CAPTURE) && return_staging));
       assert (!(writeback_accepted && (close_accepted == close_written)));
       assert (fifo_count <= 3'(FIFO_DEPTH));
     end
