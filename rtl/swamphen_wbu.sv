@@ -67,6 +67,23 @@ module swamphen_wbu (
     .rst_n_out (f_rst_n)
   );
 
+  // The top's logic resets from registered copies, a cycle after the
+  // synchronizers assert, so that no FIFO pointer, FIFO word or handshake
+  // register sees an asynchronous assertion through logic. The synchronizer
+  // outputs go only to the slices, which register them again, to the
+  // fabric port's ready and valid, which they force low at once, and to the
+  // synchronizer that carries the fclk reset onto mclk.
+  logic m_logic_rst_n;
+  logic f_logic_rst_n;
+
+  always_ff @(posedge mclk) begin
+    m_logic_rst_n <= m_rst_n;
+  end
+
+  always_ff @(posedge fclk) begin
+    f_logic_rst_n <= f_rst_n;
+  end
+
   // The fabric link restarts its epoch only while both domains are in
   // reset, so the mclk side sees the fclk reset as a synchronized level.
   logic fclk_in_reset;
@@ -242,7 +259,7 @@ module swamphen_wbu (
     .SLICE (0)
   ) u_md_queue0 (
     .clk           (mclk),
-    .rst_n         (m_rst_n),
+    .rst_n         (m_logic_rst_n),
     .md_valid      (md_valid[0]),
     .md_data       (md_data[0]),
     .md_credit     (md_credit[0]),
@@ -258,7 +275,7 @@ module swamphen_wbu (
     .SLICE (1)
   ) u_md_queue1 (
     .clk           (mclk),
-    .rst_n         (m_rst_n),
+    .rst_n         (m_logic_rst_n),
     .md_valid      (md_valid[1]),
     .md_data       (md_data[1]),
     .md_credit     (md_credit[1]),
@@ -274,7 +291,7 @@ module swamphen_wbu (
     .SLICE (2)
   ) u_md_queue2 (
     .clk           (mclk),
-    .rst_n         (m_rst_n),
+    .rst_n         (m_logic_rst_n),
     .md_valid      (md_valid[2]),
     .md_data       (md_data[2]),
     .md_credit     (md_credit[2]),
@@ -290,7 +307,7 @@ module swamphen_wbu (
     .SLICE (3)
   ) u_md_queue3 (
     .clk           (mclk),
-    .rst_n         (m_rst_n),
+    .rst_n         (m_logic_rst_n),
     .md_valid      (md_valid[3]),
     .md_data       (md_data[3]),
     .md_credit     (md_credit[3]),
@@ -315,7 +332,7 @@ module swamphen_wbu (
 
   wbu_crossbar u_crossbar (
     .clk        (mclk),
-    .rst_n      (m_rst_n),
+    .rst_n      (m_logic_rst_n),
     .head_valid (head_valid),
     .head_bank  (head_bank),
     .head_data  (head_data),
@@ -362,7 +379,7 @@ module swamphen_wbu (
     .BANK (0)
   ) u_meta_bank0 (
     .clk           (mclk),
-    .rst_n         (m_rst_n),
+    .rst_n         (m_logic_rst_n),
     .msg_valid     (msg_valid[0]),
     .msg_tag       (msg_tag[0]),
     .msg_index     (msg_index[0]),
@@ -400,7 +417,7 @@ module swamphen_wbu (
     .BANK (1)
   ) u_meta_bank1 (
     .clk           (mclk),
-    .rst_n         (m_rst_n),
+    .rst_n         (m_logic_rst_n),
     .msg_valid     (msg_valid[1]),
     .msg_tag       (msg_tag[1]),
     .msg_index     (msg_index[1]),
@@ -438,7 +455,7 @@ module swamphen_wbu (
     .BANK (2)
   ) u_meta_bank2 (
     .clk           (mclk),
-    .rst_n         (m_rst_n),
+    .rst_n         (m_logic_rst_n),
     .msg_valid     (msg_valid[2]),
     .msg_tag       (msg_tag[2]),
     .msg_index     (msg_index[2]),
@@ -476,7 +493,7 @@ module swamphen_wbu (
     .BANK (3)
   ) u_meta_bank3 (
     .clk           (mclk),
-    .rst_n         (m_rst_n),
+    .rst_n         (m_logic_rst_n),
     .msg_valid     (msg_valid[3]),
     .msg_tag       (msg_tag[3]),
     .msg_index     (msg_index[3]),
@@ -524,7 +541,7 @@ module swamphen_wbu (
 
   wbu_config u_config (
     .clk                (mclk),
-    .rst_n              (m_rst_n),
+    .rst_n              (m_logic_rst_n),
     .cfg_write_valid    (cfg_write_valid),
     .cfg_write_register (cfg_write_register),
     .cfg_write_data     (cfg_write_data),
@@ -567,7 +584,7 @@ module swamphen_wbu (
 
   wbu_fabric_link u_fabric_link (
     .clk                (mclk),
-    .rst_n              (m_rst_n),
+    .rst_n              (m_logic_rst_n),
     .out_valid          (out_valid),
     .out_ready          (out_ready),
     .out_beats          (out_beats),
@@ -610,13 +627,14 @@ module swamphen_wbu (
   );
 
   // the banks' tag walk must end before the fabric may send
-  assign m_link_ready = m_rst_n && &bank_ready;
+  assign m_link_ready = &bank_ready;
 
   wbu_fabric_port u_fabric_port (
     .mclk             (mclk),
-    .m_rst_n          (m_rst_n),
+    .m_rst_n          (m_logic_rst_n),
     .fclk             (fclk),
-    .f_rst_n          (f_rst_n),
+    .f_rst_n          (f_logic_rst_n),
+    .f_port_rst_n     (f_rst_n),
     .out_valid        (out_valid),
     .out_ready        (out_ready),
     .out_beats        (out_beats),

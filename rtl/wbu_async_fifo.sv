@@ -82,6 +82,11 @@ module wbu_async_fifo #(
   // clear, which is safe only while the other side ignores the pointers and
   // stays stopped until it sees them at zero (w_read_zero, r_write_zero).
   // The owner of the FIFO orders the two clears.
+  //
+  // Every control input must come from registers of its own clock, with no
+  // asynchronous reset in its logic. Such a reset could reach the pointer
+  // and word registers on different sides of an edge, and publish a slot
+  // whose store did not happen.
 
   // w_write stores an entry and w_push publishes it. With PRELOAD the entry
   // goes to the slot after those published in the same cycle, and a later

@@ -43,15 +43,18 @@ module wbu_config (
   // ==========================================================================
 
   logic [SLICES-1:0] enables;
+  logic              base_written;
   logic              flush_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_tag_base <= '0;
       enables      <= '1;
+      base_written <= 1'b0;
     end else if (cfg_write_valid) begin
       if (cfg_write_register == REG_TAG_BASE) begin
         cfg_tag_base <= cfg_write_data[ADDR_WIDTH-1:0];
+        base_written <= 1'b1;
       end
       if (cfg_write_register == REG_ENABLES) begin
         enables <= cfg_write_data[SLICES-1:0];
@@ -62,12 +65,14 @@ module wbu_config (
   assign flush_write = cfg_write_valid && cfg_write_register == REG_FLUSH;
 
   // Slices stay disabled until every bank has walked its tags after reset,
-  // which keeps l2_ready low through the walk.
+  // which keeps l2_ready low through the walk, and until the fabric has
+  // written the tag-region base since mrst_n. The base's reset value is not
+  // one that the fabric wrote, so no raw block may be accepted under it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_enable <= '0;
     end else begin
-      cfg_enable <= enables & {SLICES{&bank_ready}};
+      cfg_enable <= enables & {SLICES{&bank_ready && base_written}};
     end
   end
 

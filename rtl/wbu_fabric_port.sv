@@ -10,6 +10,7 @@ module wbu_fabric_port (
   input  logic                  m_rst_n,
   input  logic                  fclk,
   input  logic                  f_rst_n,
+  input  logic                  f_port_rst_n,
 
   // outbound packets, mclk
   input  logic                  out_valid,
@@ -87,10 +88,12 @@ module wbu_fabric_port (
   logic                  send_last;
   logic                  send_load;
   logic                  send_done;
+  logic                  send_freed;
 
   // inbound assembler
   logic                  fab_in_ready_q;
   logic                  fab_in_ready_next;
+  logic                  fab_in_open;
   logic                  in_taken;
   logic                  in_two_beats;
   logic                  in_push;
@@ -134,6 +137,11 @@ module wbu_fabric_port (
   // on a valid one, so every round is a full four-phase exchange, also when
   // a reset of either side lands inside it. An acknowledgement is valid only
   // while fclk_request is low.
+  //
+  // m_rst_n and f_rst_n are registered copies of the synchronized resets,
+  // so every register that the other side reads, and every FIFO pointer and
+  // write enable, changes only on its own clock edge. Only fab_in_ready and
+  // fab_out_valid take the synchronized fclk reset itself (f_port_rst_n).
 
   wbu_sync #(
     .WIDTH (2)
@@ -148,11 +156,14 @@ module wbu_fabric_port (
   // In reset the request is also raised while the fclk side asks for a
   // round. With both resets asserted at power-up this gives both handshake
   // registers a value, which a plain reset of either one cannot do safely.
+  // In reset the request does not wait a cycle for clear_needed, so that
+  // fab_in_ready still falls within a few fclk cycles of mrst_n although
+  // m_rst_n is a registered copy.
   assign clear_needed_next  = !m_rst_n
                            || (clear_needed && !clear_mclk)
                            || fclk_request_mclk;
   assign clear_request_next = (clear_request && !clear_mclk)
-                           || (!clear_ack_mclk && clear_needed)
+                           || (!clear_ack_mclk && (clear_needed || !m_rst_n))
                            || (!m_rst_n && fclk_request_mclk);
   assign mclk_run_next      = m_rst_n
                            && !clear_request_next
@@ -237,7 +248,7 @@ module wbu_fabric_port (
     .rclk            (fclk),
     .r_clear         (clear_fclk),
     .r_take          (send_load),
-    .r_free          (send_last && send_owned),
+    .r_free          (send_freed && f_rst_n),
     .r_valid         (out_fifo_valid),
     .r_beats         (out_fifo_beats),
     .r_beat0         (out_fifo_beat0),
@@ -255,11 +266,24 @@ module wbu_fabric_port (
   // does, because the fabric is not reset with it. A FIFO clear only
   // detaches the packet from its slot (send_owned), so that its end frees
   // nothing.
-  assign fab_out_valid = send_valid && f_rst_n;
+  assign fab_out_valid = send_valid && f_port_rst_n;
   assign fab_out_data  = send_beat;
-  assign send_accept   = fab_out_valid && fab_out_ready;
+  assign send_accept   = send_valid && fab_out_ready;
   assign send_last     = send_accept && !send_more;
   assign send_load     = fclk_go && out_fifo_valid && (!send_valid || send_last);
+
+  // The slot is freed a cycle after the last beat, from a register that
+  // samples the port's own handshake, and only while the registered reset
+  // is still high. A last beat that frst_n kept off the port is then never
+  // retired, and the packet is sent again after the reset, while the free
+  // pointer still changes on fclk edges alone.
+  always_ff @(posedge fclk) begin
+    if (!f_rst_n) begin
+      send_freed <= 1'b0;
+    end else begin
+      send_freed <= fab_out_valid && fab_out_ready && !send_more && send_owned && !clear_fclk;
+    end
+  end
 
   always_ff @(posedge fclk) begin
     if (!f_rst_n) begin
@@ -299,9 +323,10 @@ module wbu_fabric_port (
 
   // A beat on fab_in_ is registered where it lands, in the header register
   // and in the FIFO slot after the published ones, both of which load every
-  // cycle that they are free. Only in_taken follows fab_in_valid. The
-  // assembler and the write pointer act on the beat in the next cycle, so
-  // that no write enable waits for a port input.
+  // cycle that they are free. Only in_taken follows fab_in_valid, and it
+  // samples the port's own handshake. The assembler and the write pointer
+  // act on the beat in the next cycle, so that no write enable waits for a
+  // port input or for the asynchronous reset.
   always_ff @(posedge fclk) begin
     if (!f_rst_n) begin
       in_taken <= 1'b0;
@@ -338,9 +363,9 @@ module wbu_fabric_port (
   // ready rises only while the FIFO has a free slot for the next beat after
   // the one that may be taken in this cycle. The mclk reset reaches it only
   // through link_open and clear_request, both synchronized here, so it
-  // changes on fclk edges alone. f_rst_n drops it at once.
+  // changes on fclk edges alone. frst_n drops it at once.
   assign in_slot_free      = in_fifo_used_next < 4'd8;
-  assign in_room_next      = 5'(in_fifo_used_next) + 5'(fab_in_ready) < 5'd8;
+  assign in_room_next      = 5'(in_fifo_used_next) + 5'(fab_in_open) < 5'd8;
   assign fab_in_ready_next = fclk_run_next && link_open_fclk && in_room_next;
 
   always_ff @(posedge fclk) begin
@@ -351,7 +376,8 @@ module wbu_fabric_port (
     end
   end
 
-  assign fab_in_ready = fab_in_ready_q && !clear_request_fclk && f_rst_n;
+  assign fab_in_open  = fab_in_ready_q && !clear_request_fclk;
+  assign fab_in_ready = fab_in_open && f_port_rst_n;
 
   // a beat taken with no free slot for it
   inbound_room_check: assert property (@(posedge fclk) disable iff (!f_rst_n)

@@ -67,9 +67,10 @@ from   = ["mrst_n", "frst_n"]
 reason = "asynchronous reset of each clock domain, asserted at once and released by a two-flop synchronizer on its own clock"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["u_fclk_reset_sync.sync_second"]
-reason = "the fclk side's synchronized reset, which the mclk side takes as an asynchronous reset of its own two-flop synchronizer, so that the fabric port sees frst_n on mclk"
+to     = ["u_sync_fclk_reset.sync_first"]
+reason = "the fclk side's synchronized reset, inverted and taken as data by the two-flop synchronizer u_sync_fclk_reset, so that the fabric link sees the fclk reset as a level on mclk"
 
 [[crossing]]
 scheme = "static"
