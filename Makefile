@@ -111,6 +111,8 @@ bench: $(BENCH_DIR)/passed
 $(BENCH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$@,$(TOP_RTL) $(BENCH_FILES) $(BENCH_DATA) $(MACRO_MODELS) designs/$(TOP).json,$(KIT_SEQ_MODEL))
 
+# A run passes on exit 0 and a last line of BENCH PASS, because the
+# simulator reports a failed assertion and runs on to the bench's verdict.
 $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 	rm -f $@
 	printf '%s\n' $(MACRO_MODELS) $(TOP_RTL) $(BENCH_FILES) > $(BENCH_DIR)/files.f
@@ -122,9 +124,10 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 	while read -r run; do \
 	  number=$$((number + 1)); \
 	  log=$(BENCH_DIR)/run$$number.log; \
-	  $(call sim_run,$(BENCH_DIR)/files.f,$(KIT_SEQ_MODEL),$(BENCH_TOP),$$run) > $$log 2>&1 || true; \
-	  if [[ $$(tail -n 1 $$log) == "BENCH PASS" ]]; then echo "bench: $$run passed"; \
-	  else echo "bench: $$run FAILED ($$log)"; failed=$$((failed + 1)); fi; \
+	  status=0; \
+	  $(call sim_run,$(BENCH_DIR)/files.f,$(KIT_SEQ_MODEL),$(BENCH_TOP),$$run) > $$log 2>&1 || status=$$?; \
+	  if [[ $$status -eq 0 && $$(tail -n 1 $$log) == "BENCH PASS" ]]; then echo "bench: $$run passed"; \
+	  else echo "bench: $$run FAILED, exit $$status ($$log)"; failed=$$((failed + 1)); fi; \
 	done < $(BENCH_RUNS); \
 	test $$failed -eq 0
 	touch $@
@@ -262,6 +265,10 @@ SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 4
 EARLY_JOBS   ?= 2
 
+# Whole runs take --record after a change that moves the recorded figures,
+# which then go into runs/signoff.csv to be committed.
+SIGNOFF_ARGS ?=
+
 # Partial runs write beside the whole runs, whose reports the top's level
 # check reads, and apart from each other, so that CI can run them together.
 .PHONY: lock signoff-design signoff-design-slice signoff-design-top early early-slice early-top signoff
@@ -325,17 +332,17 @@ endef
 route-slice: $(or $(SLICE_FINAL),missing-flow)
 route-top: $(or $(TOP_FINAL),missing-flow)
 signoff-slice:
-	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 signoff-top:
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The 1.10 GHz revision of each level, with its own configuration. The
 # top's needs the slice's revision to have passed whole first.
 .PHONY: signoff-slice-eco signoff-top-eco
 signoff-slice-eco:
-	signoff run signoff/$(SLICE)_eco.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(SLICE)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 signoff-top-eco:
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Every level from synthesis to GDS and its whole sign-off, then the own
 # checks on the placed and routed results, each followed by its test on a
@@ -344,7 +351,7 @@ signoff-top-eco:
 # sign-off; the top's drop check reads that sign-off's power report and so
 # comes after it. At most 4 + 4 + 4 threads run at once (SIGNOFF_JOBS,
 # THREADS).
-SIGNOFF_STEPS := synth-slice synth-top bench \
+SIGNOFF_STEPS := synth-slice synth-top reset-crossing reset-crossing-bad bench \
                  place-slice equiv-slice route-slice slice-eco equiv-eco-slice equiv-eco-bad \
                  signoff-slice+signoff-slice-eco+place-top,equiv-top,route-top,bumps-check,bumps-check-bad,top-eco,equiv-eco-top,handoff \
                  signoff-top+signoff-top-eco+flat-timing,flat-timing-bad,clock-tree,clock-tree-bad,utilization,utilization-bad,slvt-share,slvt-share-bad,scan-shift,scan-shift-final,scan-shift-bad,scan-shift-final-bad,reset-x-placed,reset-x-final,reset-x-bad,reset-x-final-bad \
@@ -360,7 +367,7 @@ signoff:
 # The two levels' partial sign-offs, the slice's flow and its checks, and
 # the top's early run go side by side: at most 4 + 4 + 4 + 2 threads of the
 # machine's 15 (SIGNOFF_JOBS, THREADS, EARLY_JOBS).
-CI_STEPS := check-tools utilization-bad \
+CI_STEPS := check-tools utilization-bad reset-crossing reset-crossing-bad \
             signoff-design-slice+signoff-design-top+place-slice,equiv-slice,early-slice,flow-checks+early-top
 
 .PHONY: ci flow-checks

@@ -292,3 +292,41 @@ ir-top-bad:
 	@grep -E '^IR_TOP VDD: .* MISSED$$' $(IR_TOP_BAD)/overload.log || \
 	  { cat $(IR_TOP_BAD)/overload.log; echo "ir-top failed the 624 mW slices without the figure"; exit 1; }
 	@echo "ir-top refused the cut grid and the bumps off the die, and missed the 624 mW slices"
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets into registers read across clocks
+# ----------------------------------------------------------------------------
+
+RESET_CROSSING_NETLIST ?= $(CHECKS_BUILD)/synth/swamphen_wbu/synth.v
+RESET_CROSSING_BAD     := $(CHECKS_BUILD)/checks/reset_crossing_bad
+reset_crossing_run = RESET_RUN='$(CHECKS_TIMER)' PLATFORM_DIR=$(CHECKS_PLATFORM) \
+  bash checks/reset_crossing/run.sh $(1) $(2) $(3)
+
+.PHONY: reset-crossing reset-crossing-bad
+reset-crossing: $(RESET_CROSSING_NETLIST)
+	@$(call reset_crossing_run,swamphen_wbu,$<,$(CHECKS_BUILD)/checks/reset_crossing.log)
+
+# The FIFO case must fail on its storage, which takes the synchronized reset
+# through its write clock gate. A missing netlist, the case without its reset
+# synchronizer, and the case with its read side moved out of the FIFO must
+# not run.
+reset-crossing-bad:
+	@mkdir -p $(RESET_CROSSING_BAD)
+	@if $(call reset_crossing_run,reset_crossing_bad,tests/cases/reset_crossing_bad.v,$(RESET_CROSSING_BAD)/fifo.log) > /dev/null; then \
+	  echo "reset-crossing passed the FIFO case, so the check is blind"; exit 1; fi
+	@grep -E '^RESET_CROSSING reset_crossing_bad offender: u_fifo\.storage\[0\] on mclk takes u_reset_sync\.sync_second/QN at CLK through clock gate u_fifo\.write_gate: .*inside crossing FIFO u_fifo$$' \
+	    $(RESET_CROSSING_BAD)/fifo.log || \
+	  { tail -n 3 $(RESET_CROSSING_BAD)/fifo.log; echo "reset-crossing failed the FIFO case for another reason"; exit 1; }
+	@rm -f $(RESET_CROSSING_BAD)/missing.v
+	@if $(call reset_crossing_run,swamphen_wbu,$(RESET_CROSSING_BAD)/missing.v,$(RESET_CROSSING_BAD)/missing.log) > /dev/null; then \
+	  echo "reset-crossing passed a missing netlist"; exit 1; fi
+	@grep -E '^RESET_CROSSING swamphen_wbu cannot run: RESET_NETLIST .* is missing or empty$$' $(RESET_CROSSING_BAD)/missing.log
+	@sed 's/\.RESETN(mrst_n)/.RESETN(high)/' tests/cases/reset_crossing_bad.v > $(RESET_CROSSING_BAD)/no_synchronizer.v
+	@if $(call reset_crossing_run,reset_crossing_bad,$(RESET_CROSSING_BAD)/no_synchronizer.v,$(RESET_CROSSING_BAD)/no_synchronizer.log) > /dev/null; then \
+	  echo "reset-crossing passed a netlist without a reset synchronizer"; exit 1; fi
+	@grep -E '^RESET_CROSSING reset_crossing_bad cannot run: .*no reset synchronizer was found$$' $(RESET_CROSSING_BAD)/no_synchronizer.log
+	@sed -E 's/\\u_fifo\.(read_word|u_sync_write)/\\u_reader.\1/' tests/cases/reset_crossing_bad.v > $(RESET_CROSSING_BAD)/no_fifo.v
+	@if $(call reset_crossing_run,reset_crossing_bad,$(RESET_CROSSING_BAD)/no_fifo.v,$(RESET_CROSSING_BAD)/no_fifo.log) > /dev/null; then \
+	  echo "reset-crossing passed a netlist without a crossing FIFO"; exit 1; fi
+	@grep -E '^RESET_CROSSING reset_crossing_bad cannot run: .*no crossing FIFO was found$$' $(RESET_CROSSING_BAD)/no_fifo.log
+	@echo "reset-crossing caught the FIFO case and refused the missing netlist, the netlist without a reset synchronizer and the one without a crossing FIFO"
