@@ -219,8 +219,9 @@ The findings of the first review are listed below.
      - With ``TAG_ENTRIES`` = 8 the incompressible figure holds only while
        tag-line reads return within a bounded time.
      - The Datasheet states the read latency that the chosen count supports:
-       406 cycles for 16 entries (section 7.6). Counting the four entries that
-       ``l2_ready`` keeps free, 8 entries would support 134 cycles.
+       402 cycles for 16 entries and 266 for the chosen 12 (section 7.6).
+       Counting the four entries that ``l2_ready`` keeps free, 8 entries would
+       support 130 cycles.
      - ``test=tagline`` with reads returned after 200 cycles
    * - DR-18
      - low
@@ -431,8 +432,8 @@ Murphi model and by the testbench, and then reviewed as the plan was
        reset a miss with the same key takes the same buffer, and the fill
        requested before the reset matches it and installs the old line.
      - The epoch is kept through mrst_n and steps at every reset of either
-       domain alone. It restarts at 0 only while both domains are in reset, as
-       at power-up, when the fabric owes no fill (section 12.3).
+       domain alone. After both resets, as at power-up, it may take any value,
+       because the fabric owes no fill (section 12.3).
      - ``test=resets`` with fills outstanding across mrst_n alone. The stale
        fill carries the fabric's current line there, so a wrong match would not
        show, and no directed test covers the rule yet

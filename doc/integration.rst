@@ -47,7 +47,8 @@ The L2 slices and the channel controllers share the unit's mclk reset
 that kept a read across a reset of the unit would return a line that no entry
 expects. The fabric's end of the fabric port shares ``frst_n``, so a packet cut
 by frst_n is dropped at both ends. Both resets are asynchronous and active low
-and may be asserted at any time. Each is synchronized inside the unit.
+and may be asserted at any time. Each is synchronized inside the unit. A pulse
+shorter than a clock cycle resets its domain as a longer one does.
 
 ``mclk`` and ``fclk`` are asynchronous to each other, and their ratio is
 free: either clock may run slower than the other or stop for a time, and the
@@ -86,15 +87,19 @@ mclk resets (Datasheet, section 12.3). Evictions can repeat after a link reset
 and must be written again without harm. The fabric's metadata memory starts
 all zero, which reads as raw for every block.
 
-The fabric does not share ``mrst_n``. A tag-region base or slice-enable write
-whose data beat the unit accepts just before or during an mclk reset can be
-lost, and the registers return to their reset values, so the fabric writes
-them again once ``fab_in_ready`` rises. A flush write is still answered across
-an mclk reset, although the modes that the flush was to save are lost. frst_n
-loses the configuration writes that still wait in the unit, so after it the
-fabric writes its configuration again, and writes flush again if it waits for
-a flush done. A flush done packet can repeat after a reset of either clock
-domain, so the first one after a reset can answer an earlier flush write.
+The fabric does not share ``mrst_n``. It must write the tag-region base after
+power-up and after every rise of ``fab_in_ready`` that follows mrst_n, because
+every ``l2_ready`` stays low until that write takes effect (Interface, section
+9.4). A base or slice-enable write whose data beat the unit accepts just before
+or during an mclk reset can be lost, and the registers return to their reset
+values, so the fabric writes them again once ``fab_in_ready`` rises. A flush
+write is still answered across an mclk reset, although the modes that the
+flush was to save are lost. frst_n loses the configuration writes that still
+wait in the unit, so after it the fabric writes its configuration again, and
+writes flush again if it waits for a flush done. A flush done packet can repeat
+after a reset of either clock domain, so the first one after a reset can answer
+an earlier flush write. It can also come without a flush write after a
+power-up during which fclk did not run.
 
 6. Port drive and load
 ----------------------

@@ -258,9 +258,9 @@ bits set is a full-mask message.
 7.2 Configuration signals
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``cfg_enable`` and ``cfg_tag_base`` carry the configuration registers of section
-9.4 to each slice, ``cfg_enable`` of slice s being bit s of the slice-enable
-register. ``cfg_flush`` is a one-cycle pulse to every slice at the start of a
+``cfg_tag_base`` carries the tag-region base of section 9.4 to each slice, and
+``cfg_enable`` of slice s is high while slice s is enabled as that section
+states. ``cfg_flush`` is a one-cycle pulse to every slice at the start of a
 flush, and each slice answers with one ``md_flushed`` pulse.
 
 8. Mode metadata
@@ -344,31 +344,43 @@ an inbound packet waits.
 ~~~~~~~~~~~~~
 
 The configuration registers are listed below. A write to any other register
-number is ignored. All three reset with mrst_n.
+number is ignored.
 
 ========  ================  ======  ===========  =========================================================
 Register  Name              Bits    Reset value  Effect
 ========  ================  ======  ===========  =========================================================
-0         tag-region base   25:0    0            base of every slice's tag region (section 6.1)
+0         tag-region base   25:0    0            base of every slice's tag region (section 6.1), and a
+                                                 write sets the base-written flag
 1         slice enables     3:0     1111         bit s enables slice s (section 11)
 2         flush             any     none         starts a flush unless one is owed (section 9.5)
 ========  ================  ======  ===========  =========================================================
 
 A write takes effect in the slices within 32 mclk cycles after its data beat is
-accepted on ``fab_in_``.
+accepted on ``fab_in_``. Bits of the value beat above a register's width are
+ignored.
+
+The base, the enables and the base-written flag reset with mrst_n, power-up
+included, and frst_n alone changes none of them. Slice s is enabled only while
+bit s of the enables is set, the banks' walk after mrst_n has ended and the
+flag is set. After power-up or mrst_n every ``l2_ready`` therefore stays low
+until the fabric's first base write takes effect, within the bound above after
+its data beat is accepted. No raw block is accepted under a base other than
+the one the fabric wrote.
 
 9.5 Flush
 ~~~~~~~~~
 
 A flush ends with one flush done packet, also when mrst_n ends the flush or
-empties its write from the unit (section 10.1). Flush done is sent after the
-modes of every block accepted on ``l2_`` before the flush write's data beat
-was accepted on ``fab_in_`` have reached the fabric, possibly replaced there by
-newer modes of the same blocks. Modes of blocks accepted later may or may not
-have reached it. The flush does not stop traffic, and a line that is updated
-during the flush stays dirty in its bank. However much traffic continues, a
-flush ends within 1 ms of its write while the fabric answers fills within the
-bound of section 9.3 and takes outbound beats as they are offered.
+empties its write from the unit (section 10.1). A flush done packet can also
+come without a flush write after a power-up during which fclk did not run.
+Flush done is sent after the modes of every block accepted on ``l2_`` before
+the flush write's data beat was accepted on ``fab_in_`` have reached the
+fabric, possibly replaced there by newer modes of the same blocks. Modes of
+blocks accepted later may or may not have reached it. The flush does not stop
+traffic, and a line that is updated during the flush stays dirty in its bank.
+However much traffic continues, a flush ends within 1 ms of its write while the
+fabric answers fills within the bound of section 9.3 and takes outbound beats
+as they are offered.
 
 A flush is owed from the cycle in which the data beat of the flush write that
 starts it is accepted on ``fab_in_`` until its flush done is accepted on
@@ -378,6 +390,13 @@ accepted in the cycle of that flush done or later starts a new flush.
 
 10. Resets
 ----------
+
+Either reset may assert at any time, also at a clock edge. A fabric packet
+passes between the clock domains whole or not at all. When frst_n asserts at
+the fclk edge of a packet's last beat, the two ends of ``fab_in_`` or
+``fab_out_`` can disagree on whether that beat was taken. An inbound packet is
+then applied whole or lost with the FIFO, and an outbound one is retired or
+sent again, as section 10.2 allows for any packet.
 
 10.1 mrst_n alone
 ~~~~~~~~~~~~~~~~~
@@ -389,7 +408,7 @@ When mrst_n asserts while frst_n stays high:
   the reset starts;
 - the slices, crossbar, banks and the mclk side of the fabric link reset, both
   fabric FIFOs are emptied, and the configuration registers return to their
-  reset values;
+  reset values with the base-written flag cleared (section 9.4);
 - blocks in flight, tags not yet written back and metadata not yet evicted are
   lost, and the banks walk their 256 tag entries to invalid after the reset
   ends;
@@ -405,8 +424,9 @@ When mrst_n asserts while frst_n stays high:
   save are lost with the reset. A flush done that ``fab_out_`` offered before
   the reset can be followed by a second one, when the fabric takes it only
   as the walk ends or later;
-- an outbound packet whose first beat was accepted is completed on
-  ``fab_out_``, and then ``fab_out_valid`` stays low while the reset lasts;
+- an outbound packet that ``fab_out_`` offers when mrst_n asserts, or starts
+  within two mclk and three fclk cycles after it, is completed, and then
+  ``fab_out_valid`` stays low while the reset lasts;
 - a half-received inbound packet is completed once ``fab_in_ready`` rises
   again, and a fill completed that way is dropped while a configuration write
   applies;
@@ -414,10 +434,12 @@ When mrst_n asserts while frst_n stays high:
   every fill that the fabric answers to a request made before the reset is
   dropped, as long as the fabric keeps the bound of section 9.3.
 
-``l2_ready`` and ``fab_in_ready`` rise again at most 300 mclk cycles after
-mrst_n rises, once the banks' walk has ended, and ``l2_ready`` stays low until
-then. Each slice then holds four credits. The L2 and the channel controllers
-share mrst_n, so no tag-line read or return is outstanding across the reset.
+``fab_in_ready`` rises again once the banks' walk has ended, at most 300 mclk
+cycles after mrst_n rises, while both clocks run. ``l2_ready`` stays low until
+the walk has ended and the fabric's first base write after the reset has taken
+effect (section 9.4). Each slice then holds four credits. The L2 and the
+channel controllers share mrst_n, so no tag-line read or return is outstanding
+across the reset.
 
 10.2 frst_n alone
 ~~~~~~~~~~~~~~~~~
@@ -446,9 +468,8 @@ When frst_n asserts while mrst_n stays high:
 The mclk ports keep working. While misses wait for their fills, mode credits
 can run out, so ``l2_ready`` may fall until the fills arrive.
 
-When both resets are asserted at once (as at power-up), the link epoch
-restarts at 0. The fabric drops the fills that it owes at frst_n (section 9.3),
-so none of them can match a later miss.
+After both resets, as at power-up, the link epoch may take any value, because
+the fabric owes no fill (section 9.3).
 
 10.3 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -465,8 +486,10 @@ section 9.4 and stays low. Every block accepted before then is written to the
 channel, every tag line is written back, the open mode line is sent, and the
 slice's clock stops once its four credits are back and no tag-line return is
 outstanding. When the bit is set again, the slice resumes and accepts blocks as
-after reset, with its credits and entries intact. A disabled slice also
-resumes after mrst_n, which sets every enable bit.
+after reset, with its credits and entries intact. Its ``l2_ready`` rises within
+the bound of section 9.4, unless a condition of the Datasheet, section 4, holds
+it low. A disabled slice also resumes after mrst_n, which sets every enable
+bit, once the fabric has written the base again (section 9.4).
 
 12. Where requests meet
 -----------------------
@@ -555,6 +578,10 @@ acceptance on ``l2_`` within one slice.
      - Blocks accepted before the write's data beat use the old base, and
        blocks accepted more than 32 mclk cycles after it use the new one. In
        between either is used. Entries already open keep their line address.
+       A block that uses the new base takes a new entry at its new tag-line
+       address, even while an entry for the old address is open. After
+       power-up or mrst_n no block is accepted before the first base write
+       takes effect (section 9.4).
    * - A write of the slice enables against traffic
      - Section 11. No accepted block is lost.
    * - A flush against traffic
@@ -577,7 +604,8 @@ acceptance on ``l2_`` within one slice.
    * - mrst_n alone just after the data beat of a tag-region base or
        slice-enable write was accepted
      - The write may be lost, and the register then keeps its reset value.
-       The fabric writes it again once ``fab_in_ready`` rises.
+       The fabric writes it again once ``fab_in_ready`` rises, and
+       ``l2_ready`` waits for the base write (section 9.4).
    * - mrst_n alone while ``fab_out_`` is between the beats of an eviction
      - The data beat is still sent, so the fabric's framing holds.
    * - frst_n alone in mid-traffic

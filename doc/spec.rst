@@ -68,14 +68,19 @@ for the ECO period (section 18).
 Each reset input passes through a ``wbu_reset_sync`` (two non-scan flip-flops,
 asynchronous assertion, release on the clock) in each domain that it resets.
 Logic behind the synchronizers uses synchronous reset, because the kit's scan
-flip-flops have no asynchronous reset. Every input ready and output valid of an
+flip-flops have no asynchronous reset. It resets from a registered copy of its
+domain's synchronized reset, so that a reset which lands at a clock edge
+reaches every register, the fabric FIFOs' storage and pointers among them, on
+the same edge. Only the forcing of the ports takes the synchronizer's output
+directly. Every input ready and output valid of an
 mclk port is forced low directly by the asserted reset, so no port accepts a
 transfer in the cycle that a reset starts. The fabric port is the exception:
 its ready and valid are driven by fclk logic, which sees mrst_n only through an
 fclk synchronizer, so that a reset of the mclk domain can never cut a beat
 (section 12.5). The slice receives ``mrst_n`` already synchronized by the top.
 
-The configuration registers reset with mrst_n. What each reset does on its own,
+The configuration registers and the base-written flag reset with mrst_n
+(Interface, section 9.4). What each reset does on its own,
 as seen at the ports, is specified in the Interface document, section 10.
 
 4. Slice pipeline
@@ -114,9 +119,10 @@ S8       two-entry output buffer
 S9       ``ch_wr_`` output register
 =======  ==================================================================
 
-A compressible block accepted in cycle 0 is presented on ``ch_wr_`` in cycle 9
-when the queue is empty and ``ch_wr_ready`` is high. The limit is 12 cycles,
-because the channel's write-drain scheduler assumes it.
+Cycle 0 is the cycle in which ``l2_valid`` and ``l2_ready`` are high, and
+``ch_wr_valid`` is first high in cycle 9 for a compressible block when the
+queue is empty and ``ch_wr_ready`` is high. The limit is 12 cycles, because the
+channel's write-drain scheduler assumes it.
 
 5. Encodings and packed format
 ------------------------------
@@ -257,26 +263,33 @@ outstanding, so no return is then owed to the slice (section 9).
 A sequential incompressible stream opens a new line every 34 cycles (32 blocks
 and two lost slots, section 19). Its entry is taken when the first block's tags
 reach the engine, requests its read one cycle later and closes when the last
-block makes all 128 granules pending, about 40 cycles after it was taken. If
-the return arrives later, the entry stays DRAINING until the return plus one
-cycle. An entry is therefore held for T = max(40, L + 2) cycles, where L is the
-read latency from the accepted ``ch_tr_`` request to the return. At full rate
-S0 to S2 hold three blocks, so ``l2_ready`` needs four free entries, and the
-stream keeps full rate while ceil(T / 34) entries are no more than
-``TAG_ENTRIES`` - 4.
+block makes all 128 granules pending, about 40 cycles after it was taken.
+``ch_tret_ready`` is already high when the return is offered, so the return is
+taken in the cycle of its offer, and an entry that closed before it stays
+DRAINING until then. An entry is therefore held for T = max(40, L + 6) cycles,
+where L counts the cycles from the one in which ``ch_tr_`` accepted the read to
+the first one in which ``ch_tret_valid`` is high. At full rate S0 to S2 hold
+three blocks, so ``l2_ready`` needs four free entries, and the stream keeps
+full rate while ceil(T / 34) entries are no more than ``TAG_ENTRIES`` - 4.
+
+The read latency that each entry count keeps at full rate is listed below. The
+figure for 12 entries was measured (run R27), and the others follow from T.
 
 =============  ==================  ================================
 TAG_ENTRIES    Entries for lines   Read latency L kept at full rate
 =============  ==================  ================================
-16 (planned)   12                  up to 406 cycles
-12 (chosen)    8                   up to 270 cycles
-8              4                   up to 134 cycles
+16 (planned)   12                  up to 402 cycles
+12 (chosen)    8                   up to 266 cycles
+8              4                   up to 130 cycles
 =============  ==================  ================================
 
-With 12 entries, tag-line reads that return within 270 mclk cycles keep the
-incompressible figure of section 19. That is 257 ns at 1.05 GHz and 245 ns at
-1.10 GHz, and covers the 64 to 200 cycles that the channel is specified to
-take.
+R27 ran the testbench's ``workload`` run, four aligned sequential
+incompressible streams, with every return offered exactly L cycles after its
+read was accepted. It measured 34 cycles for 32 blocks at L = 264 and 266, and
+35 at L = 268 and 270. With 12 entries, tag-line reads that return within 266
+mclk cycles therefore keep the incompressible figure of section 19. That is
+253 ns at 1.05 GHz and 242 ns at 1.10 GHz, and covers the 64 to 200 cycles that
+the channel is specified to take.
 
 8. Mode coalescer and mode link
 -------------------------------
@@ -296,9 +309,11 @@ registered at both ends: ``md_valid``, ``md_data`` and ``md_flushed`` enter
 registers in the top, and ``md_credit`` leaves one. A credit taken by a block in
 cycle 0 comes back in time for a block accepted in cycle 10 when the message's
 bank is free, so random traffic, which opens a line with every block, is limited
-to four blocks in ten cycles. A sequential stream holds two credits at most (its
-open line and the message of the line before), so the other two cover a message
-that waits about 64 cycles at its bank. Full rate is promised only for
+to four blocks in ten cycles. After a burst of four, such traffic sustains one
+block in three cycles, because the open line holds one credit. A sequential
+stream holds two credits at most (its open line and the message of the line
+before), so the other two cover a message that waits about 64 cycles at its
+bank. Full rate is promised only for
 sequential streams. On ``cfg_flush`` the slice sends its open line once the
 modes of every block accepted up to that cycle are in it, then pulses
 ``md_flushed``.
@@ -315,9 +330,10 @@ the flush answer and the gate enable stay on the ungated clock. The gate is
 enabled by ``cfg_enable``, by a slice that has not drained, by reset and by
 ``scan_en``. When ``cfg_enable`` rises the clock restarts and acceptance
 resumes. A slice leaves reset disabled. The top holds ``cfg_enable`` low until
-the banks' tag walk has ended (section 10.1), so ``l2_ready`` stays low until
-then. A change of ``cfg_tag_base`` applies to raw blocks accepted afterwards.
-Open entries keep their line address.
+the banks' tag walk has ended (section 10.1) and the fabric has written the
+tag-region base since mrst_n (Interface, section 9.4), so ``l2_ready`` stays
+low until then. A change of ``cfg_tag_base`` applies to raw blocks accepted
+afterwards. Open entries keep their line address.
 
 10. Metadata banks
 ------------------
@@ -514,9 +530,8 @@ the fclk side was reset. It also increments when mrst_n asserts alone, but
 only if a fill request has been loaded for sending since the epoch last
 changed, because no fill of the current epoch is owed otherwise. The epoch is
 kept through mrst_n, so a fill requested before a reset of either domain does
-not match a miss made after it. It restarts at 0 only while both domains are
-in reset, as at power-up, when the fabric, which shares frst_n, owes no fill.
-For this the mclk side sees the fclk reset through a two-flop synchronizer.
+not match a miss made after it. After both resets the epoch may take any
+value, because the fabric owes no fill.
 
 The epoch comes back to a value after 16 steps, and every fill of that value
 must have arrived by then. The fabric drops the fills that it owes when
@@ -552,8 +567,9 @@ from reaching the fabric after a newer victim eviction of the same line (section
 12.5 mrst_n and the fabric port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fclk side holds an outbound packet whose first beat was accepted in an fclk
-register that mrst_n does not clear, and finishes sending it. The fclk packet
+The fclk side finishes every outbound packet that it offers when mrst_n asserts
+or starts before it sees the FIFOs' clear, from fclk registers that mrst_n does
+not clear. The fclk packet
 assembler completes a half-received inbound packet after mrst_n ends. A fill
 that it delivers then, or that the fabric answers later to a request made before
 mrst_n, carries an older epoch (section 12.3) and is dropped. A packet whose
@@ -775,34 +791,31 @@ The figures in this section are estimates and are checked at the first
 synthesis. The slice's storage, counted from the plan above at 16 entries, is
 listed below.
 
-===========================================================  ==========
-Slice storage                                                Flip-flops
-===========================================================  ==========
-S0 to S5 pipeline registers (block, mask, tags, address,
-fit flags and partial check bytes)                           3,800
-queue sideband registers (128 x 27)                          3,456
-queue control, output buffer (2 x 603), ``ch_wr_`` register  1,850
-tag-line entries (16 x 165)                                  2,640
-write-combining register, tag-update FIFO                    447
-return order, ``ch_tr_`` and ``ch_tret_`` registers          604
-mode coalescer, ``md_`` register, credits                    245
-configuration inputs and control                             100
-**total**                                                    **13,140**
-===========================================================  ==========
+===========================================================================================  ==========
+Slice storage                                                                                Flip-flops
+===========================================================================================  ==========
+S0 to S5 pipeline registers (block, mask, tags, address, fit flags and partial check bytes)  3,800
+queue sideband registers (128 x 27)                                                          3,456
+queue control, output buffer (2 x 603), ``ch_wr_`` register                                  1,850
+tag-line entries (16 x 165)                                                                  2,640
+write-combining register, tag-update FIFO                                                    447
+return order, ``ch_tr_`` and ``ch_tret_`` registers                                          604
+mode coalescer, ``md_`` register, credits                                                    245
+configuration inputs and control                                                             100
+**total**                                                                                    **13,140**
+===========================================================================================  ==========
 
 The top's own storage is listed below.
 
-===============================================================  ==========
-Top storage                                                      Flip-flops
-===============================================================  ==========
-slice message queues (4 x 4 x 117) and ``md_`` inputs (4 x 118)  2,340
-banks (4 x about 900: stage B, open word, write-back register,
-two miss buffers, walker marks)                                  3,600
-fabric link (two 8 x 130 FIFOs, pointers, beat registers,
-assembler, registers)                                            2,400
-``cfg_`` outputs and credit returns                              120
-**total**                                                        **8,460**
-===============================================================  ==========
+==============================================================================================  ==========
+Top storage                                                                                     Flip-flops
+==============================================================================================  ==========
+slice message queues (4 x 4 x 117) and ``md_`` inputs (4 x 118)                                 2,340
+banks (4 x about 900: stage B, open word, write-back register, two miss buffers, walker marks)  3,600
+fabric link (two 8 x 130 FIFOs, pointers, beat registers, assembler, registers)                 2,400
+``cfg_`` outputs and credit returns                                                             120
+**total**                                                                                       **8,460**
+==============================================================================================  ==========
 
 The sizes that follow from these counts are compared with the requirements'
 estimates below. Logic cells other than flip-flops are the plan's estimate, and
@@ -862,23 +875,24 @@ Each port budget is an input or output delay at the stated share of its clock's
 period. Partition pins take the top's port budget plus 5% of the period for the
 top's buffer and wire. The figures are given at the base and ECO periods.
 
-==================  ========  ========  ===============  ===============
-Interface           Clock     Share     At 952 ps        At 909 ps
-==================  ========  ========  ===============  ===============
-``l2_`` top port    mclk      45%       428 ps           409 ps
-``l2_`` slice pin   mclk      50%       476 ps           455 ps
-``ch_`` top port    mclk      40%       381 ps           364 ps
-``ch_`` slice pin   mclk      45%       428 ps           409 ps
-``md_``, ``cfg_``   mclk      50%       476 ps           455 ps
-slice pin
-``fab_`` top port   fclk      50%       500 ps           500 ps
-==================  ========  ========  ===============  ===============
+===========================  ========  ========  ===============  ===============
+Interface                    Clock     Share     At 952 ps        At 909 ps
+===========================  ========  ========  ===============  ===============
+``l2_`` top port             mclk      45%       428 ps           409 ps
+``l2_`` slice pin            mclk      50%       476 ps           455 ps
+``ch_`` top port             mclk      40%       381 ps           364 ps
+``ch_`` slice pin            mclk      45%       428 ps           409 ps
+``md_``, ``cfg_`` slice pin  mclk      60%       571 ps           545 ps
+``fab_`` top port            fclk      50%       500 ps           500 ps
+===========================  ========  ========  ===============  ===============
 
 The fabric budget is a share of the fclk period of 1,000 ps. ``md_`` and
-``cfg_`` are registered at both ends, so their slice pins take half the period
-on each side. The fabric FIFOs' Gray pointers are bounded by a
-maximum delay of one mclk period with their hold checks removed, and every
-crossing is listed with its scheme in section 12.1 and in the constraints.
+``cfg_`` are registered at both ends. Their slice pins take 60% of the period
+for the top's wire of up to 450 um to the farthest slice, and the slice keeps
+40% between its pins and the registers beside them. The fabric FIFOs' Gray
+pointers are bounded by a maximum delay of one mclk period with their hold
+checks removed, and every crossing is listed with its scheme in section 12.1
+and in the constraints.
 
 17.4 IR drop and Vt
 ~~~~~~~~~~~~~~~~~~~
@@ -926,11 +940,10 @@ measures the last two.
 =================================================  ==========  ==========
 Figure                                             Design      Limit
 =================================================  ==========  ==========
-compressible block, acceptance to ``ch_wr_``       cycle 9     cycle 12
+compressible block, ``ch_wr_valid`` (section 4)    cycle 9     cycle 12
 metadata bank, same-line update to next update     1 cycle     1 cycle
 sequential compressible stream, stall cycles       0           0
-sequential incompressible stream, cycles for       34          34
-any 32 accepted blocks
+sequential incompressible stream, cycles per 32    34          34
 =================================================  ==========  ==========
 
 A sequential incompressible stream loses at most two cycles in every 32 blocks:
@@ -945,6 +958,31 @@ when more than two of them wait for fills in one bank, messages to that bank
 wait for a free miss buffer (section 10.4, Design Review DR-30). A stream's
 partial first line also has its tag-line return merged while the stream runs,
 which can cost an incompressible stream a few cycles in that line's window.
+
+The testbench's ``unaligned`` run measures such streams with the workload
+below. Latencies are drawn at random in the ranges given.
+
+=========  ===============================================================
+Item       Workload
+=========  ===============================================================
+streams    on every slice at once, 512 sequential compressible blocks and
+           then 512 sequential incompressible blocks
+offsets    slice s starts 48 x s blocks past a line boundary, then in a
+           second pass 40 x s blocks
+L2         offers a block in every cycle
+channel    takes every write at once and offers each tag line 64 to 200
+           mclk cycles after it accepts the read request
+fabric     answers each fill 100 to 300 fclk cycles (100 to 300 ns) after
+           it takes the fill request, and takes every outbound beat at once
+=========  ===============================================================
+
+The sign-off's run of this workload, with mclk at 952 ps, counts 906 stall
+cycles and 75 cycles for 32 incompressible blocks (run R26), against limits
+of 0 and 34. The stall cycles are those of the compressible streams, summed
+over both passes and all four slices. The 75 cycles are the worst window of
+32 accepted incompressible blocks in either pass. The rate falls as the fill
+latency grows, up to the bound of 3 us (Interface, section 9.3), because each
+partial line holds a miss buffer until its fill arrives.
 
 20. Model checking
 ------------------
