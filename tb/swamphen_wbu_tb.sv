@@ -225,6 +225,7 @@ module swamphen_wbu_tb;
     bit           withheld;
     bit           show_line;
     logic [511:0] other;
+    bit           read_held = 1'b0;
 
     assign ch_tret_valid[s] = tret_offer[s] & ~tret_withheld[s] & (ch_tret_ready[s] | tret_shown[s]);
     assign ch_tret_data[512*s +: 512] = (ch_tret_ready[s] | tret_show_line[s]) ? tret_line[s] : tret_other[s];
@@ -241,6 +242,12 @@ module swamphen_wbu_tb;
     end
 
     always @(posedge mclk) begin
+      // a read is judged in the first cycle of its request, against the
+      // write-backs accepted at earlier edges
+      if (ch_tr_valid[s] && !read_held)
+        bench::read_requested(s, ch_tr_addr[26*s +: 26]);
+      read_held = ch_tr_valid[s] && !ch_tr_ready[s];
+
       if (ch_wr_valid[s] && ch_wr_ready[s])
         bench::check_write(s, ch_wr_addr[26*s +: 26], ch_wr_data[512*s +: 512], ch_wr_mask[64*s +: 64],
                            mrst_n);
@@ -1838,6 +1845,75 @@ module swamphen_wbu_tb;
     bench::check_tags("entry 0 at the wrap");
   endtask
 
+  // Line X is written whole and closes behind line Y while the channel takes
+  // no write, and one granule of X is written again. The new entry's read
+  // must wait for X's own write-back, which leaves about 30 blocks after
+  // Y's, or it returns the line without the first pass's tags. Lines opened
+  // between them move the new entry across entries 2 to TAG_ENTRIES - 1 on
+  // every slice. Y and X go first and whole, because the partial mode
+  // messages of the other lines wait for fills and hold l2_ready low, and a
+  // pause of 64 cycles would close X early.
+  localparam logic [25:0] REOPEN_PAGE   = ENTRY_PAGE + 26'h4_0000;
+  localparam int          REOPEN_ROUNDS = wbu_pkg::TAG_ENTRIES - 2;
+
+  task automatic run_reopened_line();
+    logic [25:0] base;
+    logic [25:0] line_x [SLICES];
+    logic [25:0] line_y [SLICES];
+    longint target [SLICES];
+    int position;
+    int waited;
+
+    bench::return_latency_min = 64;
+    bench::return_latency_max = 100;
+    bench::read_ready_percent = 100;
+    for (int round = 0; round < REOPEN_ROUNDS; round++) begin
+      settle(40000);
+      bench::write_ready_percent = 0;
+      wait_mclk(2);
+
+      // Y and X whole, one block on each of the other lines, then X again
+      for (int s = 0; s < SLICES; s++) begin
+        position = 2 + (round + s) % REOPEN_ROUNDS;
+        base = REOPEN_PAGE + 26'(round << 14) + 26'(s << 12);
+        line_y[s] = line_address(bench::tag_base, base + 26'd1024);
+        line_x[s] = line_address(bench::tag_base, base + 26'd1056);
+        target[s] = bench::accepted_count[s] + position + 63;
+        for (int i = 0; i < 64; i++)
+          bench::queue_block(s, base + 26'(1024 + i), rand512(), FULL_MASK, 16'(rand64()), 0);
+        for (int h = 0; h < position - 2; h++)
+          bench::queue_block(s, base + 26'(32 * h + rand_range(0, 31)), rand512(), FULL_MASK,
+                             16'(rand64()), 0);
+        bench::queue_block(s, base + 26'(1056 + rand_range(0, 31)), rand512(),
+                           64'hFFFF << (16 * rand_range(0, 3)), 16'(rand64()), 20);
+      end
+      waited = 0;
+      for (int s = 0; s < SLICES; s++)
+        while (bench::accepted_count[s] < target[s]) begin
+          @(posedge mclk);
+          waited++;
+          if (waited == 4000)
+            stop($sformatf("slice %0d did not take the blocks of a reopened line", s));
+        end
+      wait_mclk(40);
+      for (int s = 0; s < SLICES; s++)
+        if (bench::reads_of(s, line_x[s]) != 1 || bench::writebacks_of(s, line_x[s]) != 0
+            || bench::writebacks_of(s, line_y[s]) != 0)
+          bench::fail($sformatf("bench: slice %0d line %h read %0d times and lines X and Y written back %0d and %0d times before the channel took a write",
+                                s, line_x[s], bench::reads_of(s, line_x[s]), bench::writebacks_of(s, line_x[s]),
+                                bench::writebacks_of(s, line_y[s])));
+
+      // the queue drains in order, Y's write-back first
+      bench::write_ready_percent = 100;
+      settle(40000);
+      for (int s = 0; s < SLICES; s++)
+        if (bench::reads_of(s, line_x[s]) != 2 || bench::writebacks_of(s, line_x[s]) != 2)
+          bench::fail($sformatf("bench: slice %0d line %h read %0d times and written back %0d times, expected twice each",
+                                s, line_x[s], bench::reads_of(s, line_x[s]), bench::writebacks_of(s, line_x[s])));
+    end
+    bench::check_tags("line reopened behind a queued write-back");
+  endtask
+
   // A flush under partial misses to bank 0 from every slice, each message
   // one block of a line never seen before, so that both miss buffers stay
   // busy. A dirty line at index 0 waits for the walker.
@@ -3340,6 +3416,7 @@ module swamphen_wbu_tb;
       "entries": begin
         run_entries();
         run_entry_wrap();
+        run_reopened_line();
       end
       "detached":  run_detached();
       "link_resets": run_link_resets();

@@ -140,6 +140,10 @@ package wbu_tb_bench_pkg;
     static longint       tag_reads [SLICES];
     static int           most_reads_owed [SLICES];
 
+    // reads and write-backs of each tag line since the last mrst_n
+    static int           reads_since_reset [longint];
+    static int           writebacks_since_reset [longint];
+
     // fabric side
     static logic [63:0] fabric_memory [longint];
     static packet_t     inbound_queue [$];
@@ -421,6 +425,7 @@ package wbu_tb_bench_pkg;
       if (line_seen.exists(key) && mask == FULL_MASK) begin
         writebacks[slice]++;
         line_writebacks[key] = line_writebacks.exists(key) ? line_writebacks[key] + 1 : 1;
+        writebacks_since_reset[key] = writebacks_of(slice, addr) + 1;
         channel_write(slice, addr, data, mask, 1'b0);
         return;
       end
@@ -447,6 +452,7 @@ package wbu_tb_bench_pkg;
         fail($sformatf("slice %0d requested a tag line during mrst_n", slice));
       if (!line_seen.exists(block_key(slice, addr)))
         fail($sformatf("slice %0d read tag line %h that no raw block maps to", slice, addr));
+      reads_since_reset[block_key(slice, addr)] = reads_of(slice, addr) + 1;
       due = mclk_cycle + rand_range(return_latency_min, return_latency_max);
       if (fixed_latency >= 0)
         due = mclk_cycle + fixed_latency;
@@ -458,6 +464,27 @@ package wbu_tb_bench_pkg;
       tag_returns[slice].push_back(entry);
       if (tag_returns[slice].size() > most_reads_owed[slice])
         most_reads_owed[slice] = tag_returns[slice].size();
+    endfunction
+
+    static function int reads_of(int slice, logic [25:0] line);
+      longint key;
+      key = block_key(slice, line);
+      return reads_since_reset.exists(key) ? reads_since_reset[key] : 0;
+    endfunction
+
+    static function int writebacks_of(int slice, logic [25:0] line);
+      longint key;
+      key = block_key(slice, line);
+      return writebacks_since_reset.exists(key) ? writebacks_since_reset[key] : 0;
+    endfunction
+
+    // Each earlier read of a line belongs to an earlier entry of it, and
+    // that entry's write-back must have been accepted before the line is
+    // requested again.
+    static function void read_requested(int slice, logic [25:0] line);
+      if (reads_of(slice, line) > writebacks_of(slice, line))
+        fail($sformatf("slice %0d requested tag line %h after %0d reads of it, with %0d of its write-backs accepted",
+                       slice, line, reads_of(slice, line), writebacks_of(slice, line)));
     endfunction
 
     // Stepped, the channel takes one write every other cycle so that it can
@@ -590,6 +617,8 @@ package wbu_tb_bench_pkg;
       rewrite_owed = 1'b1;
       inbound_emptying = 1'b1;
       base_written = 1'b0;
+      reads_since_reset.delete();
+      writebacks_since_reset.delete();
     endfunction
 
     static function void queue_fill(fill_t fill);
