@@ -612,3 +612,60 @@ below.
        ``test=link_resets`` writes flush at once on each flush done, behind a
        pile of retirements with mclk slowed, and failed before the fix.
 
+
+7. Faults found after release 1.0
+---------------------------------
+
+The cases below were found in the RTL of release 1.0 by working the
+Interface document's rules through it. The repairs change what the ports
+show after mrst_n and add registers to the tag engine and the top's reset
+paths. They were checked by the tests below and by the whole sign-off run
+R28, and not by a separate review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - DR-45
+     - high
+     - A tag-line return is offered with other bits until ``ch_tret_ready``
+       rises, or withdrawn and offered again. The engine merged
+       ``ch_tret_data`` while ready was low and wrote those bits into the
+       tag region.
+     - Ready rises from a register while a read is outstanding, and the line
+       is captured only in its transfer cycle (Datasheet, section 7.6).
+     - ``test=tagline`` (cases a and b), offers changed while ready is low
+       in every run, R27
+   * - DR-46
+     - high
+     - mrst_n alone, then raw traffic from the first cycle of ``l2_ready``.
+       The registers had returned to base 0, so the first blocks of each
+       slice wrote their tags into ordinary data at the bottom of the
+       channel's space. Power-up had the same window.
+     - No slice is enabled before the fabric's base write after mrst_n
+       (Interface, section 9.4).
+     - ``test=resets`` (mrst_n of 2 to 8 cycles, and power-up with the
+       base write held back), R27
+   * - DR-47
+     - high
+     - A reset lands at a clock edge while a packet is pushed into a fabric
+       FIFO. The asynchronously asserted reset fed the push, so the slot's
+       storage and the Gray pointer could see it on different sides of the
+       edge and publish a partly written packet.
+     - The top's logic resets from a registered copy of each domain's
+       synchronized reset, and only the port's ready and valid take the
+       synchronizer's output (Datasheet, section 3).
+     - ``make reset-crossing``, which failed on 1,873 registers before the
+       repair, R27
+   * - DR-48
+     - low
+     - The sign-off's crossing entry for the fclk reset into mclk described
+       an asynchronous reset of an mclk synchronizer, where the RTL takes
+       the reset, inverted, as data into ``u_sync_fclk_reset``.
+     - The entry names that synchronizer under its scheme.
+     - sign-off crossings check, R28
