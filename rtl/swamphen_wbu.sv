@@ -84,6 +84,14 @@ module swamphen_wbu (
     f_logic_rst_n <= f_rst_n;
   end
 
+  // Checks run only once every stage of the reset path is released, since
+  // the registered copies start from any value before the first clock edge.
+  logic m_check_enable;
+  logic f_check_enable;
+
+  assign m_check_enable = mrst_n & m_rst_n & m_logic_rst_n;
+  assign f_check_enable = frst_n & f_rst_n & f_logic_rst_n;
+
   // The fabric link restarts its epoch only while both domains are in
   // reset, so the mclk side sees the fclk reset as a synchronized level.
   logic fclk_in_reset;
@@ -260,6 +268,7 @@ module swamphen_wbu (
   ) u_md_queue0 (
     .clk           (mclk),
     .rst_n         (m_logic_rst_n),
+    .check_enable  (m_check_enable),
     .md_valid      (md_valid[0]),
     .md_data       (md_data[0]),
     .md_credit     (md_credit[0]),
@@ -276,6 +285,7 @@ module swamphen_wbu (
   ) u_md_queue1 (
     .clk           (mclk),
     .rst_n         (m_logic_rst_n),
+    .check_enable  (m_check_enable),
     .md_valid      (md_valid[1]),
     .md_data       (md_data[1]),
     .md_credit     (md_credit[1]),
@@ -292,6 +302,7 @@ module swamphen_wbu (
   ) u_md_queue2 (
     .clk           (mclk),
     .rst_n         (m_logic_rst_n),
+    .check_enable  (m_check_enable),
     .md_valid      (md_valid[2]),
     .md_data       (md_data[2]),
     .md_credit     (md_credit[2]),
@@ -308,6 +319,7 @@ module swamphen_wbu (
   ) u_md_queue3 (
     .clk           (mclk),
     .rst_n         (m_logic_rst_n),
+    .check_enable  (m_check_enable),
     .md_valid      (md_valid[3]),
     .md_data       (md_data[3]),
     .md_credit     (md_credit[3]),
@@ -380,6 +392,7 @@ module swamphen_wbu (
   ) u_meta_bank0 (
     .clk           (mclk),
     .rst_n         (m_logic_rst_n),
+    .check_enable  (m_check_enable),
     .msg_valid     (msg_valid[0]),
     .msg_tag       (msg_tag[0]),
     .msg_index     (msg_index[0]),
@@ -418,6 +431,7 @@ module swamphen_wbu (
   ) u_meta_bank1 (
     .clk           (mclk),
     .rst_n         (m_logic_rst_n),
+    .check_enable  (m_check_enable),
     .msg_valid     (msg_valid[1]),
     .msg_tag       (msg_tag[1]),
     .msg_index     (msg_index[1]),
@@ -456,6 +470,7 @@ module swamphen_wbu (
   ) u_meta_bank2 (
     .clk           (mclk),
     .rst_n         (m_logic_rst_n),
+    .check_enable  (m_check_enable),
     .msg_valid     (msg_valid[2]),
     .msg_tag       (msg_tag[2]),
     .msg_index     (msg_index[2]),
@@ -494,6 +509,7 @@ module swamphen_wbu (
   ) u_meta_bank3 (
     .clk           (mclk),
     .rst_n         (m_logic_rst_n),
+    .check_enable  (m_check_enable),
     .msg_valid     (msg_valid[3]),
     .msg_tag       (msg_tag[3]),
     .msg_index     (msg_index[3]),
@@ -585,6 +601,7 @@ module swamphen_wbu (
   wbu_fabric_link u_fabric_link (
     .clk                (mclk),
     .rst_n              (m_logic_rst_n),
+    .check_enable       (m_check_enable),
     .out_valid          (out_valid),
     .out_ready          (out_ready),
     .out_beats          (out_beats),
@@ -635,6 +652,7 @@ module swamphen_wbu (
     .fclk             (fclk),
     .f_rst_n          (f_logic_rst_n),
     .f_port_rst_n     (f_rst_n),
+    .f_check_enable   (f_check_enable),
     .out_valid        (out_valid),
     .out_ready        (out_ready),
     .out_beats        (out_beats),

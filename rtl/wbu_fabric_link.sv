@@ -8,6 +8,7 @@ import wbu_pkg::*;
 module wbu_fabric_link (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        check_enable,
 
   // fabric port, mclk side
   output logic                        out_valid,
@@ -354,6 +355,6 @@ module wbu_fabric_link (
   // Checks
   // ==========================================================================
 
-  retire_check: assert property (@(posedge clk) disable iff (!rst_n) !(out_retire && count == 4'd0));
+  retire_check: assert property (@(posedge clk) disable iff (!rst_n || !check_enable) !(out_retire && count == 4'd0));
 
 endmodule

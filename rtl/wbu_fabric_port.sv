@@ -11,6 +11,7 @@ module wbu_fabric_port (
   input  logic                  fclk,
   input  logic                  f_rst_n,
   input  logic                  f_port_rst_n,
+  input  logic                  f_check_enable,
 
   // outbound packets, mclk
   input  logic                  out_valid,
@@ -380,7 +381,7 @@ module wbu_fabric_port (
   assign fab_in_ready = fab_in_open && f_port_rst_n;
 
   // a beat taken with no free slot for it
-  inbound_room_check: assert property (@(posedge fclk) disable iff (!f_rst_n)
+  inbound_room_check: assert property (@(posedge fclk) disable iff (!f_rst_n || !f_check_enable)
     !(fab_in_valid && fab_in_ready && !in_slot_free));
 
   // ==========================================================================

@@ -10,6 +10,7 @@ module wbu_md_queue #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                check_enable,
 
   // mode link from the slice
   input  logic                md_valid,
@@ -178,8 +179,8 @@ module wbu_md_queue #(
   // ==========================================================================
 
   // a message with no credit, or a pop from an empty queue
-  overflow_check: assert property (@(posedge clk) disable iff (!rst_n) !(link_valid && full));
+  overflow_check: assert property (@(posedge clk) disable iff (!rst_n || !check_enable) !(link_valid && full));
 
-  underflow_check: assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  underflow_check: assert property (@(posedge clk) disable iff (!rst_n || !check_enable) !(pop && !head_valid));
 
 endmodule

@@ -10,6 +10,7 @@ module wbu_meta_bank #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        check_enable,
 
   // message from the crossbar register
   input  logic        msg_valid,
@@ -714,18 +715,18 @@ module wbu_meta_bank #(
   // ==========================================================================
 
   // a read resolves with a free buffer for its miss
-  allocate_check: assert property (@(posedge clk) disable iff (!rst_n) !(allocate && !free_any));
+  allocate_check: assert property (@(posedge clk) disable iff (!rst_n || !check_enable) !(allocate && !free_any));
 
   // a detached line's eviction never overwrites a victim still owned
-  detach_check: assert property (@(posedge clk) disable iff (!rst_n)
+  detach_check: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
     !(detach_evict[0] && evict_state[0] != EVICT_NONE || detach_evict[1] && evict_state[1] != EVICT_NONE));
 
   // one line waits for its fill at an index
-  detach_index_check: assert property (@(posedge clk) disable iff (!rst_n)
+  detach_index_check: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
     !(line_state[0] == LINE_WAIT && line_state[1] == LINE_WAIT && !detached[0] && !detached[1]
       && mb_index[0] == mb_index[1]));
 
   // the displaced word never overwrites one still to be written
-  write_back_check: assert property (@(posedge clk) disable iff (!rst_n) !((grant_msg && ow_valid || force_out) && wb_valid));
+  write_back_check: assert property (@(posedge clk) disable iff (!rst_n || !check_enable) !((grant_msg && ow_valid || force_out) && wb_valid));
 
 endmodule
