@@ -34,10 +34,11 @@ report_stage_timing 10_global_route.before {SS FF}
 # limits were repaired on the placement: on the routes, the repair also
 # buffered about 4,700 nets into the slices for sharper edges than their
 # limits ask, which cost the 5% that the input ports keep for the top.
-# The repair only sizes cells here. Allowed to buffer, it once put about
-# 4,000 slew buffers on the mode links over slice 0 to gain 26 ps at a few
-# bank endpoints, crowding the north strip there to 175% of its tracks and
-# leaving 7,353 router violations. The ECO stage takes what sizing leaves.
+# The repair's rebuffering of paths is left out here. With it, the repair
+# once put about 4,000 slew buffers on the mode links over slice 0 to gain
+# 26 ps at a few bank endpoints, crowding the north strip there to 175% of
+# its tracks and leaving 7,353 router violations. Without it the repair
+# sizes cells and adds about 800 buffers, and the ECO stage takes the rest.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering
 repair_hold $hold_margin
