@@ -151,6 +151,26 @@ module reset_x_tb;
     fab_out_ready = 1'b1;
   end
 
+  // No slice is enabled before the fabric's first base write after mrst_n
+  // (Interface, section 9.4), so the fabric writes the base once
+  // fab_in_ready is high. fab_in_ready changes on fclk edges only, so its
+  // value at a falling edge decides the transfer at the next rising one.
+  initial begin
+    wait (mrst_n === 1'b1 && frst_n === 1'b1);
+    @(negedge fclk);
+    while (fab_in_ready !== 1'b1)
+      @(negedge fclk);
+    fab_in_valid = 1'b1;
+    fab_in_data  = 64'h2;
+    @(negedge fclk);
+    fab_in_data  = 64'h200_0000;
+    while (fab_in_ready !== 1'b1)
+      @(negedge fclk);
+    @(negedge fclk);
+    fab_in_valid = 1'b0;
+    fab_in_data  = 'x;
+  end
+
   // ==========================================================================
   // Checks
   // ==========================================================================
