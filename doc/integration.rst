@@ -189,29 +189,35 @@ it.
 9.2 Differences between the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The routed levels meet 909 ps before any ECO, so both ECO rounds touch no
-instance (runs R22, R24 and R26). Each round's netlist is proved equal to
-its level's routed netlist by the equivalence check (``make equiv-eco``).
-The table below compares the two sets of the release run R26 file by file.
+The routed slice meets 909 ps before any ECO, so its round touches no
+instance. The top's round sizes 16 hold delay cells on late paths down to
+the smallest delay cell of their Vt where hold keeps its margin, which takes
+the top from +3.9 ps to +13.8 ps at 909 ps (16 of 56,953 instances, run
+R28). Each
+round's netlist is proved equal to its level's routed netlist by the
+equivalence check (``make equiv-eco``). The table below compares the two
+sets of R28 file by file.
 
 ==========================  ==================================================
 Files                       Between base and ECO
 ==========================  ==================================================
-DEF, netlist, SPEF, LEF,    equal, byte for byte, at both levels
-Liberty, ``func`` and
-``shift`` constraints
-GDS                         equal shapes and cells; only the dates in the
-                            library and cell headers differ
-ODB                         differ in bytes; the DEF written from each is equal
+slice DEF, netlist, SPEF,   equal, byte for byte
+LEF and Liberty
+top DEF, netlist, SPEF,     differ by the 16 delay cells, their wires and the
+LEF and Liberty             fill around them
+``func`` and ``shift``      equal at both levels
+constraints
+GDS                         the slice's hold the same cells and shapes; the
+                            top's differ with its DEF
+ODB                         differ in bytes
 ``mclk_eco.sdc``            in the ECO set only
 ==========================  ==================================================
 
 9.3 Sign-off of each revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The verdicts below are those of the release run R26 of release 1.0
-(commit 02c3790, tag v1.0), which built the RTL that the review of the
-detached-line change fixed.
+The verdicts below are those of the whole run R28 of commit 8111faa, which
+built the RTL with the repairs of R27.
 
 ================  =====================  =====================
 Level             1.05 GHz base          1.10 GHz ECO revision
@@ -222,8 +228,8 @@ Level             1.05 GHz base          1.10 GHz ECO revision
 
 The top is open only on its static drop, where the sign-off puts each
 slice's whole current at one node and the unit's own check, which spreads
-it over the slice's pins, reads 2.01% and 1.24% of the 2.5% share (2.06%
-and 1.27% at 909 ps), and on the throughput of unaligned streams (Design
+it over the slice's pins, reads 2.12% and 1.26% of the 2.5% share (2.18%
+and 1.30% at 909 ps), and on the throughput of unaligned streams (Design
 Review, DR-30).
 
 9.4 What the chip must respect

@@ -976,11 +976,12 @@ fabric     answers each fill 100 to 300 fclk cycles (100 to 300 ns) after
            it takes the fill request, and takes every outbound beat at once
 =========  ===============================================================
 
-The sign-off's run of this workload, with mclk at 952 ps, counts 906 stall
-cycles and 75 cycles for 32 incompressible blocks (run R26), against limits
-of 0 and 34. The stall cycles are those of the compressible streams, summed
-over both passes and all four slices. The 75 cycles are the worst window of
-32 accepted incompressible blocks in either pass. The rate falls as the fill
+The sign-off's run of this workload, with mclk at 952 ps, counts 1,117
+stall cycles and 272 cycles for 32 incompressible blocks (run R28), against
+limits of 0 and 34. The stall cycles are those of the compressible streams,
+summed over both passes and all four slices. The 272 cycles are the worst
+window of 32 accepted incompressible blocks in either pass. Both figures
+move widely with the random latencies (R28 lists six seeds). The rate falls as the fill
 latency grows, up to the bound of 3 us (Interface, section 9.3), because each
 partial line holds a miss buffer until its fill arrives.
 

@@ -92,4 +92,16 @@ R26   wbu_slice     sign-off        952 ps   +42.9 ps  0            +10.5 ps  - 
 R26   swamphen_wbu  sign-off        952 ps   +32.4 ps  0            +10.1 ps  -     -     -         r26-release-1.0.rst
 R26   wbu_slice     sign-off, ECO   909 ps   +21.4 ps  0            +10.5 ps  -     -     -         r26-release-1.0.rst
 R26   swamphen_wbu  sign-off, ECO   909 ps   +8.8 ps   0            +10.1 ps  -     -     -         r26-release-1.0.rst
+R27   both          RTL bench       -        -         -            -         -     -     -         r27-return-and-reset-repairs.rst
+R27   wbu_slice     routed, GDS     909 ps   +32.2 ps  0            +9.7 ps   0     0     8,858     r27-return-and-reset-repairs.rst
+R27   wbu_slice     routed, GDS     952 ps   +52.4 ps  0            +9.7 ps   0     0     8,858     r27-return-and-reset-repairs.rst
+R28   swamphen_wbu  detail route    909 ps   +4.4 ps   0            +10.1 ps  0     7353  -         r28-repairs-laid-out.rst
+R28   swamphen_wbu  routed, GDS     909 ps   +3.9 ps   0            +9.6 ps   0     0     6,878     r28-repairs-laid-out.rst
+R28   swamphen_wbu  routed, GDS     952 ps   +28.4 ps  0            +9.6 ps   0     0     6,878     r28-repairs-laid-out.rst
+R28   swamphen_wbu  ECO, GDS        909 ps   +13.8 ps  0            +9.6 ps   0     0     6,878     r28-repairs-laid-out.rst
+R28   both          make signoff    952 ps   -         -            -         -     -     -         r28-repairs-laid-out.rst
+R28   wbu_slice     sign-off        952 ps   +53.2 ps  0            +9.2 ps   -     -     -         r28-repairs-laid-out.rst
+R28   swamphen_wbu  sign-off        952 ps   +62.8 ps  0            +10.0 ps  -     -     -         r28-repairs-laid-out.rst
+R28   wbu_slice     sign-off, ECO   909 ps   +31.7 ps  0            +9.2 ps   -     -     -         r28-repairs-laid-out.rst
+R28   swamphen_wbu  sign-off, ECO   909 ps   +19.8 ps  0            +10.0 ps  -     -     -         r28-repairs-laid-out.rst
 ====  ============  ==============  =======  ========  ===========  ========  ====  ====  ========  =========================

@@ -1,6 +1,6 @@
-=============================================
+==============================================
 R27 Tag-line returns, configuration and resets
-=============================================
+==============================================
 
 Three faults in the RTL of release 1.0 (commit 02c3790) lost or corrupted
 data in a system built as the documents say, and one crossing entry of the
