@@ -213,9 +213,9 @@ DRAINING     closed before its return                            the return arri
 
 An update whose line matches an OPEN or MERGED entry joins it: each granule it
 writes becomes pending with the new tag, a newer tag replacing an older pending
-one. An update for any other line takes a FREE entry at once, including a line
-whose entry is CLOSING or DRAINING. A new entry's ``ch_tr_`` read waits while
-any entry of the same line is CLOSING, so that every earlier write-back of that
+one. An update for any other line takes a FREE entry, including a line whose
+entry is CLOSING or DRAINING. A new entry's ``ch_tr_`` read waits while any
+entry of the same line is CLOSING, so that every earlier write-back of that
 line has been accepted on ``ch_wr_`` before the read is requested. The channel
 completes a read after every write that it accepted earlier (Integration Notes,
 section 3), so the return holds those write-backs.
@@ -225,7 +225,11 @@ entries with a read outstanding, in request order, and matches each return to
 its head. A return for an OPEN entry fills every granule that is not pending
 and the merged line is written into the macro. A return for a CLOSING or
 DRAINING entry is dropped. An entry that reaches CLOSING before its read has
-been requested withdraws the read.
+been requested withdraws the read, which is then never offered on ``ch_tr_``.
+The engine lists the entries in 16 places in the order they opened. A place is
+held until its entry's return is taken or, for a withdrawn read, until every
+earlier return is taken, and an update that needs a new entry waits while all
+16 places are held.
 
 7.3 Closing
 ~~~~~~~~~~~

@@ -273,6 +273,7 @@ module wbu_tag_engine (
   // A word not touched since its entry opened holds nothing to keep, so it
   // starts from zero without a macro read.
   logic [ENTRIES-1:0] touched_word;
+  logic               order_room;
   logic               return_merging;
   logic               current_ready;
   logic               current_in_combine;
@@ -287,7 +288,7 @@ module wbu_tag_engine (
     assign touched_word[e] = entry_touched[e][current_word];
   end
 
-  assign current_ready      = current_valid & ~return_merging & (hit | any_free);
+  assign current_ready      = current_valid & ~return_merging & (hit | (any_free & order_room));
   assign current_in_combine = |(joinable & combine_onehot) & (combine_word == current_word);
   assign current_needs_read = |(joinable & touched_word) & ~current_in_combine;
   assign current_use_fetch  = current_needs_read & current_fetched;
@@ -652,29 +653,63 @@ module wbu_tag_engine (
   // Read requests and returns
   // ==========================================================================
 
-  // Entries in the order they opened; a read is issued and its return taken
-  // in this order.
-  logic [INDEX_WIDTH-1:0]   order [ORDER_DEPTH];
+  // Entries in the order they opened. A read is issued and its return taken
+  // in this order. An entry that closes before its read is issued withdraws
+  // the read: its slot is marked dead and both pointers step over it.
+  logic [INDEX_WIDTH-1:0]   order      [ORDER_DEPTH];
+  logic [ORDER_DEPTH-1:0]   order_live;
   logic [POINTER_WIDTH-1:0] allocate_pointer;
   logic [POINTER_WIDTH-1:0] issue_pointer;
   logic [POINTER_WIDTH-1:0] return_pointer;
   logic                     allocate_now;
   logic [INDEX_WIDTH-1:0]   issue_entry;
+  logic                     issue_pending;
+  logic                     issue_skip;
   logic                     issue_now;
+  logic [ORDER_DEPTH-1:0]   close_view;
+  logic [ENTRIES-1:0]       withdraw_onehot;
+  logic                     withdraw_now;
+  logic                     return_pending;
+  logic                     return_skip;
   logic                     request_valid;
   logic                     return_transfer;
 
+  // A dead slot waits for the return pointer, so a new entry waits while
+  // every slot is still held.
+  assign order_room      = (allocate_pointer[INDEX_WIDTH-1:0] != return_pointer[INDEX_WIDTH-1:0])
+                         | (allocate_pointer[INDEX_WIDTH] == return_pointer[INDEX_WIDTH]);
+  assign close_view      = ORDER_DEPTH'(close_onehot);
   assign allocate_now    = current_apply & ~hit;
   assign issue_entry     = order[issue_pointer[INDEX_WIDTH-1:0]];
-  assign issue_now       = (issue_pointer != allocate_pointer)
+  assign issue_pending   = issue_pointer != allocate_pointer;
+  assign issue_skip      = issue_pending & ~order_live[issue_pointer[INDEX_WIDTH-1:0]];
+
+  // An entry closing in this cycle has not issued its read, so it withdraws
+  // the read rather than offer it.
+  assign issue_now       = issue_pending
+                         & order_live[issue_pointer[INDEX_WIDTH-1:0]]
                          & ~wait_view[issue_entry]
+                         & ~close_view[issue_entry]
                          & (~request_valid | ch_tr_ready);
+  assign withdraw_now    = |withdraw_onehot;
+  assign return_pending  = return_pointer != issue_pointer;
+  assign return_skip     = return_pending & ~order_live[return_pointer[INDEX_WIDTH-1:0]];
   assign return_transfer = ch_tret_ready & ch_tret_valid;
 
   for (genvar i = 0; i < ORDER_DEPTH; i++) begin : g_order
     always_ff @(posedge clk) begin
       if (allocate_now && (allocate_pointer[INDEX_WIDTH-1:0] == INDEX_WIDTH'(i))) begin
         order[i] <= target_index;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        order_live[i] <= 1'b0;
+      end else if (allocate_now && (allocate_pointer[INDEX_WIDTH-1:0] == INDEX_WIDTH'(i))) begin
+        order_live[i] <= 1'b1;
+      end else if (withdraw_now && (order[i] == close_index)) begin
+        order_live[i] <= 1'b0;
       end
     end
   end
@@ -687,8 +722,8 @@ module wbu_tag_engine (
       request_valid    <= 1'b0;
     end else begin
       allocate_pointer <= allocate_pointer + POINTER_WIDTH'(allocate_now);
-      issue_pointer    <= issue_pointer + POINTER_WIDTH'(issue_now);
-      return_pointer   <= return_pointer + POINTER_WIDTH'(return_transfer);
+      issue_pointer    <= issue_pointer + POINTER_WIDTH'(issue_now | issue_skip);
+      return_pointer   <= return_pointer + POINTER_WIDTH'(return_transfer | return_skip);
       request_valid    <= issue_now | (request_valid & ~ch_tr_ready);
     end
   end
@@ -719,7 +754,8 @@ module wbu_tag_engine (
   assign return_capture    = return_transfer & return_room;
   assign return_ready_next = (return_state == RETURN_IDLE)
                            & ~return_transfer
-                           & (return_pointer != issue_pointer)
+                           & return_pending
+                           & ~return_skip
                            & (~head_open | ~staging_wanted);
 
   // return sequencer
@@ -804,6 +840,7 @@ module wbu_tag_engine (
     logic apply_this;
     logic release_this;
     logic returned_this;
+    logic issued_this;
     logic wait_reached;
 
     assign allocate_this = allocate_now & free_pick[e];
@@ -811,6 +848,8 @@ module wbu_tag_engine (
     assign apply_this    = combine_apply & (apply_entry == INDEX_WIDTH'(e));
     assign release_this  = writeback_accepted & (accepted_entry == INDEX_WIDTH'(e));
     assign returned_this = return_transfer & (return_entry == INDEX_WIDTH'(e));
+    assign issued_this   = issue_now & (issue_entry == INDEX_WIDTH'(e));
+    assign withdraw_onehot[e] = close_onehot[e] & is_open[e] & ~entry_awaiting[e];
     assign wait_reached  = writeback_accepted & (close_accepted_next == entry_wait_for[e]);
 
     // state
@@ -842,6 +881,8 @@ module wbu_tag_engine (
 
     always_ff @(posedge clk) begin
       if (allocate_this) begin
+        entry_awaiting[e] <= 1'b0;
+      end else if (issued_this) begin
         entry_awaiting[e] <= 1'b1;
       end else if (returned_this) begin
         entry_awaiting[e] <= 1'b0;
@@ -905,7 +946,8 @@ module wbu_tag_engine (
               & (writeback_state == WB_IDLE)
               & ~writeback_write
               & (return_state == RETURN_IDLE)
-              & ~request_valid;
+              & ~request_valid
+              & (return_pointer == allocate_pointer);
 
   // ==========================================================================
   // Assertions
@@ -916,6 +958,9 @@ module wbu_tag_engine (
       assert ($onehot0(joinable));
       assert (!(return_transfer && (return_state != RETURN_IDLE)));
       assert (!(return_ready && (return_pointer == issue_pointer)));
+      assert (!(return_ready && !order_live[return_pointer[INDEX_WIDTH-1:0]]));
+      assert (!(issue_now && !open_view[issue_entry]));
+      assert (POINTER_WIDTH'(allocate_pointer - return_pointer) <= POINTER_WIDTH'(ORDER_DEPTH));
       assert (!(return_room && (writeback_state != WB_IDLE)));
       assert (!((writeback_state == WB_CAPTURE) && return_staging));
       assert (!(writeback_accepted && (close_accepted == close_written)));
