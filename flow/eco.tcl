@@ -80,8 +80,13 @@ if {$top_level} {
 # touched. SLVT is free up to the specification's share.
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells *_SL]
 set slvt_share 0.32
-if {[worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_last_gasp
+
+# The repair aims 5 ps past the period. The sign-off's extraction and timer
+# read the slice of R29 0.5 ps slower than the ECO's own +1.2 ps at a zero
+# margin, and the round should not end on the edge of either.
+set eco_setup_margin 5
+if {[worst_slack -max] < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp
 }
 # Hold is repaired only where an end misses outright. The repair pads every
 # end under the margin, and on the top of R17 two ends 0.7 ps inside it
