@@ -87,19 +87,19 @@ mclk resets (Datasheet, section 12.3). Evictions can repeat after a link reset
 and must be written again without harm. The fabric's metadata memory starts
 all zero, which reads as raw for every block.
 
-The fabric does not share ``mrst_n``. It must write the tag-region base after
-power-up and after every rise of ``fab_in_ready`` that follows mrst_n, because
-every ``l2_ready`` stays low until that write takes effect (Interface, section
-9.4). A base or slice-enable write whose data beat the unit accepts just before
-or during an mclk reset can be lost, and the registers return to their reset
-values, so the fabric writes them again once ``fab_in_ready`` rises. A flush
-write is still answered across an mclk reset, although the modes that the
-flush was to save are lost. frst_n loses the configuration writes that still
-wait in the unit, so after it the fabric writes its configuration again, and
-writes flush again if it waits for a flush done. A flush done packet can repeat
-after a reset of either clock domain, so the first one after a reset can answer
-an earlier flush write. It can also come without a flush write after a
-power-up during which fclk did not run.
+Every ``l2_ready`` stays low until a write of the tag-region base takes effect
+(Interface, section 9.4). The fabric cannot see ``mrst_n``, so it writes the
+tag-region base after every rise of ``fab_in_ready``. A write of the base
+already in force changes nothing. A base or slice-enable write whose data beat
+the unit accepts just before or during an mclk reset can be lost, and the
+registers return to their reset values, so the fabric writes them again once
+``fab_in_ready`` rises. A flush write is still answered across an mclk reset,
+although the modes that the flush was to save are lost. frst_n loses the
+configuration writes that still wait in the unit, so after it the fabric writes
+its configuration again, and writes flush again if it waits for a flush done. A
+flush done packet can repeat after a reset of either clock domain, so the first
+one after a reset can answer an earlier flush write. It can also come without a
+flush write after a power-up during which fclk did not run.
 
 6. Port drive and load
 ----------------------

@@ -980,14 +980,13 @@ fabric     answers each fill 100 to 300 fclk cycles (100 to 300 ns) after
            it takes the fill request, and takes every outbound beat at once
 =========  ===============================================================
 
-The sign-off's run of this workload, with mclk at 952 ps, counts 1,117
-stall cycles and 272 cycles for 32 incompressible blocks (run R28), against
-limits of 0 and 34. The stall cycles are those of the compressible streams,
-summed over both passes and all four slices. The 272 cycles are the worst
-window of 32 accepted incompressible blocks in either pass. Both figures
-move widely with the random latencies (R28 lists six seeds). The rate falls as the fill
-latency grows, up to the bound of 3 us (Interface, section 9.3), because each
-partial line holds a miss buffer until its fill arrives.
+No figure is promised for such streams. With mclk at 952 ps, 500 runs of this
+workload with seeds 1 to 500 of the testbench (run R29) took 38 to 753 cycles
+for 32 incompressible blocks, the worst window of 32 accepted blocks in either
+pass, and stalled the compressible streams for 192 to 2,601 cycles, summed over
+both passes and all four slices. The rate falls as the fill latency grows, up
+to the bound of 3 us (Interface, section 9.3), because each partial line holds
+a miss buffer until its fill arrives.
 
 20. Model checking
 ------------------
