@@ -226,6 +226,7 @@ module swamphen_wbu_tb;
     bit           show_line;
     logic [511:0] other;
     bit           read_held = 1'b0;
+    logic [25:0]  read_held_line = '0;
 
     assign ch_tret_valid[s] = tret_offer[s] & ~tret_withheld[s] & (ch_tret_ready[s] | tret_shown[s]);
     assign ch_tret_data[512*s +: 512] = (ch_tret_ready[s] | tret_show_line[s]) ? tret_line[s] : tret_other[s];
@@ -244,9 +245,14 @@ module swamphen_wbu_tb;
     always @(posedge mclk) begin
       // a read is judged in the first cycle of its request, against the
       // write-backs accepted at earlier edges
-      if (ch_tr_valid[s] && !read_held)
-        bench::read_requested(s, ch_tr_addr[26*s +: 26]);
+      if (read_held) begin
+        if (mrst_n)
+          bench::read_kept(s, ch_tr_valid[s], ch_tr_addr[26*s +: 26], read_held_line);
+      end else if (ch_tr_valid[s]) begin
+        bench::read_offered(s, ch_tr_addr[26*s +: 26]);
+      end
       read_held = ch_tr_valid[s] && !ch_tr_ready[s];
+      read_held_line = ch_tr_addr[26*s +: 26];
 
       if (ch_wr_valid[s] && ch_wr_ready[s])
         bench::check_write(s, ch_wr_addr[26*s +: 26], ch_wr_data[512*s +: 512], ch_wr_mask[64*s +: 64],
@@ -1914,6 +1920,196 @@ module swamphen_wbu_tb;
     bench::check_tags("line reopened behind a queued write-back");
   endtask
 
+  // An entry that closes before its read is offered withdraws the read, on
+  // every slice at once. Returns come back ten cycles after their reads.
+  // Case a: line X is written whole twice while the channel takes no write,
+  // so the second entry's read waits for the first write-back and the entry
+  // closes first; only the first entry's read may be offered. Case b: line
+  // X is written whole while its read waits behind line Y's, which
+  // ch_tr_ready holds, so no read of X may be offered and Y's stays. Case c:
+  // line X is written whole while its own read, offered at the first block,
+  // is held by ch_tr_ready, so the entry closes under an offer that must
+  // stay unchanged until it is taken.
+  localparam logic [25:0] WITHDRAW_PAGE = ENTRY_PAGE + 26'h8_0000;
+
+  function automatic void withdrawn_result(string what, logic [25:0] line [SLICES],
+                                           int writebacks [SLICES], int expected);
+    int count;
+    for (int s = 0; s < SLICES; s++) begin
+      if (bench::watch_offers[s] < bench::watch_allowed[s])
+        bench::fail($sformatf("%s: slice %0d offered %0d reads of tag line %h, expected %0d", what, s,
+                              bench::watch_offers[s], line[s], bench::watch_allowed[s]));
+      count = bench::writebacks_of(s, line[s]) - writebacks[s];
+      if (count != expected)
+        bench::fail($sformatf("%s: slice %0d tag line %h written back %0d times, expected %0d", what, s,
+                              line[s], count, expected));
+    end
+    bench::watch_case = "";
+  endfunction
+
+  task automatic run_withdrawn_reads();
+    logic [25:0] base;
+    logic [25:0] line_x [SLICES];
+    logic [25:0] line_y [SLICES];
+    int writebacks_x [SLICES];
+    int writebacks_y [SLICES];
+    int reads_y [SLICES];
+    int reads_x [SLICES];
+    longint last_accept;
+    int waited;
+    bit offered;
+    bit owed;
+    string what;
+
+    bench::return_latency_min = 10;
+    bench::return_latency_max = 10;
+
+    // case a: two whole passes of X, the second closing while its read
+    // waits for the first write-back
+    what = "withdrawn read, case a";
+    settle(40000);
+    bench::read_ready_percent = 100;
+    bench::write_ready_percent = 0;
+    wait_mclk(2);
+    for (int s = 0; s < SLICES; s++) begin
+      base = WITHDRAW_PAGE + 26'(s << 12);
+      line_x[s] = line_address(bench::tag_base, base);
+      writebacks_x[s] = bench::writebacks_of(s, line_x[s]);
+      bench::watch_reads(what, s, line_x[s], 1);
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < 32; i++)
+          bench::queue_block(s, WITHDRAW_PAGE + 26'(s << 12) + 26'(i), rand512(), FULL_MASK, 16'(rand64()), 0);
+      wait_l2_idle(4000);
+      wait_mclk(200);
+    end
+    for (int s = 0; s < SLICES; s++)
+      if (bench::watch_offers[s] != 1 || bench::writebacks_of(s, line_x[s]) != writebacks_x[s])
+        bench::fail($sformatf("%s: bench: slice %0d offered %0d reads of tag line %h and wrote it back %0d times before ch_wr_ready rose, expected one read and no write-back",
+                              what, s, bench::watch_offers[s], line_x[s],
+                              bench::writebacks_of(s, line_x[s]) - writebacks_x[s]));
+    bench::write_ready_percent = 100;
+    settle(40000);
+    withdrawn_result(what, line_x, writebacks_x, 2);
+    bench::check_tags(what);
+
+    // case b: one block of Y, whose read ch_tr_ready holds, then X whole
+    what = "withdrawn read, case b";
+    bench::read_ready_percent = 0;
+    bench::write_ready_percent = 0;
+    wait_mclk(2);
+    for (int s = 0; s < SLICES; s++) begin
+      base = WITHDRAW_PAGE + 26'h1_0000 + 26'(s << 12);
+      line_x[s] = line_address(bench::tag_base, base);
+      line_y[s] = line_address(bench::tag_base, base + 26'h800);
+      writebacks_x[s] = bench::writebacks_of(s, line_x[s]);
+      writebacks_y[s] = bench::writebacks_of(s, line_y[s]);
+      reads_y[s] = bench::reads_of(s, line_y[s]);
+      bench::watch_reads(what, s, line_x[s], 0);
+      bench::queue_block(s, base + 26'h800 + 26'(rand_range(0, 31)), rand512(), FULL_MASK, 16'(rand64()), 0);
+    end
+    waited = 0;
+    offered = 1'b0;
+    while (!offered) begin
+      @(posedge mclk);
+      offered = 1'b1;
+      for (int s = 0; s < SLICES; s++)
+        if (!(ch_tr_valid[s] && ch_tr_addr[26*s +: 26] == line_y[s]))
+          offered = 1'b0;
+      waited++;
+      if (waited == 200)
+        stop($sformatf("%s: the read of line Y was not offered on every slice (ch_tr_valid %b)", what,
+                       ch_tr_valid));
+    end
+    wait_mclk(20);
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 32; i++)
+        bench::queue_block(s, WITHDRAW_PAGE + 26'h1_0000 + 26'(s << 12) + 26'(i), rand512(), FULL_MASK,
+                           16'(rand64()), 0);
+    wait_l2_idle(4000);
+    wait_mclk(200);
+    bench::read_ready_percent = 100;
+    wait_mclk(100);
+    bench::write_ready_percent = 100;
+    settle(40000);
+    for (int s = 0; s < SLICES; s++)
+      if (bench::reads_of(s, line_y[s]) != reads_y[s] + 1
+          || bench::writebacks_of(s, line_y[s]) != writebacks_y[s] + 1)
+        bench::fail($sformatf("%s: slice %0d line Y (tag line %h) read %0d times and written back %0d times, expected once each",
+                              what, s, line_y[s], bench::reads_of(s, line_y[s]) - reads_y[s],
+                              bench::writebacks_of(s, line_y[s]) - writebacks_y[s]));
+    withdrawn_result(what, line_x, writebacks_x, 1);
+    bench::check_tags(what);
+
+    // case c: X whole under its own held read
+    what = "withdrawn read, case c";
+    bench::read_ready_percent = 0;
+    bench::write_ready_percent = 0;
+    wait_mclk(2);
+    bench::log_accepts = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      base = WITHDRAW_PAGE + 26'h2_0000 + 26'(s << 12);
+      line_x[s] = line_address(bench::tag_base, base);
+      writebacks_x[s] = bench::writebacks_of(s, line_x[s]);
+      reads_x[s] = bench::reads_of(s, line_x[s]);
+      bench::watch_reads(what, s, line_x[s], 1);
+      bench::accept_log[s].delete();
+      for (int i = 0; i < 32; i++)
+        bench::queue_block(s, base + 26'(i), rand512(), FULL_MASK, 16'(rand64()), 0);
+    end
+    wait_l2_idle(4000);
+    bench::log_accepts = 1'b0;
+    wait_mclk(200);
+
+    // The read must have been offered before the last block was accepted,
+    // and so before the entry could close, and still be held.
+    for (int s = 0; s < SLICES; s++) begin
+      last_accept = (bench::accept_log[s].size() == 32) ? bench::accept_log[s][31] : -1;
+      if (bench::watch_offers[s] != 1 || bench::watch_first_offer[s] >= last_accept
+          || bench::reads_of(s, line_x[s]) != reads_x[s] || bench::writebacks_of(s, line_x[s]) != writebacks_x[s])
+        bench::fail($sformatf("%s: bench: slice %0d offered %0d reads of tag line %h (first in mclk cycle %0d, last block accepted in %0d), %0d taken and %0d written back before ch_tr_ready rose, expected one offered before the last block and none taken",
+                              what, s, bench::watch_offers[s], line_x[s], bench::watch_first_offer[s], last_accept,
+                              bench::reads_of(s, line_x[s]) - reads_x[s],
+                              bench::writebacks_of(s, line_x[s]) - writebacks_x[s]));
+    end
+
+    bench::read_ready_percent = 100;
+    wait_mclk(100);
+    for (int s = 0; s < SLICES; s++)
+      if (bench::reads_of(s, line_x[s]) != reads_x[s] + 1)
+        bench::fail($sformatf("%s: slice %0d tag line %h taken %0d times on ch_tr_ in the 100 cycles after ch_tr_ready rose, expected once",
+                              what, s, line_x[s], bench::reads_of(s, line_x[s]) - reads_x[s]));
+
+    // the return of the held read is taken, and dropped
+    bench::write_ready_percent = 100;
+    waited = 0;
+    owed = 1'b1;
+    while (owed) begin
+      owed = 1'b0;
+      for (int s = 0; s < SLICES; s++)
+        if (bench::tag_returns[s].size() != 0)
+          owed = 1'b1;
+      if (owed) begin
+        @(posedge mclk);
+        waited++;
+        if (waited == 2000) begin
+          for (int s = 0; s < SLICES; s++)
+            if (bench::tag_returns[s].size() != 0)
+              bench::fail($sformatf("%s: slice %0d did not take the return of its read of tag line %h within %0d cycles",
+                                    what, s, line_x[s], waited));
+          owed = 1'b0;
+        end
+      end
+    end
+    settle(40000);
+    withdrawn_result(what, line_x, writebacks_x, 1);
+    bench::check_tags(what);
+
+    bench::return_latency_min = 64;
+    bench::return_latency_max = 200;
+  endtask
+
   // A flush under partial misses to bank 0 from every slice, each message
   // one block of a line never seen before, so that both miss buffers stay
   // busy. A dirty line at index 0 waits for the walker.
@@ -3417,6 +3613,7 @@ module swamphen_wbu_tb;
         run_entries();
         run_entry_wrap();
         run_reopened_line();
+        run_withdrawn_reads();
       end
       "detached":  run_detached();
       "link_resets": run_link_resets();

@@ -144,6 +144,14 @@ package wbu_tb_bench_pkg;
     static int           reads_since_reset [longint];
     static int           writebacks_since_reset [longint];
 
+    // read offers of one tag line on each slice, watched by a directed case
+    static string        watch_case = "";
+    static logic [25:0]  watch_line [SLICES];
+    static int           watch_offers [SLICES];
+    static int           watch_allowed [SLICES];
+    static longint       watch_first_offer [SLICES];
+    static bit           watch_broken [SLICES];
+
     // fabric side
     static logic [63:0] fabric_memory [longint];
     static packet_t     inbound_queue [$];
@@ -485,6 +493,46 @@ package wbu_tb_bench_pkg;
       if (reads_of(slice, line) > writebacks_of(slice, line))
         fail($sformatf("slice %0d requested tag line %h after %0d reads of it, with %0d of its write-backs accepted",
                        slice, line, reads_of(slice, line), writebacks_of(slice, line)));
+    endfunction
+
+    static function void watch_reads(string what, int slice, logic [25:0] line, int allowed);
+      watch_case = what;
+      watch_line[slice] = line;
+      watch_offers[slice] = 0;
+      watch_allowed[slice] = allowed;
+      watch_first_offer[slice] = -1;
+      watch_broken[slice] = 1'b0;
+    endfunction
+
+    // A read offered in this cycle and not held from the one before. Only
+    // the first read beyond those allowed is reported.
+    static function void read_offered(int slice, logic [25:0] line);
+      read_requested(slice, line);
+      if (watch_case == "" || line != watch_line[slice])
+        return;
+      watch_offers[slice]++;
+      if (watch_offers[slice] == 1)
+        watch_first_offer[slice] = mclk_cycle;
+      if (watch_offers[slice] == watch_allowed[slice] + 1)
+        fail($sformatf("%s: slice %0d offered a read of tag line %h in mclk cycle %0d, read %0d of the line where %0d is allowed",
+                       watch_case, slice, line, mclk_cycle, watch_offers[slice], watch_allowed[slice]));
+    endfunction
+
+    // A read held by ch_tr_ready stays offered with its line until its
+    // transfer. Judged only while a case watches the reads, and reported
+    // once for each slice and case, because a broken offer tends to repeat.
+    static function void read_kept(int slice, logic valid, logic [25:0] line, logic [25:0] held);
+      if (watch_case == "" || watch_broken[slice])
+        return;
+      if (valid !== 1'b1) begin
+        watch_broken[slice] = 1'b1;
+        fail($sformatf("%s: slice %0d withdrew its read of tag line %h in mclk cycle %0d before ch_tr_ready took it",
+                       watch_case, slice, held, mclk_cycle));
+      end else if (line != held) begin
+        watch_broken[slice] = 1'b1;
+        fail($sformatf("%s: slice %0d changed its held read of tag line %h to %h in mclk cycle %0d",
+                       watch_case, slice, held, line, mclk_cycle));
+      end
     endfunction
 
     // Stepped, the channel takes one write every other cycle so that it can
