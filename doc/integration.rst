@@ -189,26 +189,26 @@ it.
 9.2 Differences between the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The routed slice meets 909 ps before any ECO, so its round touches no
-instance. The top's round sizes 16 hold delay cells on late paths down to
-the smallest delay cell of their Vt where hold keeps its margin, which takes
-the top from +3.9 ps to +13.8 ps at 909 ps (16 of 56,953 instances, run
-R28). Each
-round's netlist is proved equal to its level's routed netlist by the
-equivalence check (``make equiv-eco``). The table below compares the two
-sets of R28 file by file.
+The slice's round resizes 24 cells on the ports into the ingress registers,
+which takes the slice from -2.3 ps to +5.0 ps at 909 ps (24 of 57,112
+instances, run R29). The routed top meets 909 ps, so its round touches no
+instance. Each round's netlist is proved equal to its level's routed netlist
+by the equivalence check (``make equiv-eco``). The table below compares the
+two sets of R29 file by file.
 
 ==========================  ==================================================
 Files                       Between base and ECO
 ==========================  ==================================================
-slice DEF, netlist, SPEF,   equal, byte for byte
+slice DEF, netlist, SPEF,   differ by the 24 resized cells and their wires
 LEF and Liberty
-top DEF, netlist, SPEF,     differ by the 16 delay cells, their wires and the
-LEF and Liberty             fill around them
+top DEF, netlist, SPEF      equal, byte for byte
+and LEF
+top Liberty                 differ, since the revision times the slices'
+                            ECO views at 909 ps
 ``func`` and ``shift``      equal at both levels
 constraints
-GDS                         the slice's hold the same cells and shapes; the
-                            top's differ with its DEF
+GDS                         differ at both levels, the top's through the
+                            slices it holds
 ODB                         differ in bytes
 ``mclk_eco.sdc``            in the ECO set only
 ==========================  ==================================================
@@ -216,21 +216,24 @@ ODB                         differ in bytes
 9.3 Sign-off of each revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The verdicts below are those of the whole run R28 of commit 8111faa, which
-built the RTL with the repairs of R27.
+The verdicts below are those of the whole run R29 of commit 5c60076.
 
 ================  =====================  =====================
 Level             1.05 GHz base          1.10 GHz ECO revision
 ================  =====================  =====================
 ``wbu_slice``     SIGNOFF PASS           SIGNOFF PASS
-``swamphen_wbu``  SIGNOFF OPEN           SIGNOFF OPEN
+``swamphen_wbu``  SIGNOFF OPEN           SIGNOFF FAIL   
 ================  =====================  =====================
 
-The top is open only on its static drop, where the sign-off puts each
-slice's whole current at one node and the unit's own check, which spreads
-it over the slice's pins, reads 2.12% and 1.26% of the 2.5% share (2.18%
-and 1.30% at 909 ps), and on the throughput of unaligned streams (Design
-Review, DR-30).
+The top's base is open only on its static drop, where the sign-off puts
+each slice's whole current at one node and the unit's own check, which
+spreads it over the slice's pins, reads 2.11% and 1.38% of the 2.5% share
+(2.17% and 1.42% at 909 ps), and on the throughput of unaligned streams
+(Design Review, DR-30). The top's 1.10 GHz revision also fails its routing,
+DRC and LVS checks: the slice's ECO rerouted wires near its north edge,
+where the top's routes, made against the base slice's abstract, now short
+to them. The 1.10 GHz revision of the top must not be taken until this is
+repaired.
 
 9.4 What the chip must respect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -104,4 +104,16 @@ R28   wbu_slice     sign-off        952 ps   +53.2 ps  0            +9.2 ps   - 
 R28   swamphen_wbu  sign-off        952 ps   +62.8 ps  0            +10.0 ps  -     -     -         r28-repairs-laid-out.rst
 R28   wbu_slice     sign-off, ECO   909 ps   +31.7 ps  0            +9.2 ps   -     -     -         r28-repairs-laid-out.rst
 R28   swamphen_wbu  sign-off, ECO   909 ps   +19.8 ps  0            +10.0 ps  -     -     -         r28-repairs-laid-out.rst
+R29   both          RTL bench       -        -         -            -         -     -     -         r29-withdrawn-reads.rst
+R29   wbu_slice     routed, GDS     909 ps   -2.3 ps   -6.0 ps      +9.8 ps   0     0     8,999     r29-withdrawn-reads.rst
+R29   wbu_slice     routed, GDS     952 ps   +17.9 ps  0            +9.8 ps   0     0     8,999     r29-withdrawn-reads.rst
+R29   wbu_slice     ECO, GDS        909 ps   +5.0 ps   0            +9.8 ps   0     0     8,999     r29-withdrawn-reads.rst
+R29   swamphen_wbu  routed, GDS     909 ps   +18.2 ps  0            +9.4 ps   0     0     6,694     r29-withdrawn-reads.rst
+R29   swamphen_wbu  routed, GDS     952 ps   +40.6 ps  0            +9.4 ps   0     0     6,694     r29-withdrawn-reads.rst
+R29   swamphen_wbu  ECO, GDS        909 ps   +24.5 ps  0            +8.9 ps   0     0     6,694     r29-withdrawn-reads.rst
+R29   both          make signoff    952 ps   -         -            -         -     -     -         r29-withdrawn-reads.rst
+R29   wbu_slice     sign-off        952 ps   +18.6 ps  0            +9.4 ps   -     -     -         r29-withdrawn-reads.rst
+R29   swamphen_wbu  sign-off        952 ps   +33.8 ps  0            +9.5 ps   -     -     -         r29-withdrawn-reads.rst
+R29   wbu_slice     sign-off, ECO   909 ps   +4.3 ps   0            +9.4 ps   -     -     -         r29-withdrawn-reads.rst
+R29   swamphen_wbu  sign-off, ECO   909 ps   +16.5 ps  0            +9.0 ps   -     -     -         r29-withdrawn-reads.rst
 ====  ============  ==============  =======  ========  ===========  ========  ====  ====  ========  =========================
