@@ -160,6 +160,15 @@ check_placement -verbose
 # Route
 # ----------------------------------------------------------------------------
 
+# The top routes against the slice ECO's abstract, and its nets that break
+# a rule against it are routed anew as well.
+if {$top_level} {
+  source $::env(FLOW_DIR)/top/eco_block_view.tcl
+  foreach net [eco_view_swap_in $corners] {
+    dict set nets $net 1
+  }
+}
+
 # Every net of a changed cell is routed anew, since its pins changed shape.
 set destroyed 0
 dict for {name unused} $nets {
@@ -182,6 +191,9 @@ detailed_route \
 set file [open $reports/eco.drc.rpt]
 puts "eco: detail route left [regexp -all {violation type} [read $file]] violations"
 close $file
+if {$top_level} {
+  eco_view_swap_out
+}
 
 # ----------------------------------------------------------------------------
 # Fill and supplies

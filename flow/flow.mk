@@ -327,10 +327,11 @@ TOP_ECO_VIEWS := $(BUILD)/swamphen_wbu/swamphen_wbu_eco.lef \
 # The ECO takes a routed level to the final period by resizing and repair,
 # then routes, fills and extracts it again. It reads only that level's
 # routed database and parasitics, and always starts again from them. The
-# top's round times the slices by the views of the slice's round.
+# top's round times the slices by the views of the slice's round, and routes
+# against the abstract of the slice's round.
 script_eco     = flow/eco.tcl
 before_eco    := final
-inputs_eco     = $($(1)_SDC) $(if $($(1)_BLOCK_VIEWS),flow/top/common.tcl flow/top/eco_delay_cells.tcl $(SLICE_ECO_LIBS)) $(BUILD)/$(1)/final.spef
+inputs_eco     = $($(1)_SDC) $(if $($(1)_BLOCK_VIEWS),flow/top/common.tcl flow/top/eco_delay_cells.tcl flow/top/eco_block_view.tcl $(SLICE_ECO_LIBS) $(SLICE_ECO_LEF)) $(BUILD)/$(1)/final.spef
 outputs_eco    = eco.v eco.spef
 
 # The ECO runs on a thread count of its own, so that it is redone alike
@@ -346,6 +347,8 @@ $(addprefix $(BUILD)/swamphen_wbu/,eco.odb eco.def $(outputs_eco)) $(TOP_ECO_VIE
   private swamphen_wbu_BLOCK_VIEWS := $(SLICE_ECO_VIEWS)
 $(addprefix $(BUILD)/swamphen_wbu/,eco.odb eco.def $(outputs_eco)) $(TOP_ECO_VIEWS): \
   private swamphen_wbu_BLOCK_LIB := $(BUILD)/wbu_slice/wbu_slice_eco.slow.lib
+$(addprefix $(BUILD)/swamphen_wbu/,eco.odb eco.def $(outputs_eco)): \
+  private swamphen_wbu_BLOCK_LEF := $(SLICE_ECO_LEF)
 
 $(eval $(call slice_gds_rules,eco,eco_gds.log))
 $(eval $(call top_gds_rules,eco,eco_top_only.gds,eco_gds.log,$(SLICE_ECO_LEF),$(BUILD)/wbu_slice/eco.gds))
