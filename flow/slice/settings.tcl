@@ -7,9 +7,10 @@
 # Outline (um)
 # ----------------------------------------------------------------------------
 
-# The width is the least on the top's 0.432 um step at which the routed
-# slice meets the 52% utilization target. The tree, repair and the hold
-# buffers add about four points to placement, so the slice places near 48%.
+# The width was set on the top's 0.432 um step for the 52% utilization
+# target, and the locked die-area goal holds it. The tree, repair and the
+# hold cells add about five points to placement, so the slice places near
+# 50% and routes near 55%.
 # The logic column between the 33.25 um macro columns is then 61.2 um, over
 # the 57 um that routing needs.
 set die_width           128.736
