@@ -272,6 +272,7 @@ module swamphen_wbu_tb;
         return_transfer = ch_tret_valid[s] && ch_tret_ready[s];
         if (return_transfer) begin
           void'(bench::tag_returns[s].pop_front());
+          bench::returns_taken[s]++;
           bench::last_channel_activity = bench::mclk_cycle;
         end else if (ch_tret_valid[s] && !ch_tret_ready[s] && ch_tret_data[512*s +: 512] != tret_line[s]) begin
           bench::junk_cycles[s]++;
@@ -2110,6 +2111,279 @@ module swamphen_wbu_tb;
     bench::return_latency_max = 200;
   endtask
 
+  // Every place of the opening list held. Line A's read is taken and its
+  // return held back, line B's read is offered and held by ch_tr_ready, and
+  // lines C to P are written whole behind it, so each of them withdraws its
+  // read and keeps its place until the return pointer passes it. Lines Q
+  // and R then wait for an entry with more raw blocks than the update FIFO
+  // holds: Q may open only once A's return is taken, and R only once B's.
+  localparam logic [25:0] LIST_PAGE   = ENTRY_PAGE + 26'hC_0000;
+  localparam int          LIST_PLACES = 16;
+  localparam int          LIST_LINES  = LIST_PLACES + 2;
+  localparam int          LINE_Q      = LIST_PLACES;
+  localparam int          LINE_R      = LIST_PLACES + 1;
+
+  function automatic logic [25:0] list_block(int slice, int line, int block);
+    return LIST_PAGE + 26'(slice << 12) + 26'(32 * line + block);
+  endfunction
+
+  task automatic run_full_list();
+    logic [25:0] line [SLICES][LIST_LINES];
+    int reads [SLICES][LIST_LINES];
+    int offers [SLICES][LIST_LINES];
+    int writebacks [SLICES][LIST_LINES];
+    longint target [SLICES];
+    longint returns [SLICES];
+    int expected;
+    bit done;
+    bit [1:0] reported [SLICES];
+    int taken;
+    int waited;
+    string what;
+
+    what = "full opening list";
+    settle(40000);
+    bench::read_ready_percent = 100;
+    bench::write_ready_percent = 100;
+
+    // whole lines A, Q and R first, so that their mode lines are installed
+    // and the single blocks later need no fill
+    for (int s = 0; s < SLICES; s++)
+      for (int n = 0; n < LIST_LINES; n++)
+        if (n == 0 || n >= LINE_Q)
+          for (int i = 0; i < 32; i++)
+            bench::queue_block(s, list_block(s, n, i), rand512(), FULL_MASK, 16'(rand64()), 0);
+    settle(40000);
+
+    for (int s = 0; s < SLICES; s++)
+      for (int n = 0; n < LIST_LINES; n++) begin
+        line[s][n] = line_address(bench::tag_base, list_block(s, n, 0));
+        reads[s][n] = bench::reads_of(s, line[s][n]);
+        offers[s][n] = bench::offers_of(s, line[s][n]);
+        writebacks[s][n] = bench::writebacks_of(s, line[s][n]);
+      end
+
+    // A: one block, whose read is taken and whose return is held back
+    bench::return_latency_min = 3000;
+    bench::return_latency_max = 3000;
+    for (int s = 0; s < SLICES; s++) begin
+      target[s] = bench::tag_reads[s] + 1;
+      returns[s] = bench::returns_taken[s];
+      bench::queue_block(s, list_block(s, 0, rand_range(0, 31)), rand512(), make_partial_mask() | 64'd1,
+                         16'(rand64()), 0);
+    end
+    wait_tag_reads(target, 400);
+    bench::read_ready_percent = 0;
+    wait_mclk(4);
+
+    // B to P whole, then Q and R one block at a time
+    for (int s = 0; s < SLICES; s++) begin
+      bench::watch_reads(what, s, line[s][1], 1);
+      for (int n = 1; n < LIST_PLACES; n++)
+        for (int i = 0; i < 32; i++)
+          bench::queue_block(s, list_block(s, n, i), rand512(), FULL_MASK, 16'(rand64()), 0);
+      for (int k = 0; k < 6; k++)
+        bench::queue_block(s, list_block(s, (k % 3 == 0 || k == 4) ? LINE_Q : LINE_R, rand_range(0, 31)),
+                           rand512(), make_partial_mask() | 64'h8000, 16'(rand64()), 0);
+    end
+    done = 1'b0;
+    waited = 0;
+    while (!done) begin
+      @(posedge mclk);
+      done = 1'b1;
+      for (int s = 0; s < SLICES; s++)
+        for (int n = 1; n < LIST_PLACES; n++)
+          if (bench::writebacks_of(s, line[s][n]) == writebacks[s][n])
+            done = 1'b0;
+      waited++;
+      if (waited == 4000)
+        stop($sformatf("%s: lines B to P were not written back", what));
+    end
+    wait_mclk(100);
+
+    // all places held: B's read stays offered, and Q and R leave no room
+    // for another block
+    for (int s = 0; s < SLICES; s++) begin
+      if (bench::returns_taken[s] != returns[s] || bench::tag_returns[s].size() != 1)
+        bench::fail($sformatf("%s: bench: slice %0d took %0d returns with %0d owed before ch_tr_ready rose, expected none taken and one owed",
+                              what, s, bench::returns_taken[s] - returns[s], bench::tag_returns[s].size()));
+      if (bench::watch_offers[s] != 1 || bench::reads_of(s, line[s][1]) != reads[s][1])
+        bench::fail($sformatf("%s: bench: slice %0d offered %0d reads of line B (tag line %h) and %0d were taken while ch_tr_ready was low, expected one offered",
+                              what, s, bench::watch_offers[s], line[s][1], bench::reads_of(s, line[s][1]) - reads[s][1]));
+    end
+    for (int s = 0; s < SLICES; s++)
+      reported[s] = 2'b00;
+    for (int c = 0; c < 50; c++) begin
+      for (int s = 0; s < SLICES; s++)
+        if (!reported[s][0] && (l2_ready[s] !== 1'b0 || !l2_valid_slice[s])) begin
+          reported[s][0] = 1'b1;
+          bench::fail($sformatf("%s: slice %0d l2_ready %b with %0d blocks offered, expected low while every place is held and the update FIFO is full",
+                                what, s, l2_ready[s], bench::l2_queue[s].size() + l2_valid_slice[s]));
+        end
+      @(posedge mclk);
+    end
+
+    // A's return is taken first, then B's; Q's read may follow the first,
+    // and R's only the second
+    bench::return_latency_min = 10;
+    bench::return_latency_max = 10;
+    bench::read_ready_percent = 100;
+    for (int s = 0; s < SLICES; s++)
+      reported[s] = 2'b00;
+    done = 1'b0;
+    waited = 0;
+    while (!done) begin
+      @(posedge mclk);
+      done = 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        taken = int'(bench::returns_taken[s] - returns[s]);
+        for (int k = 0; k < 2; k++)
+          if (!reported[s][k] && bench::offers_of(s, line[s][LINE_Q + k]) != offers[s][LINE_Q + k]) begin
+            reported[s][k] = 1'b1;
+            if (taken <= k)
+              bench::fail($sformatf("%s: slice %0d offered a read of line %s (tag line %h) in mclk cycle %0d with %0d returns taken, expected after %0d",
+                                    what, s, (k == 0) ? "Q" : "R", line[s][LINE_Q + k], bench::mclk_cycle, taken,
+                                    k + 1));
+          end
+        if (!reported[s][1])
+          done = 1'b0;
+      end
+      waited++;
+      if (waited == 6000)
+        stop($sformatf("%s: the read of line R was not offered", what));
+    end
+    settle(40000);
+
+    // each line read once but C to P, and written back once
+    for (int s = 0; s < SLICES; s++)
+      for (int n = 0; n < LIST_LINES; n++) begin
+        expected = (n >= 2 && n < LIST_PLACES) ? 0 : 1;
+        if (bench::reads_of(s, line[s][n]) - reads[s][n] != expected
+            || bench::offers_of(s, line[s][n]) - offers[s][n] != expected
+            || bench::writebacks_of(s, line[s][n]) - writebacks[s][n] != 1)
+          bench::fail($sformatf("%s: slice %0d tag line %h (line %0d) offered %0d times, read %0d times and written back %0d times, expected %0d, %0d and 1",
+                                what, s, line[s][n], n, bench::offers_of(s, line[s][n]) - offers[s][n],
+                                bench::reads_of(s, line[s][n]) - reads[s][n],
+                                bench::writebacks_of(s, line[s][n]) - writebacks[s][n], expected, expected));
+      end
+    bench::watch_case = "";
+    bench::check_tags(what);
+
+    bench::return_latency_min = 64;
+    bench::return_latency_max = 200;
+  endtask
+
+  // A close by replacement. One block on each of TAG_ENTRIES - 1 lines is
+  // merged within a few cycles, and lines X and Y follow at once, so X
+  // takes the last free entry and Y finds none. The merged entry idle
+  // longest (line 0) closes for Y long before its 64 idle cycles. Line 0
+  // written again then needs an entry as well, and its read must wait for
+  // the replacement's write-back.
+  localparam logic [25:0] REPLACE_PAGE  = ENTRY_PAGE + 26'hD_0000;
+  localparam int          REPLACE_LINES = wbu_pkg::TAG_ENTRIES + 1;
+
+  function automatic logic [25:0] replace_block(int slice, int line, int block);
+    return REPLACE_PAGE + 26'(slice << 12) + 26'(32 * line + block);
+  endfunction
+
+  task automatic run_replacement();
+    logic [25:0] line [SLICES][REPLACE_LINES];
+    int reads [SLICES][REPLACE_LINES];
+    int writebacks [SLICES][REPLACE_LINES];
+    int closed [SLICES][REPLACE_LINES];
+    int order [SLICES][$];
+    int expected;
+    bit done;
+    int waited;
+    string what;
+
+    what = "close by replacement";
+    settle(40000);
+    bench::read_ready_percent = 100;
+    bench::write_ready_percent = 100;
+
+    // whole lines first, so that the mode messages of single blocks need
+    // no fill
+    for (int s = 0; s < SLICES; s++)
+      for (int n = 0; n < REPLACE_LINES; n++)
+        for (int i = 0; i < 32; i++)
+          bench::queue_block(s, replace_block(s, n, i), rand512(), FULL_MASK, 16'(rand64()), 0);
+    settle(40000);
+
+    for (int s = 0; s < SLICES; s++) begin
+      order[s].delete();
+      for (int n = 0; n < REPLACE_LINES; n++) begin
+        line[s][n] = line_address(bench::tag_base, replace_block(s, n, 0));
+        reads[s][n] = bench::reads_of(s, line[s][n]);
+        writebacks[s][n] = bench::writebacks_of(s, line[s][n]);
+        closed[s][n] = 0;
+      end
+    end
+
+    // lines 0 to TAG_ENTRIES - 2 as holders, X and Y, then line 0 again
+    bench::return_latency_min = 10;
+    bench::return_latency_max = 10;
+    bench::log_accepts = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      bench::accept_log[s].delete();
+      for (int n = 0; n < REPLACE_LINES; n++)
+        bench::queue_block(s, replace_block(s, n, rand_range(0, 31)), rand512(), make_partial_mask() | 64'd1,
+                           16'(rand64()), 0);
+      bench::queue_block(s, replace_block(s, 0, rand_range(0, 31)), rand512(), make_partial_mask() | 64'h8000,
+                         16'(rand64()), 0);
+    end
+
+    // first write-backs of the lines, in the order the channel takes them
+    done = 1'b0;
+    waited = 0;
+    while (!done) begin
+      @(posedge mclk);
+      done = 1'b1;
+      for (int s = 0; s < SLICES; s++)
+        for (int n = 0; n < REPLACE_LINES; n++) begin
+          if (closed[s][n] == 0 && bench::writebacks_of(s, line[s][n]) != writebacks[s][n]) begin
+            closed[s][n] = 1;
+            order[s].push_back(n);
+            if (n == 0)
+              bench::note($sformatf("%s: slice %0d line 0 written back %0d cycles after its block was accepted",
+                                    what, s, bench::mclk_cycle - bench::accept_log[s][0]));
+          end
+          if (closed[s][n] == 0)
+            done = 1'b0;
+        end
+      waited++;
+      if (waited == 4000)
+        stop($sformatf("%s: the lines were not written back", what));
+    end
+    bench::log_accepts = 1'b0;
+    settle(40000);
+
+    // the holders close idle longest first, line 0 at Y's need and the
+    // rest by replacement or idle time
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < wbu_pkg::TAG_ENTRIES - 1; k++)
+        if (order[s][k] != k) begin
+          bench::fail($sformatf("%s: slice %0d wrote its tag lines back in the order %p, expected the holders 0 to %0d first and in turn",
+                                what, s, order[s], wbu_pkg::TAG_ENTRIES - 2));
+          break;
+        end
+
+    // line 0 read and written back twice, every other line once
+    for (int s = 0; s < SLICES; s++)
+      for (int n = 0; n < REPLACE_LINES; n++) begin
+        expected = (n == 0) ? 2 : 1;
+        if (bench::reads_of(s, line[s][n]) - reads[s][n] != expected
+            || bench::writebacks_of(s, line[s][n]) - writebacks[s][n] != expected)
+          bench::fail($sformatf("%s: slice %0d tag line %h (line %0d) read %0d times and written back %0d times, expected %0d each",
+                                what, s, line[s][n], n, bench::reads_of(s, line[s][n]) - reads[s][n],
+                                bench::writebacks_of(s, line[s][n]) - writebacks[s][n], expected));
+      end
+    bench::check_tags(what);
+
+    bench::return_latency_min = 64;
+    bench::return_latency_max = 200;
+  endtask
+
   // A flush under partial misses to bank 0 from every slice, each message
   // one block of a line never seen before, so that both miss buffers stay
   // busy. A dirty line at index 0 waits for the walker.
@@ -3614,6 +3888,8 @@ module swamphen_wbu_tb;
         run_entry_wrap();
         run_reopened_line();
         run_withdrawn_reads();
+        run_full_list();
+        run_replacement();
       end
       "detached":  run_detached();
       "link_resets": run_link_resets();

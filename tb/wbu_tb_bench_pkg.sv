@@ -138,10 +138,13 @@ package wbu_tb_bench_pkg;
     static int           line_writebacks [longint];
     static longint       blocks_written [SLICES];
     static longint       tag_reads [SLICES];
+    static longint       returns_taken [SLICES];
     static int           most_reads_owed [SLICES];
 
-    // reads and write-backs of each tag line since the last mrst_n
+    // reads, read offers and write-backs of each tag line since the last
+    // mrst_n
     static int           reads_since_reset [longint];
+    static int           offers_since_reset [longint];
     static int           writebacks_since_reset [longint];
 
     // read offers of one tag line on each slice, watched by a directed case
@@ -237,6 +240,7 @@ package wbu_tb_bench_pkg;
         write_pulse[s] = 1'b0;
         blocks_written[s] = 0;
         tag_reads[s] = 0;
+        returns_taken[s] = 0;
       end
     endfunction
 
@@ -480,6 +484,12 @@ package wbu_tb_bench_pkg;
       return reads_since_reset.exists(key) ? reads_since_reset[key] : 0;
     endfunction
 
+    static function int offers_of(int slice, logic [25:0] line);
+      longint key;
+      key = block_key(slice, line);
+      return offers_since_reset.exists(key) ? offers_since_reset[key] : 0;
+    endfunction
+
     static function int writebacks_of(int slice, logic [25:0] line);
       longint key;
       key = block_key(slice, line);
@@ -508,6 +518,7 @@ package wbu_tb_bench_pkg;
     // the first read beyond those allowed is reported.
     static function void read_offered(int slice, logic [25:0] line);
       read_requested(slice, line);
+      offers_since_reset[block_key(slice, line)] = offers_of(slice, line) + 1;
       if (watch_case == "" || line != watch_line[slice])
         return;
       watch_offers[slice]++;
@@ -666,6 +677,7 @@ package wbu_tb_bench_pkg;
       inbound_emptying = 1'b1;
       base_written = 1'b0;
       reads_since_reset.delete();
+      offers_since_reset.delete();
       writebacks_since_reset.delete();
     endfunction
 
