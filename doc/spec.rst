@@ -190,9 +190,10 @@ address and the line layout are given in the Interface document, section 6. A
 raw block updates a granule's tag only where its mask writes at least one byte
 of that granule. A raw block whose mask is all zero does not reach the engine.
 
-Raw tags from S2 enter a four-entry tag-update FIFO. The engine takes one update
-from it in each cycle in which the update can join an entry or take a free one.
-The entry states are listed below.
+Raw tags from S2 enter a four-entry tag-update FIFO. Behind it, the engine holds
+the update that it applies in a register, and applies it in the first cycle in
+which it can join an entry or take a free one. Up to five updates therefore wait
+while none can. The entry states are listed below.
 
 ===========  ==================================================  ==============================================
 State        Meaning                                             Leaves when
