@@ -191,18 +191,23 @@ it.
 
 The slice's round resizes 24 cells on the ports into the ingress registers,
 which takes the slice from -2.3 ps to +5.0 ps at 909 ps (24 of 57,112
-instances, run R29). The routed top meets 909 ps, so its round touches no
-instance. Each round's netlist is proved equal to its level's routed netlist
-by the equivalence check (``make equiv-eco``). The table below compares the
-two sets of R29 file by file.
+instances, run R30). The routed top meets 909 ps, so its round touches no
+instance. The slice's round moves wires along the slice's edges, where its
+abstract draws them exactly, so the top's round routes against the abstract
+of the slice's round and routes 11 of its own nets again. The top's ECO
+database still holds the base slice's abstract, so a later route of it must
+read the slice's ECO abstract first, as the top's ECO stage does. Each
+round's netlist is proved equal to its level's routed netlist by the
+equivalence check (``make equiv-eco``). The table below compares the two
+sets of R30 file by file.
 
 ==========================  ==================================================
 Files                       Between base and ECO
 ==========================  ==================================================
 slice DEF, netlist, SPEF,   differ by the 24 resized cells and their wires
 LEF and Liberty
-top DEF, netlist, SPEF      equal, byte for byte
-and LEF
+top netlist                 equal, byte for byte
+top DEF, SPEF and LEF       differ by the 11 nets routed again
 top Liberty                 differ, since the revision times the slices'
                             ECO views at 909 ps
 ``func`` and ``shift``      equal at both levels
@@ -216,24 +221,20 @@ ODB                         differ in bytes
 9.3 Sign-off of each revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The verdicts below are those of the whole run R29 of commit 5c60076.
+The verdicts below are those of the whole run R30 of commit 7c7bfdf.
 
 ================  =====================  =====================
 Level             1.05 GHz base          1.10 GHz ECO revision
 ================  =====================  =====================
 ``wbu_slice``     SIGNOFF PASS           SIGNOFF PASS
-``swamphen_wbu``  SIGNOFF OPEN           SIGNOFF FAIL   
+``swamphen_wbu``  SIGNOFF OPEN           SIGNOFF OPEN
 ================  =====================  =====================
 
-The top's base is open only on its static drop, where the sign-off puts
-each slice's whole current at one node and the unit's own check, which
-spreads it over the slice's pins, reads 2.11% and 1.38% of the 2.5% share
-(2.17% and 1.42% at 909 ps), and on the throughput of unaligned streams
-(Design Review, DR-30). The top's 1.10 GHz revision also fails its routing,
-DRC and LVS checks: the slice's ECO rerouted wires near its north edge,
-where the top's routes, made against the base slice's abstract, now short
-to them. The 1.10 GHz revision of the top must not be taken until this is
-repaired.
+The top is open at both revisions only on its static drop, where the
+sign-off puts each slice's whole current at one node and the unit's own
+check, which spreads it over the slice's pins, reads 2.11% and 1.38% of the
+2.5% share (2.17% and 1.42% at 909 ps), and on the throughput of unaligned
+streams (Design Review, DR-30).
 
 9.4 What the chip must respect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -116,6 +116,12 @@ R29   wbu_slice     sign-off        952 ps   +18.6 ps  0            +9.4 ps   - 
 R29   swamphen_wbu  sign-off        952 ps   +33.8 ps  0            +9.5 ps   -     -     -         r29-withdrawn-reads.rst
 R29   wbu_slice     sign-off, ECO   909 ps   +4.3 ps   0            +9.4 ps   -     -     -         r29-withdrawn-reads.rst
 R29   swamphen_wbu  sign-off, ECO   909 ps   +16.5 ps  0            +9.0 ps   -     -     -         r29-withdrawn-reads.rst
+R30   swamphen_wbu  ECO, GDS        909 ps   +24.5 ps  0            +8.8 ps   0     0     6,694     r30-top-eco-against-slice-eco.rst
+R30   both          make signoff    952 ps   -         -            -         -     -     -         r30-top-eco-against-slice-eco.rst
+R30   wbu_slice     sign-off        952 ps   +18.6 ps  0            +9.4 ps   -     -     -         r30-top-eco-against-slice-eco.rst
+R30   swamphen_wbu  sign-off        952 ps   +33.8 ps  0            +9.5 ps   -     -     -         r30-top-eco-against-slice-eco.rst
+R30   wbu_slice     sign-off, ECO   909 ps   +4.3 ps   0            +9.4 ps   -     -     -         r30-top-eco-against-slice-eco.rst
+R30   swamphen_wbu  sign-off, ECO   909 ps   +16.5 ps  0            +9.0 ps   -     -     -         r30-top-eco-against-slice-eco.rst
 R31   wbu_slice     routed, GDS     909 ps   -1.0 ps   -1.0 ps      +9.4 ps   0     0     9,005     r31-slice-hold-margin.rst
 R32   both          RTL bench       -        -         -            -         -     -     -         r32-full-list-and-replacement.rst
 ====  ============  ==============  =======  ========  ===========  ========  ====  ====  ========  =========================

@@ -32,14 +32,14 @@ swamphen_wbu_eco,die_area_um2,128768
 swamphen_wbu_eco,eco_touched_share,0
 swamphen_wbu_eco,excepted_endpoints,1164
 swamphen_wbu_eco,exceptions,24
-swamphen_wbu_eco,hold_slack_ns,0.009
+swamphen_wbu_eco,hold_slack_ns,0.009023
 swamphen_wbu_eco,max_delays_ns,11.909
 swamphen_wbu_eco,period_ns,0.909
 swamphen_wbu_eco,power_mw,319.852
-swamphen_wbu_eco,setup_slack_ns,0.016456
+swamphen_wbu_eco,setup_slack_ns,0.016454
 swamphen_wbu_eco,synth_cells,27739
 swamphen_wbu_eco,timed_endpoints,47388
-swamphen_wbu_eco,wire_length_um,573456
+swamphen_wbu_eco,wire_length_um,573515
 wbu_slice,bench_compressible_latency_cycles,9
 wbu_slice,bench_compressible_stall_cycles,0
 wbu_slice,bench_incompressible_cycles_per_32,33
